@@ -1,0 +1,47 @@
+{
+  "top": "evb_slice",
+  "files": [
+    "rtl/evb_pkg.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/clock_mux.sv",
+    "rtl/async_fifo.sv",
+    "rtl/rx_lane.sv",
+    "rtl/in_port.sv",
+    "rtl/write_xbar.sv",
+    "rtl/sram_bank.sv",
+    "rtl/read_path.sv",
+    "rtl/page_manager.sv",
+    "rtl/desc_ram.sv",
+    "rtl/desc_store.sv",
+    "rtl/completion_tracker.sv",
+    "rtl/out_scheduler.sv",
+    "rtl/out_assembler.sv",
+    "rtl/tx_link.sv",
+    "rtl/ring_node.sv",
+    "rtl/reg_block.sv",
+    "rtl/evb_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
+    {"port": "clk_rx", "period_ns": 2.56, "target_ns": 2.56},
+    {"port": "clk_tx", "period_ns": 1.28, "target_ns": 1.28},
+    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "clk_test", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_rx_n", "active": "low", "sync": false},
+    {"port": "rst_tx_n", "active": "low", "sync": false},
+    {"port": "rst_ring_n", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/evb_model.py",
+  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
