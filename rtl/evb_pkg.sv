@@ -11,7 +11,7 @@ package evb_pkg;
   localparam int PAGE_BEATS = 32;
   localparam int ROW_BITS = 8;
   localparam int COUNT_BITS = 10;
-  localparam int SLOTS = 64;
+  localparam int SLOTS = 48;
   localparam int SLOT_BITS = 6;
   localparam int DESC_MEMS = 4;
 

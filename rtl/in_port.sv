@@ -1,0 +1,685 @@
+// Input port
+
+module in_port
+  import evb_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       lane_reset,
+  input  logic                       fifo_valid,
+  input  logic [LANE_ENTRY_BITS-1:0] fifo_entry,
+  output logic                       fifo_pop,
+  output logic                       wr_req,
+  output logic [2:0]                 wr_bank,
+  output logic [ROW_BITS-1:0]        wr_row,
+  output logic [127:0]               wr_data,
+  input  logic                       wr_grant,
+  output logic                       alloc_req,
+  output logic                       alloc_has_current,
+  output logic [PAGE_BITS-1:0]       alloc_current,
+  input  logic                       alloc_grant,
+  input  logic [PAGE_BITS-1:0]       alloc_page,
+  output logic                       release_req,
+  output logic [PAGE_BITS-1:0]       release_page,
+  output logic [4:0]                 release_extra,
+  input  logic                       head_valid,
+  input  logic [31:0]                head_event,
+  input  logic [31:0]                tail_event,
+  input  logic [SLOT_BITS-1:0]       tail_slot,
+  output logic                       head_init_req,
+  output logic [31:0]                head_init_event,
+  output logic                       good_fragment,
+  output logic                       desc_req,
+  output logic [SLOT_BITS-1:0]       desc_slot,
+  output logic [31:0]                desc_event,
+  output logic [31:0]                desc_data,
+  input  logic                       desc_ack,
+  input  logic                       desc_late,
+  input  logic                       retire_valid,
+  input  logic                       retire_present,
+  input  logic [FRAG_BITS-1:0]       retire_fragment,
+  output logic [PORT_COUNTERS-1:0]   count_pulse
+);
+
+  localparam logic [31:0] MISSING_DESCRIPTOR = 32'h0000_0400;
+  localparam int OUTSTANDING_BITS = SLOT_BITS + 1;
+
+  typedef enum logic [2:0] {
+    JUDGE_IDLE,
+    JUDGE_CHECK,
+    JUDGE_RUN,
+    JUDGE_SETTLE,
+    JUDGE_ISSUE,
+    JUDGE_ACK
+  } judge_state_t;
+
+  // Lane entry fields
+  logic [1:0]            entry_kind;
+  logic [63:0]           entry_word;
+  logic [COUNT_BITS-1:0] entry_count;
+  logic                  entry_empty;
+
+  // Decode the lane entry
+  assign entry_kind = fifo_entry[65:64];
+  assign entry_word = fifo_entry[63:0];
+  assign entry_count = fifo_entry[23:14];
+  assign entry_empty = (entry_count == '0);
+
+  // Page position
+  logic                  page_valid;
+  logic [PAGE_BITS-1:0]  current_page;
+  logic [4:0]            current_beat;
+  logic                  next_valid;
+  logic [PAGE_BITS-1:0]  next_page;
+  logic                  beat_room;
+  logic                  page_done;
+  logic [PAGE_BITS-1:0]  page_after;
+
+  // Fragment being received
+  logic                  in_fragment;
+  logic                  half_beat;
+  logic [31:0]           fragment_event;
+  logic [COUNT_BITS-1:0] fragment_count;
+  logic [PAGE_BITS-1:0]  fragment_page;
+  logic [4:0]            fragment_beat;
+  logic [COUNT_BITS-1:0] fragment_beats;
+  logic                  fragment_truncated;
+
+  // Write queue, two beats in a ring
+  logic [1:0]                 queue_valid;
+  logic [1:0]                 queue_valid_next;
+  logic                       queue_read;
+  logic                       queue_write;
+  logic [1:0][2:0]            queue_bank;
+  logic [1:0][ROW_BITS-1:0]   queue_row;
+  logic [1:0][63:0]           queue_low;
+  logic [1:0][63:0]           queue_high;
+  logic                       queue_full;
+  logic                       queue_empty;
+  logic                       dequeue;
+  logic [1:0]                 queue_count_next;
+
+  // Judged fragments, one queued behind the one being checked
+  logic                  queued_valid;
+  logic [31:0]           queued_event;
+  logic [PAGE_BITS-1:0]  queued_page;
+  logic [4:0]            queued_beat;
+  logic [COUNT_BITS-1:0] queued_count;
+  logic                  queued_truncated;
+  logic [1:0]            queued_wait;
+  logic [1:0]            queued_wait_next;
+  judge_state_t          judge_state;
+  judge_state_t          judge_state_next;
+  logic                  judged_busy;
+  logic                  judged_waiting;
+  logic [31:0]           judged_event;
+  logic [PAGE_BITS-1:0]  judged_page;
+  logic [4:0]            judged_beat;
+  logic [COUNT_BITS-1:0] judged_count;
+  logic                  judged_truncated;
+  logic                  uses_write_event;
+
+  // Window state
+  logic [31:0]           write_event;
+  logic [31:0]           write_event_next;
+  logic [31:0]           expected_event;
+  logic                  expected_valid;
+  logic                  head_seen;
+  logic                  event_late;
+  logic                  event_duplicate;
+  logic                  window_beyond;
+  logic [SLOT_BITS-1:0]  window_slot;
+  logic                  desc_final;
+
+  // Release state
+  logic [OUTSTANDING_BITS-1:0] outstanding;
+  logic [PAGE_BITS-1:0]        done_page;
+  logic                        released_valid;
+  logic [PAGE_BITS-1:0]        released_page;
+
+  // Decide the pop
+  logic judging_entry;
+
+  assign judged_busy = (judge_state != JUDGE_IDLE);
+  assign queue_full = queue_valid[0] & queue_valid[1];
+  assign queue_empty = ~queue_valid[0] & ~queue_valid[1];
+
+  assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty) | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
+
+  // A judged entry stays in the lane FIFO while another one is queued, unless the one being checked waits
+  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full & ~(judging_entry & queued_valid & ~judged_waiting);
+
+  // Act on the entry
+  logic take_head;
+  logic take_data;
+  logic take_end;
+  logic take_error;
+  logic cut;
+  logic word_start;
+  logic word_finish;
+  logic beat_write;
+  logic beat_lost;
+  logic fragment_closed;
+  logic judge_good;
+  logic judge_load;
+  logic judge_drop;
+  logic [63:0] upper_word;
+
+  assign take_head = fifo_pop & (entry_kind == KIND_HEAD);
+  assign take_data = fifo_pop & (entry_kind == KIND_DATA) & in_fragment;
+  assign take_end = fifo_pop & (entry_kind == KIND_END) & in_fragment;
+  assign take_error = fifo_pop & (entry_kind == KIND_ERROR);
+
+  assign cut = in_fragment & (take_head | take_error | lane_reset);
+
+  assign word_start = (take_head & ~entry_empty) | (take_data & ~fragment_truncated & ~half_beat);
+  assign word_finish = (take_data | take_end) & ~fragment_truncated & half_beat;
+  assign beat_write = word_finish & beat_room;
+  assign beat_lost = word_finish & ~beat_room;
+  assign upper_word = take_end ? 64'h0 : entry_word;
+
+  assign fragment_closed = take_end | (take_head & entry_empty) | cut;
+  assign judge_good = (take_head & entry_empty) | (take_end & entry_word[0]);
+  assign judge_load = judge_good & ~judged_waiting;
+  assign judge_drop = judge_good & judged_waiting;
+
+  // Track the page position
+  // The last beat of a page is written only once the next page is linked. A fragment that ends on a page boundary
+  // then ends on a linked page, so a release never walks into a link that does not exist yet.
+  assign beat_room = page_valid & ((current_beat != 5'd31) | next_valid);
+  assign page_done = beat_write & (current_beat == 5'd31);
+  assign page_after = page_done ? next_page : current_page;
+
+  assign alloc_req = ~page_valid | ~next_valid;
+  assign alloc_has_current = page_valid;
+  assign alloc_current = current_page;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      page_valid <= 1'b0;
+      next_valid <= 1'b0;
+      current_beat <= '0;
+    end else begin
+      if (alloc_grant && !page_valid) begin
+        page_valid <= 1'b1;
+        current_beat <= '0;
+      end else if (alloc_grant) begin
+        next_valid <= 1'b1;
+      end
+
+      if (page_done) begin
+        next_valid <= 1'b0;
+      end
+
+      if (beat_write) begin
+        current_beat <= current_beat + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_grant && !page_valid) begin
+      current_page <= alloc_page;
+    end else if (page_done) begin
+      current_page <= next_page;
+    end
+
+    if (alloc_grant && page_valid) begin
+      next_page <= alloc_page;
+    end
+  end
+
+  // Follow the fragment being received
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_fragment <= 1'b0;
+      half_beat <= 1'b0;
+      fragment_truncated <= 1'b0;
+    end else begin
+      if (take_head) begin
+        in_fragment <= ~entry_empty;
+        half_beat <= ~entry_empty;
+        fragment_truncated <= 1'b0;
+      end else if (take_end || cut) begin
+        in_fragment <= 1'b0;
+        half_beat <= 1'b0;
+      end else if (beat_lost) begin
+        half_beat <= 1'b0;
+        fragment_truncated <= 1'b1;
+      end else if (take_data && !fragment_truncated) begin
+        half_beat <= ~half_beat;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_head) begin
+      fragment_event <= entry_word[63:32];
+      fragment_count <= entry_count;
+      fragment_page <= current_page;
+      fragment_beat <= current_beat;
+      fragment_beats <= '0;
+    end else if (beat_write) begin
+      fragment_beats <= fragment_beats + 1'b1;
+    end
+  end
+
+  // Queue beats for the write crossbar
+  assign dequeue = queue_valid[queue_read] & wr_grant;
+
+  always_comb begin
+    queue_valid_next = queue_valid;
+    if (dequeue) begin
+      queue_valid_next[queue_read] = 1'b0;
+    end
+    if (beat_write) begin
+      queue_valid_next[queue_write] = 1'b1;
+    end
+  end
+
+  assign queue_count_next = {1'b0, queue_valid_next[0]} + {1'b0, queue_valid_next[1]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid <= '0;
+      queue_read <= 1'b0;
+      queue_write <= 1'b0;
+    end else begin
+      queue_valid <= queue_valid_next;
+      if (dequeue) begin
+        queue_read <= ~queue_read;
+      end
+      if (beat_write) begin
+        queue_write <= ~queue_write;
+      end
+    end
+  end
+
+  // Build each beat in place in the write slot
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (word_start && (queue_write == 1'(i))) begin
+        queue_low[i] <= entry_word;
+      end
+      if (beat_write && (queue_write == 1'(i))) begin
+        queue_high[i] <= upper_word;
+        queue_bank[i] <= current_beat[2:0];
+        queue_row[i] <= {current_page, current_beat[4:3]};
+      end
+    end
+  end
+
+  assign wr_req = queue_valid[queue_read];
+  assign wr_bank = queue_bank[queue_read];
+  assign wr_row = queue_row[queue_read];
+  assign wr_data = {queue_high[queue_read], queue_low[queue_read]};
+
+  // Queue the judged fragment
+  logic                  end_truncated;
+  logic [COUNT_BITS-1:0] stored_count;
+  logic                  transfer;
+
+  assign end_truncated = fragment_truncated | beat_lost;
+  assign stored_count = (fragment_beats == '0) ? '0 : {fragment_beats[COUNT_BITS-2:0] - 1'b1, 1'b1};
+  assign queued_wait_next = (dequeue && (queued_wait != 2'd0)) ? queued_wait - 2'd1 : queued_wait;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queued_valid <= 1'b0;
+      queued_wait <= '0;
+    end else if (judge_load) begin
+      queued_valid <= 1'b1;
+      queued_wait <= queue_count_next;
+    end else begin
+      queued_valid <= queued_valid & ~transfer;
+      queued_wait <= queued_wait_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (judge_load && take_head) begin
+      queued_event <= entry_word[63:32];
+      queued_page <= current_page;
+      queued_beat <= current_beat;
+      queued_count <= '0;
+      queued_truncated <= 1'b0;
+    end else if (judge_load) begin
+      queued_event <= fragment_event;
+      queued_page <= fragment_page;
+      queued_beat <= fragment_beat;
+      queued_count <= end_truncated ? stored_count : fragment_count;
+      queued_truncated <= end_truncated;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (transfer) begin
+      judged_event <= queued_event;
+      judged_page <= queued_page;
+      judged_beat <= queued_beat;
+      judged_count <= queued_count;
+      judged_truncated <= queued_truncated;
+    end
+  end
+
+  // Compare against the window
+  // The checked fragment is compared while it is in the check step, and the queued one at every other time. The
+  // queued one is compared against the expected event that the checked one leaves behind.
+  logic                 checking;
+  logic                 passed;
+  logic [31:0]          compare_event;
+  logic [31:0]          judged_following;
+  logic [31:0]          basis_event;
+  logic                 basis_valid;
+  logic [31:0]          late_difference;
+  logic [31:0]          duplicate_difference;
+  logic [31:0]          basis_ahead;
+  logic [31:0]          mark_start;
+  logic [31:0]          window_event;
+  logic [31:0]          window_offset;
+  logic [SLOT_BITS:0]   slot_sum;
+
+  assign checking = (judge_state == JUDGE_CHECK);
+  assign passed = judged_busy & ~checking;
+  assign compare_event = checking ? judged_event : queued_event;
+  assign judged_following = judged_event + 32'd1;
+  assign basis_event = passed ? judged_following : expected_event;
+  assign basis_valid = passed | expected_valid;
+
+  assign late_difference = compare_event - head_event;
+  assign duplicate_difference = compare_event - basis_event;
+  assign basis_ahead = basis_event - head_event;
+  assign mark_start = (basis_valid && !basis_ahead[31]) ? basis_event : head_event;
+  assign window_event = uses_write_event ? write_event : compare_event;
+  assign window_offset = window_event - tail_event;
+  assign slot_sum = {1'b0, tail_slot} + {1'b0, window_offset[SLOT_BITS-1:0]};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_seen <= 1'b0;
+    end else begin
+      head_seen <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    event_late <= late_difference[31];
+    event_duplicate <= basis_valid & duplicate_difference[31];
+    window_beyond <= ~window_offset[31] & (window_offset >= 32'(SLOTS));
+    window_slot <= (slot_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(SLOTS)) : slot_sum[SLOT_BITS-1:0];
+  end
+
+  // Step through the judgement
+  logic                 check_init;
+  logic                 check_duplicate;
+  logic                 check_late;
+  logic                 check_pass;
+  logic                 check_marks;
+  logic                 check_run;
+  logic                 check_slow;
+  logic                 check_wait;
+  logic                 check_issue;
+  logic                 issue;
+  logic                 run_start;
+  logic                 run_step;
+  logic                 acknowledged;
+  logic                 fragment_written;
+  logic                 judged_free;
+  logic                 tracking;
+  logic [SLOT_BITS:0]   mark_count;
+  logic [SLOT_BITS:0]   first_sum;
+  logic [SLOT_BITS-1:0] first_slot;
+  logic [SLOT_BITS-1:0] slot_increment;
+  logic [SLOT_BITS:0]   marks_left;
+
+  assign check_init = ~head_seen;
+  assign check_duplicate = head_seen & event_duplicate;
+  assign check_late = head_seen & ~event_duplicate & event_late;
+  assign check_pass = head_seen & ~event_duplicate & ~event_late;
+  assign check_marks = check_pass & (write_event != judged_event);
+  assign check_run = check_marks & ~window_beyond;
+  assign check_slow = check_marks & window_beyond;
+  assign check_wait = check_pass & (write_event == judged_event) & window_beyond;
+  assign check_issue = check_pass & (write_event == judged_event) & ~window_beyond;
+
+  // Marks below an event inside the window are inside it too, so they stream without window checks
+  assign mark_count = judged_event[SLOT_BITS:0] - write_event[SLOT_BITS:0];
+  assign first_sum = {1'b0, window_slot} + (SLOT_BITS + 1)'(SLOTS) - mark_count;
+  assign first_slot = (first_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(first_sum - (SLOT_BITS + 1)'(SLOTS)) : first_sum[SLOT_BITS-1:0];
+  assign slot_increment = (desc_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : desc_slot + 1'b1;
+
+  assign issue = (checking & check_issue) | ((judge_state == JUDGE_ISSUE) & ~window_beyond);
+  assign run_start = checking & check_run;
+  assign acknowledged = ((judge_state == JUDGE_ACK) | (judge_state == JUDGE_RUN)) & desc_ack;
+  assign run_step = (judge_state == JUDGE_RUN) & desc_ack & ~desc_final;
+  assign fragment_written = acknowledged & desc_final & ~desc_late;
+
+  // Hand the queued fragment over in the cycle the checked one finishes, so that one is checked every two cycles
+  // The queued one's compare results and first write event are ready only while the write event follows it.
+  assign tracking = ~checking & ~uses_write_event;
+  assign judged_free = (judge_state == JUDGE_IDLE) | ((judge_state == JUDGE_ACK) & desc_ack & ~uses_write_event);
+  assign transfer = queued_valid & (queued_wait == 2'd0) & tracking & judged_free;
+
+  always_comb begin
+    judge_state_next = judge_state;
+    case (judge_state)
+      JUDGE_IDLE: begin
+        if (transfer) begin
+          judge_state_next = JUDGE_CHECK;
+        end
+      end
+
+      JUDGE_CHECK: begin
+        if (check_duplicate || check_late) begin
+          judge_state_next = JUDGE_IDLE;
+        end else if (check_run) begin
+          judge_state_next = JUDGE_RUN;
+        end else if (check_slow) begin
+          judge_state_next = JUDGE_SETTLE;
+        end else if (check_issue) begin
+          judge_state_next = JUDGE_ACK;
+        end
+      end
+
+      JUDGE_RUN: begin
+        if (desc_ack && desc_final) begin
+          judge_state_next = JUDGE_IDLE;
+        end
+      end
+
+      JUDGE_SETTLE: begin
+        judge_state_next = JUDGE_ISSUE;
+      end
+
+      JUDGE_ISSUE: begin
+        if (!window_beyond) begin
+          judge_state_next = JUDGE_ACK;
+        end
+      end
+
+      default: begin
+        if (transfer) begin
+          judge_state_next = JUDGE_CHECK;
+        end else if (desc_ack && desc_final) begin
+          judge_state_next = JUDGE_IDLE;
+        end else if (desc_ack) begin
+          judge_state_next = JUDGE_SETTLE;
+        end
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      judge_state <= JUDGE_IDLE;
+      judged_waiting <= 1'b0;
+      uses_write_event <= 1'b0;
+      expected_valid <= 1'b0;
+      desc_req <= 1'b0;
+      desc_final <= 1'b0;
+      head_init_req <= 1'b0;
+      good_fragment <= 1'b0;
+    end else begin
+      judge_state <= judge_state_next;
+      judged_waiting <= (checking & check_wait) | ((judge_state == JUDGE_ISSUE) & window_beyond);
+      head_init_req <= checking & check_init;
+      good_fragment <= transfer;
+
+      if (run_start || (checking && check_slow)) begin
+        uses_write_event <= 1'b1;
+      end else if (judge_state_next == JUDGE_IDLE) begin
+        uses_write_event <= 1'b0;
+      end
+
+      if (issue) begin
+        desc_req <= 1'b1;
+        desc_final <= (write_event == judged_event);
+      end else if (run_start) begin
+        desc_req <= 1'b1;
+        desc_final <= 1'b0;
+      end else if (run_step) begin
+        desc_final <= (marks_left == '0);
+      end else if (desc_ack) begin
+        desc_req <= 1'b0;
+      end
+
+      if (acknowledged && desc_final) begin
+        expected_valid <= 1'b1;
+      end
+    end
+  end
+
+  // Follow the first write event of the fragment compared, and step it through the marks
+  always_comb begin
+    write_event_next = write_event;
+    if (tracking || (checking && !check_marks)) begin
+      write_event_next = mark_start;
+    end else if (acknowledged && uses_write_event) begin
+      write_event_next = write_event + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_event <= write_event_next;
+    if (acknowledged && desc_final) begin
+      expected_event <= judged_following;
+    end
+
+    if (issue) begin
+      desc_slot <= window_slot;
+    end else if (run_start) begin
+      desc_slot <= first_slot;
+    end else if (run_step) begin
+      desc_slot <= slot_increment;
+    end
+
+    if (run_start) begin
+      marks_left <= mark_count - 1'b1;
+    end else if (run_step) begin
+      marks_left <= marks_left - 1'b1;
+    end
+  end
+
+  assign desc_event = uses_write_event ? write_event : judged_event;
+  assign desc_data = desc_final ? {judged_page, judged_beat, judged_count, 1'b0, judged_truncated, 9'h0} : MISSING_DESCRIPTOR;
+  assign head_init_event = judged_event;
+
+  // Release pages
+  logic                  retire_mine;
+  logic [PAGE_BITS-1:0]  retire_page;
+  logic [4:0]            retire_beat;
+  logic [COUNT_BITS-1:0] retire_count;
+  logic [COUNT_BITS-1:0] retire_beats;
+  logic [COUNT_BITS-1:0] retire_end;
+  logic                  idle_release;
+
+  assign retire_mine = retire_valid & retire_present;
+  assign retire_page = retire_fragment[20:15];
+  assign retire_beat = retire_fragment[14:10];
+  assign retire_count = retire_fragment[9:0];
+  assign retire_beats = (retire_count == '0) ? '0 : COUNT_BITS'(({1'b0, retire_count} + 11'd2) >> 1);
+  assign retire_end = COUNT_BITS'(retire_beat) + retire_beats;
+
+  // Pages behind the last closed fragment go back once nothing of this port is outstanding
+  assign idle_release = ~retire_mine & (outstanding == '0) & queue_empty & ~judged_busy & ~queued_valid & page_valid & (~released_valid | (released_page != done_page));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= '0;
+      released_valid <= 1'b0;
+      release_req <= 1'b0;
+    end else begin
+      if (fragment_written && !(retire_mine && (outstanding != '0))) begin
+        outstanding <= outstanding + 1'b1;
+      end else if (!fragment_written && retire_mine && (outstanding != '0)) begin
+        outstanding <= outstanding - 1'b1;
+      end
+
+      release_req <= retire_mine | idle_release;
+
+      if (alloc_grant && !page_valid) begin
+        released_valid <= 1'b1;
+      end else if (retire_mine) begin
+        released_valid <= 1'b0;
+      end else if (idle_release) begin
+        released_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_grant && !page_valid) begin
+      done_page <= alloc_page;
+      released_page <= alloc_page;
+    end else if (fragment_closed) begin
+      done_page <= page_after;
+    end
+
+    if (retire_mine) begin
+      release_page <= retire_page;
+      release_extra <= retire_end[9:5];
+    end else if (idle_release) begin
+      release_page <= done_page;
+      release_extra <= '0;
+      released_page <= done_page;
+    end
+  end
+
+  // Pulse the counters
+  logic [PORT_COUNTERS-1:0] count_next;
+
+  always_comb begin
+    count_next = '0;
+    count_next[COUNT_GOOD] = transfer;
+    count_next[COUNT_CRC_ERROR] = take_end & ~entry_word[0];
+    count_next[COUNT_FRAMING_ERROR] = take_error & (entry_word[1:0] == ERROR_FRAMING);
+    count_next[COUNT_HEADER_ERROR] = take_error & (entry_word[1:0] == ERROR_HEADER);
+    count_next[COUNT_CUT] = cut | (take_error & (entry_word[1:0] == ERROR_CUT));
+    count_next[COUNT_TRUNCATED] = beat_lost;
+    count_next[COUNT_LATE] = (checking & check_late) | (acknowledged & desc_final & desc_late);
+    count_next[COUNT_DUPLICATE] = checking & check_duplicate;
+    count_next[COUNT_WINDOW_DROP] = judge_drop;
+    count_next[COUNT_MISSING_MARKED] = acknowledged & ~desc_final & ~desc_late;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_pulse <= '0;
+    end else begin
+      count_pulse <= count_next;
+    end
+  end
+
+  // Check the handshakes
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(wr_grant && !wr_req)) else $error("in_port %0d: write grant without request", PORT);
+      assert (!(alloc_grant && !alloc_req)) else $error("in_port %0d: page granted without request", PORT);
+      assert (!(desc_ack && !desc_req)) else $error("in_port %0d: descriptor acknowledged without request", PORT);
+      assert (!(word_start && queue_valid[queue_write])) else $error("in_port %0d: write queue overrun", PORT);
+    end
+  end
+
+endmodule

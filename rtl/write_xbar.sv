@@ -1,0 +1,151 @@
+// Packet buffer write crossbar
+
+module write_xbar
+  import evb_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [LANES-1:0]       wr_req,
+  input  logic [LANES*3-1:0]     wr_bank,
+  input  logic [LANES*8-1:0]     wr_row,
+  input  logic [LANES*128-1:0]   wr_data,
+  input  logic [LANES*2-1:0]     port_priority,
+  output logic [LANES-1:0]       wr_grant,
+  output logic [BANKS-1:0]       bank_write_request,
+  input  logic [BANKS-1:0]       bank_read_enable,
+  input  logic [BANKS*8-1:0]     bank_read_row,
+  output logic [BANKS-1:0]       sram_ce,
+  output logic [BANKS-1:0]       sram_we,
+  output logic [BANKS*8-1:0]     sram_addr,
+  output logic [BANKS*128-1:0]   sram_wdata
+);
+
+  // Index of a one-hot vector
+  function automatic logic [2:0] encode(input logic [LANES-1:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 0; i < LANES; i++) begin
+      index = index | ({3{one_hot[i]}} & 3'(i));
+    end
+    return index;
+  endfunction
+
+  // Compare the levels of every pair of ports
+  logic [LANES-1:0] level_higher [LANES];
+  logic [LANES-1:0] level_equal [LANES];
+
+  always_comb begin
+    for (int k = 0; k < LANES; k++) begin
+      for (int j = 0; j < LANES; j++) begin
+        level_higher[k][j] = port_priority[2*j +: 2] > port_priority[2*k +: 2];
+        level_equal[k][j] = (port_priority[2*j +: 2] == port_priority[2*k +: 2]) & (j != k);
+      end
+    end
+  end
+
+  // Arbitrate every bank
+  // Which ports rank ahead of which is worked out from registers alone, so a request passes only its bank
+  // decode and one AND-OR stage to become a grant. This keeps the grant loop back to the ports within one cycle.
+  logic [LANES-1:0] bank_grant [BANKS];
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
+    logic [LANES-1:0] request;
+    logic [2:0]       last_winner;
+    logic [LANES-1:0] after_last;
+    logic [LANES-1:0] ahead [LANES];
+
+    always_comb begin
+      for (int k = 0; k < LANES; k++) begin
+        request[k] = wr_req[k] & (wr_bank[3*k +: 3] == 3'(b));
+      end
+    end
+
+    assign bank_write_request[b] = |request;
+
+    // Rank by level, then in turn from the port after the last winner
+    always_comb begin
+      for (int i = 0; i < LANES; i++) begin
+        after_last[i] = last_winner < 3'(i);
+      end
+      for (int k = 0; k < LANES; k++) begin
+        for (int j = 0; j < LANES; j++) begin
+          if (j < k) begin
+            ahead[k][j] = level_higher[k][j] | (level_equal[k][j] & (after_last[j] | ~after_last[k]));
+          end else begin
+            ahead[k][j] = level_higher[k][j] | (level_equal[k][j] & after_last[j] & ~after_last[k]);
+          end
+        end
+      end
+    end
+
+    // Grant a request that no request ranks ahead of
+    always_comb begin
+      for (int k = 0; k < LANES; k++) begin
+        bank_grant[b][k] = request[k] & ~|(request & ahead[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        last_winner <= 3'(LANES - 1);
+      end else if (|request) begin
+        last_winner <= encode(bank_grant[b]);
+      end
+    end
+  end
+
+  // Return grants to the ports
+  always_comb begin
+    wr_grant = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      wr_grant = wr_grant | bank_grant[b];
+    end
+  end
+
+  // Load the bank input registers
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic         read_taken;
+    logic [7:0]   read_row;
+    logic [7:0]   next_addr;
+    logic [127:0] next_wdata;
+
+    // A read is taken only in a cycle without a write request, because writes cannot wait.
+    assign read_taken = bank_read_enable[b] & ~bank_write_request[b];
+    assign read_row = bank_read_row[8*b +: 8];
+
+    always_comb begin
+      next_addr = {8{read_taken}} & read_row;
+      next_wdata = '0;
+      for (int k = 0; k < LANES; k++) begin
+        next_addr = next_addr | ({8{bank_grant[b][k]}} & wr_row[8*k +: 8]);
+        next_wdata = next_wdata | ({128{bank_grant[b][k]}} & wr_data[128*k +: 128]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        sram_ce[b] <= 1'b0;
+        sram_we[b] <= 1'b0;
+      end else begin
+        sram_ce[b] <= bank_write_request[b] | read_taken;
+        sram_we[b] <= bank_write_request[b];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      sram_addr[8*b +: 8] <= next_addr;
+      sram_wdata[128*b +: 128] <= next_wdata;
+    end
+  end
+
+  // Check that reads never meet writes
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int b = 0; b < BANKS; b++) begin
+        assert (!(bank_read_enable[b] && bank_write_request[b]))
+          else $error("write_xbar: read and write requested for bank %0d in one cycle", b);
+      end
+    end
+  end
+
+endmodule
