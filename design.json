@@ -24,24 +24,107 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.8889, "target_ns": 0.8889},
-    {"port": "clk_rx", "period_ns": 2.56, "target_ns": 2.56},
-    {"port": "clk_tx", "period_ns": 1.28, "target_ns": 1.28},
-    {"port": "clk_ring", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "clk_test", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "clk_rx",
+      "period_ns": 2.56,
+      "target_ns": 2.56
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 1.28,
+      "target_ns": 1.28
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "clk_test",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_rx_n", "active": "low", "sync": false},
-    {"port": "rst_tx_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_rx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "evb_slice_tb",
+    "files": [
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeregfile_64x64.sv",
+      "tb/evb_bench_pkg.sv",
+      "tb/lane_driver.sv",
+      "tb/link_monitor.sv",
+      "tb/ring_master.sv",
+      "tb/evb_slice_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/evb_vectors_lanes.hex",
+      "tests/cases/evb_vectors_events.hex",
+      "tests/cases/evb_vectors_registers.hex"
+    ],
+    "seconds": 12,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=vectors",
+      "+test=order",
+      "+test=window",
+      "+test=short",
+      "+test=lane_stop",
+      "+test=reset_core",
+      "+test=reset_lane",
+      "+test=reset_link",
+      "+test=errors",
+      "+test=config"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/evb_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -134,7 +134,6 @@ module out_assembler
   logic [7:0]                 lowest;
   logic [7:0]                 remaining_after;
   logic [FRAG_BITS-1:0]       next_fragment;
-  logic [2:0]                 next_source;
 
   assign source_mask = capture ? offer_data : remaining;
   assign source_fragment = capture ? fragment : fragment_q;
@@ -148,17 +147,9 @@ module out_assembler
     end
   end
 
-  always_comb begin
-    next_source = '0;
-    for (int k = 0; k < LANES; k++) begin
-      next_source = next_source | ({3{lowest[k]}} & 3'(k));
-    end
-  end
-
   // Read pointer: the beat that is issued next
   logic [PAGE_BITS-1:0]  pointer_page;
   logic [4:0]            pointer_beat;
-  logic [2:0]            pointer_bank;
   logic [COUNT_BITS-2:0] pointer_left;
   logic                  pointer_even;
   logic                  pointer_final;
@@ -194,7 +185,6 @@ module out_assembler
       pointer_valid <= 1'b0;
       pointer_page <= '0;
       pointer_beat <= '0;
-      pointer_bank <= '0;
       pointer_left <= '0;
       pointer_end <= 1'b0;
       pointer_even <= 1'b0;
@@ -204,15 +194,12 @@ module out_assembler
       pointer_valid <= source_mask != '0;
       pointer_page <= next_fragment[20:15];
       pointer_beat <= next_fragment[14:10];
-      // Each port's pages start at the bank of its own number, so lanes that start together never write one bank.
-      pointer_bank <= next_fragment[12:10] + next_source;
       pointer_left <= next_fragment[9:1];
       pointer_end <= next_fragment[9:1] == '0;
       pointer_even <= !next_fragment[0];
       pointer_final <= remaining_after == '0;
     end else if (issue) begin
       pointer_beat <= pointer_beat + 5'd1;
-      pointer_bank <= pointer_bank + 3'd1;
       pointer_left <= pointer_left - 1'b1;
       pointer_end <= pointer_left == 9'd1;
       if (pointer_beat == 5'd31) begin
@@ -263,7 +250,7 @@ module out_assembler
         request_last <= spare_last;
       end else begin
         rd_req <= issue;
-        rd_bank <= pointer_bank;
+        rd_bank <= pointer_beat[2:0];
         rd_row <= {pointer_page, pointer_beat[4:3]};
         request_one_word <= pointer_one_word;
         request_last <= pointer_end && pointer_final;
@@ -280,7 +267,7 @@ module out_assembler
       spare_last <= 1'b0;
     end else if (issue) begin
       spare_valid <= !request_free;
-      spare_bank <= pointer_bank;
+      spare_bank <= pointer_beat[2:0];
       spare_row <= {pointer_page, pointer_beat[4:3]};
       spare_one_word <= pointer_one_word;
       spare_last <= pointer_end && pointer_final;

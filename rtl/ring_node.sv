@@ -25,6 +25,17 @@ module ring_node (
   logic [STAGES-1:0][15:0] stage_data;
   logic [1:0]              index_in;
 
+  // Drop the rest of a frame that began while the node was in reset
+  // The input is sampled in reset too, so a word that follows a word the node did not take is never read as a header.
+  logic previous_valid;
+  logic orphan;
+
+  always_ff @(posedge clk) begin
+    previous_valid <= in_valid;
+  end
+
+  assign orphan = in_valid && previous_valid && !stage_valid[0];
+
   // Number the words of a frame, saturating on runs longer than three
   always_comb begin
     index_in = '0;
@@ -41,9 +52,9 @@ module ring_node (
         stage_data[s] <= '0;
       end
     end else begin
-      stage_valid[0] <= in_valid;
+      stage_valid[0] <= in_valid && !orphan;
       stage_index[0] <= index_in;
-      stage_data[0] <= in_valid ? in_data : '0;
+      stage_data[0] <= (in_valid && !orphan) ? in_data : '0;
       for (int s = 1; s < STAGES; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_index[s] <= stage_index[s-1];

@@ -1,0 +1,1463 @@
+// Event-builder slice testbench
+
+module evb_slice_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import evb_pkg::*;
+  import evb_bench_pkg::*;
+
+  // Pins
+  logic         clk_core;
+  logic         clk_rx;
+  logic         clk_tx;
+  logic         clk_ring;
+  logic         clk_test;
+  logic         rst_core_n;
+  logic         rst_rx_n;
+  logic         rst_tx_n;
+  logic         rst_ring_n;
+  logic         test_mode;
+  logic         scan_enable;
+  logic [23:0]  scan_in;
+  logic [23:0]  scan_out;
+  logic [511:0] rx_data;
+  logic [15:0]  rx_sync;
+  logic [7:0]   rx_valid;
+  logic [255:0] tx_data;
+  logic [1:0]   tx_valid;
+  logic [1:0]   tx_first;
+  logic [1:0]   tx_last;
+  logic [1:0]   tx_ready;
+  logic [15:0]  ring_in_data;
+  logic         ring_in_valid;
+  logic [15:0]  ring_out_data;
+  logic         ring_out_valid;
+
+  evb_slice dut (
+    .clk_core       (clk_core),
+    .clk_rx         (clk_rx),
+    .clk_tx         (clk_tx),
+    .clk_ring       (clk_ring),
+    .clk_test       (clk_test),
+    .rst_core_n     (rst_core_n),
+    .rst_rx_n       (rst_rx_n),
+    .rst_tx_n       (rst_tx_n),
+    .rst_ring_n     (rst_ring_n),
+    .test_mode      (test_mode),
+    .scan_enable    (scan_enable),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .rx_data        (rx_data),
+    .rx_sync        (rx_sync),
+    .rx_valid       (rx_valid),
+    .tx_data        (tx_data),
+    .tx_valid       (tx_valid),
+    .tx_first       (tx_first),
+    .tx_last        (tx_last),
+    .tx_ready       (tx_ready),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid)
+  );
+
+  // Lanes, links and the ring
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    lane_driver #(
+      .LANE (k)
+    ) u_driver (
+      .clk_rx (clk_rx),
+      .valid  (rx_valid[k]),
+      .sync   (rx_sync[2*k+1:2*k]),
+      .data   (rx_data[64*k+63:64*k])
+    );
+  end
+
+  for (genvar j = 0; j < LINKS; j++) begin : g_link
+    link_monitor #(
+      .LINK (j)
+    ) u_monitor (
+      .clk_tx     (clk_tx),
+      .rst_tx_n   (rst_tx_n),
+      .rst_core_n (rst_core_n),
+      .valid      (tx_valid[j]),
+      .first      (tx_first[j]),
+      .last       (tx_last[j]),
+      .data       (tx_data[128*j+127:128*j]),
+      .ready      (tx_ready[j])
+    );
+  end
+
+  ring_master u_ring (
+    .clk_ring  (clk_ring),
+    .in_data   (ring_in_data),
+    .in_valid  (ring_in_valid),
+    .out_data  (ring_out_data),
+    .out_valid (ring_out_valid)
+  );
+
+  // Run settings
+  string test_name = "";
+  int seed = 1;
+  real core_period = 0.8889;
+  bit setup_done = 1'b0;
+  Random random;
+  int core_high_ps = 444;
+  int core_low_ps = 445;
+  int offset_ps[5] = '{0, 0, 0, 0, 0};
+  bit [31:0] next_event = 0;
+  int timeouts_low = 0;
+  int timeouts_high = 0;
+  real watchdog_ns = 60000.0;
+
+  initial begin
+    test_mode = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_ring_n = 1'b0;
+    clk_core = 1'b0;
+    clk_rx = 1'b0;
+    clk_tx = 1'b0;
+    clk_ring = 1'b0;
+    clk_test = 1'b0;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("error_limit=%d", error_limit));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+
+    // Seed from the run's name and seed
+    begin
+      bit [63:0] mix;
+      mix = 64'(seed) * 64'h0000_0100_0000_01b3;
+      for (int i = 0; i < test_name.len(); i++) begin
+        mix = (mix ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
+      end
+      random = new(mix);
+      stimulus = new(mix ^ 64'h5bd1_e995_5bd1_e995);
+    end
+
+    board = new;
+    core_high_ps = int'(core_period * 1000.0 + 0.5) / 2;
+    core_low_ps = int'(core_period * 1000.0 + 0.5) - core_high_ps;
+    offset_ps[0] = random.range(0, core_high_ps + core_low_ps - 1);
+    offset_ps[1] = random.range(0, 2559);
+    offset_ps[2] = random.range(0, 1279);
+    offset_ps[3] = random.range(0, 9999);
+    offset_ps[4] = random.range(0, 4999);
+    $display("test %s, seed %0d, clk_core period %0d ps, phases %0d %0d %0d %0d %0d ps", test_name, seed,
+             core_high_ps + core_low_ps, offset_ps[0], offset_ps[1], offset_ps[2], offset_ps[3], offset_ps[4]);
+    setup_done = 1'b1;
+  end
+
+  // Clocks with random relative phases
+  initial begin
+    wait (setup_done);
+    #(offset_ps[0] * 1ps);
+    forever begin
+      clk_core = 1'b1;
+      #(core_high_ps * 1ps);
+      clk_core = 1'b0;
+      #(core_low_ps * 1ps);
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(offset_ps[1] * 1ps);
+    forever begin
+      clk_rx = 1'b1;
+      #1280ps;
+      clk_rx = 1'b0;
+      #1280ps;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(offset_ps[2] * 1ps);
+    forever begin
+      clk_tx = 1'b1;
+      #640ps;
+      clk_tx = 1'b0;
+      #640ps;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(offset_ps[3] * 1ps);
+    forever begin
+      clk_ring = 1'b1;
+      #5000ps;
+      clk_ring = 1'b0;
+      #5000ps;
+    end
+  end
+
+  initial begin
+    wait (setup_done);
+    #(offset_ps[4] * 1ps);
+    forever begin
+      clk_test = 1'b1;
+      #2500ps;
+      clk_test = 1'b0;
+      #2500ps;
+    end
+  end
+
+  // Watchdog
+  initial begin
+    wait (setup_done);
+    #(watchdog_ns * 1ns);
+    $display("ERROR %0.3f ns: watchdog, the run did not finish", $realtime);
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // Resets
+
+  task automatic release_all();
+    #50ns;
+    rst_ring_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_rx_n = 1'b1;
+    board.rx_reset_rise($realtime);
+    #3ns;
+    rst_core_n = 1'b1;
+    board.core_reset_rise($realtime);
+    #150ns;
+    u_ring.received.delete();
+    u_ring.tolerate = 1'b0;
+  endtask
+
+  task automatic pulse_core_reset(real length_ns);
+    $display("%0.3f ns: core reset for %0.1f ns", $realtime, length_ns);
+    rst_core_n = 1'b0;
+    board.core_reset_fall();
+    #(length_ns * 1ns);
+    rst_core_n = 1'b1;
+    board.core_reset_rise($realtime);
+  endtask
+
+  task automatic assert_rx_reset();
+    $display("%0.3f ns: receive reset asserted", $realtime);
+    rst_rx_n = 1'b0;
+    board.rx_reset_fall($realtime);
+  endtask
+
+  task automatic release_rx_reset();
+    $display("%0.3f ns: receive reset released", $realtime);
+    rst_rx_n = 1'b1;
+    board.rx_reset_rise($realtime);
+  endtask
+
+  task automatic pulse_tx_reset(real length_ns);
+    $display("%0.3f ns: transmit reset for %0.1f ns", $realtime, length_ns);
+    board.tx_reset();
+    rst_tx_n = 1'b0;
+    #(length_ns * 1ns);
+    rst_tx_n = 1'b1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register ring
+
+  task automatic ring_read(input bit [8:0] address, output bit [31:0] value);
+    bit rejected;
+    bit returned;
+    u_ring.access(1'b0, address, 32'h0, 4'd0, 1'b0, value, rejected, returned);
+    if (rejected) begin
+      board.error($sformatf("read of register %03h rejected", address));
+    end
+  endtask
+
+  task automatic ring_write(input bit [8:0] address, input bit [31:0] value);
+    bit [31:0] unused;
+    bit rejected;
+    bit returned;
+    u_ring.access(1'b1, address, value, 4'd0, 1'b0, unused, rejected, returned);
+    if (rejected) begin
+      board.error($sformatf("write of register %03h rejected", address));
+    end
+  endtask
+
+  task automatic expect_register(input bit [8:0] address, input bit [31:0] expected, input string name);
+    bit [31:0] value;
+    ring_read(address, value);
+    if (value != expected) begin
+      board.error($sformatf("register %s (%03h) is %08h, expected %08h", name, address, value, expected));
+    end
+  endtask
+
+  function automatic string outcome(bit returned, bit rejected);
+    if (!returned) begin
+      return "lost";
+    end
+    return rejected ? "rejected" : "served";
+  endfunction
+
+  task automatic write_expected(input bit [7:0] value);
+    board.mask_write_start(value);
+    ring_write(ADDR_EXPECTED, {24'h0, value});
+    board.mask_write_done($realtime + 300.0);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Traffic
+
+  function automatic int queued_blocks();
+    int longest;
+    longest = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (lane_queue[k].size() > longest) begin
+        longest = lane_queue[k].size();
+      end
+    end
+    return longest;
+  endfunction
+
+  // Last event of the run, sent by every lane after a control block
+  function automatic void put_final(int count = 1);
+    int counts[LANES];
+    stimulus.same_counts(count, counts);
+    for (int k = 0; k < LANES; k++) begin
+      stimulus.control(k);
+    end
+    stimulus.event_fragments(next_event, counts);
+    board.set_final(next_event);
+    next_event++;
+  endfunction
+
+  task automatic wait_lanes();
+    while (!stimulus.lanes_empty()) begin
+      @(negedge clk_rx);
+    end
+    repeat (4) @(negedge clk_rx);
+  endtask
+
+  task automatic wait_event(input bit [31:0] number, input real limit_ns);
+    realtime limit;
+    limit = $realtime + limit_ns;
+    while (!board.epoch.seen.exists(number) && $realtime < limit) begin
+      @(negedge clk_tx);
+    end
+    if (!board.epoch.seen.exists(number)) begin
+      board.error($sformatf("event %08h not sent within %0.1f ns", number, limit_ns));
+    end
+  endtask
+
+  task automatic wait_all_sent(input real limit_ns);
+    realtime limit;
+    limit = $realtime + limit_ns;
+    while ((!board.epoch.head_known || board.unseen_events() > 0) && $realtime < limit) begin
+      @(negedge clk_tx);
+    end
+    repeat (40) @(negedge clk_tx);
+  endtask
+
+  task automatic drain(input real limit_ns = 5000.0);
+    wait_lanes();
+    wait_all_sent(limit_ns);
+    board.check_complete();
+    board.check_leftovers();
+  endtask
+
+  // Start every run with one event of the same size on every lane, which fixes the first event
+  task automatic start_traffic(input bit [31:0] first_event);
+    int counts[LANES];
+    next_event = first_event;
+    stimulus.same_counts(3, counts);
+    stimulus.event_fragments(next_event, counts);
+    next_event++;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Checks at the end of a run
+
+  task automatic check_port_counters(input bit [7:0] lanes);
+    int low[PORT_COUNTERS];
+    int high[PORT_COUNTERS];
+    bit [31:0] value;
+    string names[PORT_COUNTERS];
+    names = '{"good", "crc_error", "framing_error", "header_error", "cut", "truncated", "late", "duplicate",
+              "window_drop", "missing_marked"};
+    for (int k = 0; k < LANES; k++) begin
+      if (!lanes[k]) begin
+        continue;
+      end
+      board.port_expectation(k, low, high);
+      for (int c = 0; c < PORT_COUNTERS; c++) begin
+        bit [15:0] offset;
+        ring_read(ADDR_PORT_COUNTERS + 9'(16 * k + c), value);
+        offset = value[15:0] - 16'(low[c]);
+        if (value[31:16] != 0 || int'(offset) > high[c] - low[c]) begin
+          board.error($sformatf("port %0d counter %s is %0d, expected %0d to %0d", k, names[c], value, low[c], high[c]));
+        end
+      end
+    end
+  endtask
+
+  task automatic check_registers();
+    bit [31:0] value;
+    bit [31:0] dispatched;
+    int unseen;
+    unseen = board.unseen_events();
+    dispatched = board.epoch.final_event - board.epoch.head + 1;
+    expect_register(ADDR_HEAD_EVENT, board.epoch.final_event + 1, "HEAD_EVENT");
+    expect_register(ADDR_DISPATCHED, dispatched, "DISPATCHED");
+    ring_read(ADDR_TIMEOUTS, value);
+    if (int'(value) < timeouts_low || int'(value) > timeouts_high) begin
+      board.error($sformatf("register TIMEOUTS is %0d, expected %0d to %0d", value, timeouts_low, timeouts_high));
+    end
+    for (int j = 0; j < LINKS; j++) begin
+      ring_read(ADDR_LINK_EVENTS + 9'(j), value);
+      if (int'(value) < board.epoch.link_events[j] || int'(value) > board.epoch.link_events[j] + unseen) begin
+        board.error($sformatf("register LINK%0d_EVENTS is %0d, expected %0d to %0d", j, value,
+                              board.epoch.link_events[j], board.epoch.link_events[j] + unseen));
+      end
+    end
+    ring_read(ADDR_STATUS, value);
+    if (value[8] != 1'b1 || value[22:16] != 7'(IDLE_FREE_PAGES) || value[31:23] != 0 || value[15:9] != 0) begin
+      board.error($sformatf("register STATUS is %08h: head valid %0d, %0d free pages (expected %0d)", value, value[8],
+                            value[22:16], IDLE_FREE_PAGES));
+    end
+    if (value[7:0] != 8'h00) begin
+      board.error($sformatf("register STATUS absent mask %02h at the end, expected 00", value[7:0]));
+    end
+  endtask
+
+  task automatic expect_absent(input bit [7:0] expected);
+    bit [31:0] value;
+    ring_read(ADDR_STATUS, value);
+    if (value[7:0] != expected) begin
+      board.error($sformatf("absent mask %02h, expected %02h", value[7:0], expected));
+    end
+  endtask
+
+  task automatic finish_run();
+    $display("%0.3f ns: %0d events checked, %0d errors", $realtime, board.checked_events, board.errors);
+    if (board.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  // Every lane at line rate, control blocks only as the format requires
+  task automatic test_workload();
+    int counts[LANES];
+    realtime start;
+    bit [31:0] first;
+    first = 32'(stimulus.random.next());
+    start_traffic(first);
+    start = $realtime;
+    while (stimulus.queued_min() < int'(6200.0 / RX_PERIOD)) begin
+      stimulus.spread_counts(29, 60, 6, 8, counts);
+      for (int k = 0; k < LANES; k++) begin
+        if (counts[k] != 0) begin
+          counts[k] = counts[k] < 29 ? 29 : counts[k] > 60 ? 60 : counts[k];
+        end
+        if (!stimulus.random.chance(2)) begin
+          stimulus.fragment(k, next_event, counts[k]);
+        end
+      end
+      next_event++;
+    end
+    put_final();
+    board.window_start = start + 1000.0;
+    board.window_end = start + 5000.0;
+    $display("workload: %0d events queued, measurement window from %0.1f ns to %0.1f ns", next_event - first,
+             board.window_start, board.window_end);
+    $display("FIGURE window_start_ns %0.1f", board.window_start);
+    $display("FIGURE window_end_ns %0.1f", board.window_end);
+    drain(8000.0);
+    $display("FIGURE throughput_gbps %0.2f", board.throughput_gbps());
+    $display("workload: link busy %0.1f%% and %0.1f%% of cycles", 100.0 * g_link[0].u_monitor.busy_cycles / g_link[0].u_monitor.cycles,
+             100.0 * g_link[1].u_monitor.busy_cycles / g_link[1].u_monitor.cycles);
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // One event at a time, the last fragment on a different lane each time
+  task automatic test_latency();
+    int counts[LANES];
+    int length[LANES];
+    int last;
+    int beats;
+    int longest;
+    start_traffic(32'(stimulus.random.next()));
+    wait_all_sent(2000.0);
+    board.measure_latency = 1'b1;
+    for (int i = 0; i < 48; i++) begin
+      stimulus.spread_counts(0, 24, 12, 20, counts);
+
+      // Last fragment on every lane, its last beat in every bank, and some empty
+      last = (i + i / LANES) % LANES;
+      if (i % 6 == 5) begin
+        counts[last] = 0;
+      end else begin
+        beats = (i % BANKS - board.lanes[last].stored_beats) % BANKS;
+        if (beats < 0) begin
+          beats += BANKS;
+        end
+        beats += 1 + BANKS * random.range(0, 1);
+        counts[last] = 2 * beats - 1 - random.range(0, beats > 1 ? 1 : 0);
+      end
+      longest = 0;
+      for (int k = 0; k < LANES; k++) begin
+        length[k] = counts[k] == 0 ? 1 : counts[k] + 2;
+        if (k != last && length[k] > longest) begin
+          longest = length[k];
+        end
+      end
+      for (int k = 0; k < LANES; k++) begin
+        if (k == last) begin
+          stimulus.control(k, longest - length[k] + random.range(4, 10));
+        end
+        stimulus.fragment(k, next_event, counts[k]);
+      end
+      wait_event(next_event, 2000.0);
+      #(random.range(1000, 30000) * 1ps);
+      next_event++;
+    end
+    board.set_final(next_event - 1);
+    drain();
+    $display("latency: %0d events, largest %0.3f ns, last fragment on lanes %08b, last beat in banks %08b",
+             board.latency_count, board.latency_max, board.latency_lanes, board.latency_banks);
+    if (board.latency_lanes != 8'hff || board.latency_banks != 8'hff) begin
+      board.error("the latency run did not end events on every lane and every bank");
+    end
+    $display("FIGURE latency_ns %0.3f", board.latency_max);
+    board.measure_latency = 1'b0;
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // A long event held on link 0 while short ones pass on link 1, then every page rewritten
+  task automatic test_order();
+    int counts[LANES];
+    bit [31:0] long_event;
+    start_traffic(32'(stimulus.random.next()));
+    wait_all_sent(2000.0);
+
+    g_link[0].u_monitor.ready_percent = 0;
+    long_event = next_event;
+    stimulus.same_counts(200, counts);
+    stimulus.event_fragments(next_event, counts);
+    next_event++;
+    for (int i = 0; i < 30; i++) begin
+      stimulus.spread_counts(0, 3, 1, 20, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    wait_lanes();
+    #600ns;
+    if (board.epoch.seen.exists(long_event)) begin
+      board.error("the long event was sent while its link was held");
+    end
+    $display("%0.3f ns: %0d short events sent while link 0 is held", $realtime, board.epoch.seen_count - 1);
+    g_link[0].u_monitor.ready_percent = 100;
+    wait_event(long_event, 3000.0);
+    if (board.epoch.seen_link.exists(long_event) && board.epoch.seen_link[long_event] != 0) begin
+      board.error("the long event did not go to link 0, the first idle link");
+    end
+
+    // Every page written at least twice, with back-pressure on both links
+    $display("%0.3f ns: back-pressure on both links from event %08h", $realtime, next_event);
+    g_link[0].u_monitor.ready_percent = 85;
+    g_link[1].u_monitor.ready_percent = 85;
+    for (int i = 0; i < 60; i++) begin
+      stimulus.spread_counts(10, 60, 4, 5, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+      for (int k = 0; k < LANES; k++) begin
+        stimulus.gap(k, 8);
+      end
+    end
+    put_final();
+    drain(8000.0);
+    g_link[0].u_monitor.ready_percent = 100;
+    g_link[1].u_monitor.ready_percent = 100;
+    check_registers();
+    check_port_counters(8'h81);
+  endtask
+
+  // A lane at the far edge of the window, a fragment outliving the timeout, and a sweep of late arrivals
+  task automatic test_window();
+    int counts[LANES];
+    bit [31:0] base;
+    int landed;
+    int dropped;
+    start_traffic(32'(stimulus.random.next()));
+    wait_all_sent(2000.0);
+
+    // Lane 5 waits at the far edge while both links are held
+    ring_write(ADDR_TIMEOUT, 32'h0);
+    base = next_event;
+    g_link[0].u_monitor.ready_percent = 0;
+    g_link[1].u_monitor.ready_percent = 0;
+    for (int i = 0; i < 4; i++) begin
+      stimulus.same_counts(i < 2 ? 20 : 1, counts);
+      stimulus.event_fragments(base + i, counts);
+    end
+    stimulus.control(5);
+    stimulus.fragment(5, base + SLOTS, 0);
+    stimulus.control(5, 4);
+    stimulus.fragment(5, base + SLOTS + 1, 0, ATTR_WINDOW_DROP);
+    for (int i = 4; i < SLOTS; i++) begin
+      stimulus.spread_counts(0, 1, 0, 30, counts);
+      stimulus.event_fragments(base + i, counts, 8'hdf);
+    end
+    wait_lanes();
+    #200ns;
+    $display("%0.3f ns: window full, releasing the links", $realtime);
+    g_link[0].u_monitor.ready_percent = 100;
+    g_link[1].u_monitor.ready_percent = 100;
+    wait_event(base + 1, 2000.0);
+    #100ns;
+    for (int i = SLOTS; i < SLOTS + 4; i++) begin
+      stimulus.same_counts(2, counts);
+      stimulus.event_fragments(base + i, counts, i < SLOTS + 2 ? 8'hdf : 8'hff);
+    end
+    next_event = base + SLOTS + 4;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // A long fragment still arriving when its event times out
+    $display("%0.3f ns: lane 7 fragment outlives the timeout of event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'h4);
+    stimulus.same_counts(2, counts);
+    stimulus.event_fragments(next_event, counts, 8'h7f);
+    stimulus.fragment(7, next_event, 200, ATTR_LATE);
+    next_event++;
+    wait_lanes();
+    #100ns;
+    timeouts_low += 1;
+    timeouts_high += 1;
+    for (int i = 0; i < 4; i++) begin
+      stimulus.same_counts(3, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 2000.0);
+
+    // Lane 7 arriving around the timeout of its event
+    $display("%0.3f ns: timeout sweep from event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'h1);
+    landed = 0;
+    dropped = 0;
+    for (int d = 0; d <= 24; d++) begin
+      bit [31:0] number;
+      int delay;
+      number = next_event;
+      delay = d < 24 ? d : 0;
+      stimulus.same_counts(0, counts);
+      stimulus.event_fragments(number, counts, 8'h7f);
+      stimulus.control(7, delay);
+      stimulus.fragment(7, number, 0, ATTR_RACY);
+      next_event++;
+      wait_event(number, 2000.0);
+      wait_lanes();
+      #(random.range(15000, 25000) * 1ps);
+      if (board.epoch.seen_present.exists(number) && board.epoch.seen_present[number][7]) begin
+        landed++;
+      end else begin
+        dropped++;
+      end
+    end
+    $display("%0.3f ns: timeout sweep, lane 7 landed in %0d events and was dropped as late in %0d", $realtime, landed, dropped);
+    if (landed == 0 || dropped == 0) begin
+      board.error("the timeout sweep did not reach both outcomes");
+    end
+    timeouts_high += 25;
+
+    // The slots of the sweep come round again with lane 7 arriving last
+    $display("%0.3f ns: slots of the sweep reused from event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'h0);
+    stimulus.control(7, 12);
+    for (int i = 0; i < SLOTS + 4; i++) begin
+      stimulus.same_counts(0, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+      for (int k = 0; k < LANES; k++) begin
+        stimulus.control(k);
+      end
+    end
+    put_final();
+    drain();
+    check_registers();
+    check_port_counters(8'ha0);
+  endtask
+
+  // Short fragments at full load, then events of 320 and 80 output beats in turn
+  task automatic test_short();
+    int counts[LANES];
+    realtime start;
+    bit [31:0] big;
+    int busy[LINKS];
+    int cycles[LINKS];
+    real share[LINKS];
+    start_traffic(32'(stimulus.random.next()));
+    start = $realtime;
+    for (int i = 0; i < 330; i++) begin
+      stimulus.same_counts(1, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    board.window_start = start + 200.0;
+    board.window_end = start + 2400.0;
+    wait_lanes();
+    wait_all_sent(3000.0);
+    $display("%0.3f ns: short fragments, %0.2f Gb/s accepted", $realtime, board.throughput_gbps());
+
+    big = next_event;
+    for (int i = 0; i < 20; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (i % 2 == 0) begin
+          counts[k] = k < 6 ? 79 : 78;
+        end else begin
+          counts[k] = k < 6 ? 19 : 18;
+        end
+      end
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+
+    // Both links must stay busy once the first event is out
+    wait_event(big, 2000.0);
+    #300ns;
+    busy[0] = g_link[0].u_monitor.busy_cycles;
+    busy[1] = g_link[1].u_monitor.busy_cycles;
+    cycles[0] = g_link[0].u_monitor.cycles;
+    cycles[1] = g_link[1].u_monitor.cycles;
+    while (queued_blocks() > 130) begin
+      @(negedge clk_rx);
+    end
+    share[0] = 100.0 * real'(g_link[0].u_monitor.busy_cycles - busy[0]) / real'(g_link[0].u_monitor.cycles - cycles[0]);
+    share[1] = 100.0 * real'(g_link[1].u_monitor.busy_cycles - busy[1]) / real'(g_link[1].u_monitor.cycles - cycles[1]);
+    $display("%0.3f ns: 320 and 80 beat events, links busy %0.1f%% and %0.1f%%", $realtime, share[0], share[1]);
+    if (share[0] + share[1] < 190.0) begin
+      board.error($sformatf("links busy %0.1f%% and %0.1f%% with events of 320 and 80 beats at full input rate", share[0], share[1]));
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // The same size on every lane, so every port writes the same bank at once
+    big = next_event;
+    for (int i = 0; i < 12; i++) begin
+      stimulus.same_counts(90, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    wait_event(big, 2000.0);
+    #300ns;
+    busy[0] = g_link[0].u_monitor.busy_cycles;
+    busy[1] = g_link[1].u_monitor.busy_cycles;
+    cycles[0] = g_link[0].u_monitor.cycles;
+    cycles[1] = g_link[1].u_monitor.cycles;
+    while (queued_blocks() > 100) begin
+      @(negedge clk_rx);
+    end
+    share[0] = 100.0 * real'(g_link[0].u_monitor.busy_cycles - busy[0]) / real'(g_link[0].u_monitor.cycles - cycles[0]);
+    share[1] = 100.0 * real'(g_link[1].u_monitor.busy_cycles - busy[1]) / real'(g_link[1].u_monitor.cycles - cycles[1]);
+    $display("%0.3f ns: equal sizes on every lane, links busy %0.1f%% and %0.1f%%", $realtime, share[0], share[1]);
+    if (share[0] + share[1] < 170.0) begin
+      board.error($sformatf("links busy %0.1f%% and %0.1f%% with equal sizes on every lane at full input rate", share[0], share[1]));
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // Tiny fragments, with empty ones back to back after a longer one
+    $display("%0.3f ns: tiny fragments from event %08h", $realtime, next_event);
+    for (int i = 0; i < 200; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        int sizes[4];
+        sizes = '{0, 1, 2, 4};
+        stimulus.fragment(k, next_event, sizes[stimulus.random.range(0, 3)]);
+      end
+      next_event++;
+    end
+    put_final();
+    drain();
+    check_registers();
+    check_port_counters(8'h41);
+  endtask
+
+  // A lane stopped and resumed, and the absent mark cleared by late and duplicate fragments
+  task automatic test_lane_stop();
+    int counts[LANES];
+    bit [31:0] stop;
+    bit [31:0] event_q;
+    int stopped_blocks;
+    start_traffic(32'(stimulus.random.next()));
+
+    // The timeout outlasts the gap between two events on every lane, about 80 ns
+    ring_write(ADDR_TIMEOUT, 32'd16);
+
+    // Lane 3 stops for 20 events and comes back 4 events ahead
+    $display("%0.3f ns: lane 3 stops", $realtime);
+    for (int i = 0; i < 8; i++) begin
+      stimulus.spread_counts(8, 30, 0, 0, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    stop = next_event;
+    stopped_blocks = 0;
+    for (int i = 0; i < 20; i++) begin
+      stimulus.spread_counts(8, 30, 0, 0, counts);
+      stimulus.event_fragments(next_event, counts, 8'hf7);
+      stopped_blocks += counts[0] + 2;
+      next_event++;
+    end
+    stimulus.control(3, lane_queue[0].size() - lane_queue[3].size());
+    for (int i = 0; i < 14; i++) begin
+      stimulus.spread_counts(8, 30, 0, 0, counts);
+      stimulus.event_fragments(next_event, counts, 8'hf7);
+      if (i < 10) begin
+        stimulus.fragment(3, next_event + 4, counts[3], i == 0 ? ATTR_MARKS : 0);
+      end
+      next_event++;
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    timeouts_low += 1;
+    timeouts_high += 1;
+
+    // Lane 6 misses an event and times out
+    $display("%0.3f ns: lane 6 misses event %08h", $realtime, next_event);
+    event_q = next_event - 1;
+    stimulus.same_counts(4, counts);
+    stimulus.event_fragments(event_q + 1, counts, 8'hbf);
+    wait_lanes();
+    wait_event(event_q + 1, 2000.0);
+    stimulus.event_fragments(event_q + 2, counts, 8'hbf);
+    stimulus.event_fragments(event_q + 3, counts, 8'hbf);
+    wait_lanes();
+    wait_event(event_q + 3, 2000.0);
+    expect_absent(8'h40);
+
+    // A late fragment clears the absent mark
+    $display("%0.3f ns: lane 6 sends a late fragment", $realtime);
+    stimulus.fragment(6, event_q + 1, 4, ATTR_LATE);
+    wait_lanes();
+    #100ns;
+    expect_absent(8'h00);
+
+    // So the next event waits for lane 6 again
+    stimulus.event_fragments(event_q + 4, counts, 8'hbf);
+    wait_lanes();
+    wait_event(event_q + 4, 2000.0);
+    expect_absent(8'h40);
+
+    // A duplicate clears it too
+    $display("%0.3f ns: lane 6 sends a duplicate", $realtime);
+    stimulus.fragment(6, event_q - 0, 4);
+    wait_lanes();
+    #100ns;
+    expect_absent(8'h00);
+
+    stimulus.fragment(6, event_q + 6, 4, ATTR_MARKS);
+    wait_lanes();
+    #100ns;
+    stimulus.event_fragments(event_q + 5, counts, 8'hbf);
+    stimulus.event_fragments(event_q + 6, counts, 8'hbf);
+    next_event = event_q + 7;
+    timeouts_low += 2;
+    timeouts_high += 2;
+    board.set_final(event_q + 6);
+    drain();
+    check_registers();
+    check_port_counters(8'h48);
+  endtask
+
+  // Core reset in mid-traffic, across both event-number boundaries
+  task automatic test_reset_core();
+    int counts[LANES];
+    int partial;
+    bit [31:0] head;
+    bit [31:0] value;
+    bit rejected;
+    bit returned;
+    realtime start;
+    realtime last_word;
+    start_traffic(32'h7fff_fffa);
+    for (int i = 0; i < 12; i++) begin
+      stimulus.spread_counts(2, 20, 3, 10, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    board.set_final(next_event - 1);
+    drain();
+    check_port_counters(8'h01);
+    ring_write(ADDR_PRIORITY, 32'h0000_aaaa);
+    ring_write(ADDR_TIMEOUT, 32'h0000_0300);
+
+    // Two long events, the reset in the middle of the second
+    stimulus.align_lanes(1);
+    start = $realtime;
+    stimulus.same_counts(120, counts);
+    stimulus.event_fragments(next_event, counts);
+    stimulus.event_fragments(next_event + 1, counts);
+    stimulus.align_lanes(20);
+    head = 32'hffff_fffd;
+    stimulus.fragment(0, head, 0);
+    for (int k = 1; k < LANES; k++) begin
+      stimulus.control(k, 10);
+      stimulus.fragment(k, k == 5 ? head + 3 : head, 2);
+    end
+    for (int i = 1; i <= 6; i++) begin
+      stimulus.same_counts(2, counts);
+      stimulus.event_fragments(head + i, counts, i <= 3 ? 8'hdf : 8'hff);
+    end
+    next_event = head + 7;
+    #((start + 183.0 * RX_PERIOD - $realtime) * 1ns);
+    $display("%0.3f ns: core reset", $realtime);
+    rst_core_n = 1'b0;
+    board.core_reset_fall();
+    #25ns;
+
+    // A ring frame in the first ring cycle after the reset
+    @(negedge clk_ring);
+    #1ns;
+    rst_core_n = 1'b1;
+    board.core_reset_rise($realtime);
+    board.set_final(head + 6);
+    u_ring.tolerate = 1'b1;
+    partial = u_ring.partial_frames;
+    u_ring.access(1'b1, ADDR_TIMEOUT, 32'h0000_0500, 4'd0, 1'b0, value, rejected, returned, 1'b1);
+    u_ring.tolerate = 1'b0;
+    $display("%0.3f ns: ring write in the first cycle after the core reset: %s", $realtime, outcome(returned, rejected));
+    if (u_ring.partial_frames != partial || u_ring.received.size() != 0) begin
+      board.error("the ring sent a broken or extra frame after the core reset");
+    end
+    drain();
+    ring_read(ADDR_TIMEOUT, value);
+    if (value != ((returned && !rejected) ? 32'h500 : 32'h400)) begin
+      board.error($sformatf("TIMEOUT is %08h after the core reset", value));
+    end
+    expect_register(ADDR_PRIORITY, 32'h0, "PRIORITY");
+    expect_register(ADDR_EXPECTED, EXPECTED_RESET, "EXPECTED");
+
+    // The first event after the reset must not wait for a timeout
+    if (board.epoch.head != head) begin
+      board.error($sformatf("first event after the core reset is %08h, expected %08h", board.epoch.head, head));
+    end
+    last_word = 0;
+    for (int k = 0; k < LANES; k++) begin
+      foreach (board.epoch.fragments[k][i]) begin
+        if (board.epoch.fragments[k][i].number == head && board.epoch.fragments[k][i].last_time > last_word) begin
+          last_word = board.epoch.fragments[k][i].last_time;
+        end
+      end
+    end
+    if (!board.epoch.seen_time.exists(head) || board.epoch.seen_time[head] - last_word > 300.0) begin
+      board.error("the first event after the core reset waited");
+    end
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // Receive reset in mid-fragment, and header errors that force a resynchronisation
+  task automatic test_reset_lane();
+    int counts[LANES];
+    bit [31:0] base;
+    realtime start;
+    start_traffic(32'(stimulus.random.next()));
+
+    // A flipped word count on lane 2 and a flipped empty header on lane 4
+    for (int i = 0; i < 3; i++) begin
+      stimulus.same_counts(6, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    stimulus.align_lanes(1);
+    base = next_event;
+    stimulus.same_counts(6, counts);
+    stimulus.event_fragments(base, counts, 8'heb);
+    stimulus.fragment(2, base, 6, 0, FAULT_FLIP, 0, 14 + random.range(0, 9));
+    stimulus.fragment(4, base, 0, 0, FAULT_FLIP, 0, random.range(8, 63));
+    stimulus.event_fragments(base + 1, counts);
+    stimulus.event_fragments(base + 2, counts, 8'heb);
+    stimulus.control(2);
+    stimulus.control(4);
+    stimulus.event_fragments(base + 2, counts, 8'h14);
+    stimulus.event_fragments(base + 3, counts);
+    next_event = base + 4;
+    wait_lanes();
+    wait_event(base + 3, 2000.0);
+
+    // Receive reset from the middle of one fragment to the middle of the next
+    stimulus.align_lanes(1);
+    start = $realtime;
+    stimulus.same_counts(100, counts);
+    stimulus.event_fragments(next_event, counts);
+    stimulus.event_fragments(next_event + 1, counts);
+    stimulus.event_fragments(next_event + 2, counts);
+    for (int k = 0; k < LANES; k++) begin
+      stimulus.control(k);
+    end
+    stimulus.event_fragments(next_event + 3, counts);
+    next_event += 4;
+    #((start + 50.0 * RX_PERIOD - $realtime) * 1ns);
+    assert_rx_reset();
+    #((start + 150.0 * RX_PERIOD - $realtime) * 1ns);
+    release_rx_reset();
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // A header in the first cycle after the reset is discarded while the lane hunts
+    assert_rx_reset();
+    #30ns;
+    @(posedge clk_rx);
+    #200ps;
+    stimulus.same_counts(2, counts);
+    stimulus.event_fragments(next_event, counts);
+    @(negedge clk_rx);
+    #200ps;
+    release_rx_reset();
+    for (int k = 0; k < LANES; k++) begin
+      stimulus.control(k, 4);
+    end
+    next_event++;
+    put_final();
+    drain();
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // Transmit and ring resets in mid-traffic
+  task automatic test_reset_link();
+    int counts[LANES];
+    int partial;
+    bit [31:0] value;
+    bit rejected;
+    bit returned;
+    start_traffic(32'(stimulus.random.next()));
+
+    // Transmit reset while both links are busy
+    $display("%0.3f ns: traffic for the transmit reset", $realtime);
+    for (int i = 0; i < 12; i++) begin
+      stimulus.spread_counts(40, 70, 2, 0, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    #900ns;
+    pulse_tx_reset(20.0 + random.range(0, 10));
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // Ring reset in the middle of a frame, then a frame in the first cycle after it
+    ring_write(ADDR_PRIORITY, 32'h0000_1234);
+    ring_write(ADDR_TIMEOUT, 32'h0000_0222);
+    for (int i = 0; i < 10; i++) begin
+      stimulus.spread_counts(10, 40, 2, 10, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    u_ring.tolerate = 1'b1;
+    fork
+      u_ring.access(1'b0, ADDR_ID, 32'h0, 4'd0, 1'b0, value, rejected, returned);
+      begin
+        repeat (2) @(posedge clk_ring);
+        #3ns;
+        $display("%0.3f ns: ring reset in the middle of a frame", $realtime);
+        rst_ring_n = 1'b0;
+        #35ns;
+        rst_ring_n = 1'b1;
+      end
+    join
+    wait (!u_ring.busy);
+    $display("%0.3f ns: ring reset before a frame", $realtime);
+    rst_ring_n = 1'b0;
+    #25ns;
+    @(negedge clk_ring);
+    #1ns;
+    rst_ring_n = 1'b1;
+    partial = u_ring.partial_frames;
+    u_ring.access(1'b1, ADDR_PRIORITY, 32'h0000_4321, 4'd0, 1'b0, value, rejected, returned, 1'b1);
+    u_ring.tolerate = 1'b0;
+    if (u_ring.partial_frames != partial || u_ring.received.size() != 0) begin
+      board.error("the ring sent a broken or extra frame after the ring reset");
+    end
+    $display("%0.3f ns: ring write in the first cycle after the ring reset: %s", $realtime, outcome(returned, rejected));
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_TIMEOUT, 32'h0000_0222, "TIMEOUT");
+    expect_register(ADDR_PRIORITY, (returned && !rejected) ? 32'h4321 : 32'h1234, "PRIORITY");
+    put_final();
+    drain();
+    check_registers();
+    check_port_counters(8'h11);
+  endtask
+
+  // Bit errors, framing errors, duplicates, truncation, and lanes that never deliver
+  task automatic test_errors();
+    int counts[LANES];
+    bit pending[LANES];
+    int faults;
+    bit [31:0] first;
+    int late_counts[12];
+    start_traffic(32'(stimulus.random.next()));
+
+    // Single faults on random lanes
+    faults = 0;
+    for (int i = 0; i < 40; i++) begin
+      stimulus.spread_counts(0, 24, 4, 15, counts);
+      for (int k = 0; k < LANES; k++) begin
+        int kind;
+        kind = stimulus.random.chance(14) ? stimulus.random.range(0, 11) : -1;
+        if (kind >= 0) begin
+          faults++;
+        end
+
+        // Header, empty header, payload, trailer, bad sync, control inside, wrong source, framing between
+        // fragments, stopped fragment, duplicate, older number
+        case (kind)
+          0: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_FLIP, 0, stimulus.random.range(0, 63));
+          1: stimulus.fragment(k, next_event, 0, 0, FAULT_FLIP, 0, stimulus.random.range(0, 63));
+          2: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_FLIP, stimulus.random.range(1, counts[k] + 1),
+                               stimulus.random.range(0, 63));
+          3: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_FLIP, counts[k] + 2, stimulus.random.range(0, 31));
+          4: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_FLIP, counts[k] + 2, stimulus.random.range(32, 63));
+          5: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_SYNC, stimulus.random.range(0, counts[k] + 2),
+                               stimulus.random.chance(50) ? 0 : 3);
+          6: stimulus.fragment(k, next_event, counts[k] + 1, 0, FAULT_SYNC, stimulus.random.range(1, counts[k] + 2), 2);
+          7: stimulus.fragment(k, next_event, counts[k], 0, FAULT_NONE, 0, 0, (k + stimulus.random.range(1, 7)) % LANES);
+          8: begin
+            stimulus.block(k, 1'b1, stimulus.random.chance(50) ? 2'b00 : 2'b11, stimulus.random.next(), 0);
+            stimulus.fragment(k, next_event, counts[k]);
+          end
+          9: begin
+            stimulus.fragment(k, next_event, counts[k] + 2, 0, FAULT_STOP, stimulus.random.range(1, counts[k] + 2));
+            stimulus.control(k);
+          end
+          10: begin
+            stimulus.fragment(k, next_event, counts[k]);
+            stimulus.fragment(k, next_event, counts[k] + 1);
+          end
+          11: begin
+            stimulus.fragment(k, next_event, counts[k]);
+            stimulus.fragment(k, next_event - 2, 1);
+          end
+          default: stimulus.fragment(k, next_event, counts[k]);
+        endcase
+
+        // Resynchronise at once, or after losing one more fragment
+        if (pending[k]) begin
+          stimulus.control(k);
+          pending[k] = 1'b0;
+        end
+        if (kind >= 0 && kind <= 8) begin
+          if (stimulus.random.chance(60)) begin
+            stimulus.control(k);
+          end else begin
+            pending[k] = 1'b1;
+          end
+        end
+      end
+      next_event++;
+    end
+    for (int k = 0; k < LANES; k++) begin
+      stimulus.control(k);
+    end
+    $display("errors: %0d faults in 40 events", faults);
+    put_final();
+    drain();
+
+    // Page exhaustion truncates while both links are held
+    $display("%0.3f ns: page exhaustion from event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'h0);
+    g_link[0].u_monitor.ready_percent = 0;
+    g_link[1].u_monitor.ready_percent = 0;
+    for (int i = 0; i < 7; i++) begin
+      stimulus.same_counts(120, counts);
+      stimulus.event_fragments(next_event, counts, 8'hff, ATTR_TRUNCATE);
+      next_event++;
+    end
+    wait_lanes();
+    #300ns;
+    g_link[0].u_monitor.ready_percent = 100;
+    g_link[1].u_monitor.ready_percent = 100;
+    wait_event(next_event - 1, 4000.0);
+    put_final();
+    drain();
+
+    // Lane 2 fails every CRC for more than the buffer: one timeout, and its pages come back
+    $display("%0.3f ns: lane 2 fails every CRC from event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'd16);
+    stimulus.align_lanes(1);
+    first = next_event;
+    while (stimulus.queued_min() < int'(6000.0 / RX_PERIOD)) begin
+      stimulus.spread_counts(20, 80, 3, 0, counts);
+      stimulus.event_fragments(next_event, counts, 8'hfb);
+      for (int k = 0; k < LANES; k++) begin
+        if (k != 2) begin
+          stimulus.gap(k, counts[k] / 3);
+        end
+      end
+      next_event++;
+      while (lane_queue[2].size() < lane_queue[0].size()) begin
+        stimulus.fragment(2, first, 200, 0, FAULT_FLIP, stimulus.random.range(1, 200), stimulus.random.range(0, 63));
+        first++;
+      end
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    ring_write(ADDR_TIMEOUT, 32'h0);
+    stimulus.fragment(2, next_event, 2);
+    wait_lanes();
+    #100ns;
+    stimulus.same_counts(2, counts);
+    stimulus.event_fragments(next_event, counts, 8'hfb);
+    next_event++;
+    timeouts_low += 1;
+    timeouts_high += 1;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // Lane 3 out of the mask and always late
+    $display("%0.3f ns: lane 3 late from event %08h", $realtime, next_event);
+    write_expected(8'hf7);
+    stimulus.align_lanes(1);
+    for (int i = 0; i < 12; i++) begin
+      stimulus.spread_counts(20, 60, 3, 0, counts);
+      stimulus.event_fragments(next_event + i, counts, 8'hf7);
+      late_counts[i] = counts[3];
+    end
+    stimulus.control(3, lane_queue[0].size() / 2);
+    for (int i = 0; i < 12; i++) begin
+      stimulus.fragment(3, next_event + i, late_counts[i], ATTR_LATE);
+    end
+    next_event += 12;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    #200ns;
+    write_expected(8'hff);
+    put_final();
+    drain();
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // Registers, ring forwarding, and configuration written while traffic runs
+  task automatic test_config();
+    int counts[LANES];
+    bit [31:0] value;
+    bit [31:0] previous;
+    bit rejected;
+    bit returned;
+    bit [15:0] priority_value;
+    bit [8:0] unmapped[9];
+
+    // Reset values
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    expect_register(ADDR_EXPECTED, EXPECTED_RESET, "EXPECTED");
+    expect_register(ADDR_TIMEOUT, TIMEOUT_RESET, "TIMEOUT");
+    expect_register(ADDR_PRIORITY, 32'h0, "PRIORITY");
+    expect_register(ADDR_STATUS, {9'h0, 7'(IDLE_FREE_PAGES), 16'h0000}, "STATUS");
+    expect_register(ADDR_DISPATCHED, 32'h0, "DISPATCHED");
+    expect_register(ADDR_TIMEOUTS, 32'h0, "TIMEOUTS");
+    expect_register(ADDR_LINK_EVENTS, 32'h0, "LINK0_EVENTS");
+    expect_register(ADDR_LINK_EVENTS + 1, 32'h0, "LINK1_EVENTS");
+    expect_register(ADDR_PORT_COUNTERS + 9'd16 * 3 + 9'd0, 32'h0, "port 3 good");
+
+    // Field widths, read-only and unmapped addresses
+    ring_write(ADDR_EXPECTED, 32'hffff_ff5a);
+    expect_register(ADDR_EXPECTED, 32'h0000_005a, "EXPECTED");
+    ring_write(ADDR_EXPECTED, 32'h0000_00ff);
+    ring_write(ADDR_TIMEOUT, 32'habcd_1234);
+    expect_register(ADDR_TIMEOUT, 32'h0000_1234, "TIMEOUT");
+    ring_write(ADDR_PRIORITY, 32'hffff_9c63);
+    expect_register(ADDR_PRIORITY, 32'h0000_9c63, "PRIORITY");
+    ring_write(ADDR_ID, 32'h1234_5678);
+    expect_register(ADDR_ID, ID_VALUE, "ID");
+    ring_write(ADDR_DISPATCHED, 32'h0000_0077);
+    expect_register(ADDR_DISPATCHED, 32'h0, "DISPATCHED");
+    ring_write(ADDR_PORT_COUNTERS + 9'd16 * 2 + 9'd1, 32'h0000_0005);
+    expect_register(ADDR_PORT_COUNTERS + 9'd16 * 2 + 9'd1, 32'h0, "port 2 crc_error");
+    ring_write(9'h0aa, 32'h5555_5555);
+    unmapped = '{9'h00a, 9'h03f, 9'h04a, 9'h04f, 9'h0aa, 9'h0bf, 9'h0c0, 9'h100, 9'h1ff};
+    foreach (unmapped[i]) begin
+      expect_register(unmapped[i], 32'h0, $sformatf("unmapped %03h", unmapped[i]));
+    end
+
+    // Frames for other slices pass through, and done frames pass unchanged
+    for (int hop = 1; hop < 16; hop += 7) begin
+      u_ring.access(1'b1, ADDR_EXPECTED, 32'h0000_0011, 4'(hop), 1'b0, value, rejected, returned);
+      u_ring.access(1'b0, ADDR_ID, 32'hdead_beef, 4'(hop), 1'b0, value, rejected, returned);
+    end
+    u_ring.access(1'b1, ADDR_EXPECTED, 32'h0000_0022, 4'd0, 1'b1, value, rejected, returned);
+    u_ring.access(1'b0, ADDR_ID, 32'h0bad_cafe, 4'd3, 1'b1, value, rejected, returned);
+    expect_register(ADDR_EXPECTED, 32'h0000_00ff, "EXPECTED");
+
+    // Traffic with priority and timeout writes and counter reads
+    $display("%0.3f ns: traffic with configuration writes", $realtime);
+    ring_write(ADDR_TIMEOUT, 32'h0000_0400);
+    start_traffic(32'(stimulus.random.next()));
+    for (int i = 0; i < 30; i++) begin
+      stimulus.spread_counts(4, 50, 6, 10, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+    previous = 0;
+    for (int i = 0; i < 6; i++) begin
+      priority_value = 16'(32'(stimulus.random.next()));
+      ring_write(ADDR_PRIORITY, {16'h0, priority_value});
+      ring_write(ADDR_TIMEOUT, 32'(stimulus.random.range(256, 65535)));
+      ring_read(ADDR_PORT_COUNTERS, value);
+      if (value < previous) begin
+        board.error($sformatf("port 0 good counter went back from %0d to %0d", previous, value));
+      end
+      previous = value;
+    end
+    expect_register(ADDR_PRIORITY, {16'h0, priority_value}, "PRIORITY");
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // Lane 7 leaves the mask and comes back while traffic runs
+    $display("%0.3f ns: lane 7 leaves the expected mask", $realtime);
+    for (int i = 0; i < 24; i++) begin
+      stimulus.spread_counts(4, 30, 0, 0, counts);
+      stimulus.event_fragments(next_event, counts, 8'h7f);
+      stimulus.fragment(7, next_event, counts[7], ATTR_RACY | ATTR_MARKS);
+      next_event++;
+    end
+    #300ns;
+    write_expected(8'h7f);
+    #500ns;
+    write_expected(8'hff);
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    #200ns;
+    ring_write(ADDR_PRIORITY, 32'h0000_e4e4);
+    put_final();
+    drain();
+    expect_register(ADDR_PRIORITY, 32'h0000_e4e4, "PRIORITY");
+    check_registers();
+    check_port_counters(8'h81);
+  endtask
+
+  // Directed stimulus and expected output from the reference model
+  task automatic test_vectors();
+    logic [543:0] lanes_file[0:8191];
+    logic [131:0] events_file[0:8191];
+    logic [43:0] registers_file[0:511];
+    int cycles;
+    int beats;
+    int registers;
+    bit [31:0] first_number;
+    bit [31:0] final_number;
+    bit [127:0] expected_beats[$];
+    int index;
+    int compared;
+
+    $readmemh("tests/cases/evb_vectors_lanes.hex", lanes_file);
+    $readmemh("tests/cases/evb_vectors_events.hex", events_file);
+    $readmemh("tests/cases/evb_vectors_registers.hex", registers_file);
+    cycles = int'(lanes_file[0][31:0]);
+    beats = int'(events_file[0][31:0]);
+    registers = int'(registers_file[0][31:0]);
+    $display("vectors: %0d lane cycles, %0d output beats, %0d register values", cycles, beats, registers);
+    if (cycles == 0 || beats == 0 || registers == 0) begin
+      board.error("vector files are empty or missing");
+      return;
+    end
+    first_number = events_file[1][63:32];
+    final_number = first_number;
+    for (int i = 1; i <= beats; i++) begin
+      if (events_file[i][128]) begin
+        final_number = events_file[i][63:32];
+      end
+    end
+
+    // Drive every lane in step
+    for (int i = 1; i <= cycles; i++) begin
+      for (int k = 0; k < LANES; k++) begin
+        logic [67:0] lane;
+        lane = lanes_file[i][68*k+:68];
+        stimulus.block(k, lane[66], lane[65:64], lane[63:0], 0);
+      end
+    end
+    board.set_final(final_number);
+    drain();
+
+    // Compare each expected event with the one sent
+    index = 1;
+    compared = 0;
+    while (index <= beats) begin
+      bit [31:0] number;
+      expected_beats.delete();
+      number = events_file[index][63:32];
+      do begin
+        expected_beats.push_back(events_file[index][127:0]);
+        index++;
+      end while (index <= beats && !events_file[index][128]);
+      if (!board.epoch.seen_beats.exists(number)) begin
+        board.error($sformatf("vectors: event %08h not sent", number));
+      end else begin
+        bit same;
+        same = board.epoch.seen_beats[number].size() == expected_beats.size();
+        foreach (expected_beats[i]) begin
+          if (same && board.epoch.seen_beats[number][i] != expected_beats[i]) begin
+            same = 1'b0;
+          end
+        end
+        if (!same) begin
+          board.error($sformatf("vectors: event %08h differs from the model", number));
+        end
+      end
+      compared++;
+    end
+    if (compared != board.epoch.seen_count) begin
+      board.error($sformatf("vectors: %0d events sent, the model expects %0d", board.epoch.seen_count, compared));
+    end
+    $display("vectors: %0d events compared with the model", compared);
+
+    // Registers and counters from the model
+    for (int i = 1; i <= registers; i++) begin
+      expect_register(registers_file[i][40:32], registers_file[i][31:0], $sformatf("%03h", registers_file[i][40:32]));
+    end
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sequence
+
+  initial begin
+    wait (setup_done);
+    release_all();
+    $display("%0.3f ns: out of reset, running %s", $realtime, test_name);
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "order": test_order();
+      "window": test_window();
+      "short": test_short();
+      "lane_stop": test_lane_stop();
+      "reset_core": test_reset_core();
+      "reset_lane": test_reset_lane();
+      "reset_link": test_reset_link();
+      "errors": test_errors();
+      "config": test_config();
+      "vectors": test_vectors();
+      default: board.error($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
