@@ -45,6 +45,8 @@ module in_port
 
   localparam logic [31:0] MISSING_DESCRIPTOR = 32'h0000_0400;
   localparam int OUTSTANDING_BITS = SLOT_BITS + 1;
+  localparam logic [4:0] FIRST_BEAT = 5'(PORT % BANKS);
+  localparam logic [2:0] STALL_LIMIT = 3'd2;
 
   typedef enum logic [2:0] {
     JUDGE_IDLE,
@@ -119,6 +121,8 @@ module in_port
   logic [4:0]            judged_beat;
   logic [COUNT_BITS-1:0] judged_count;
   logic                  judged_truncated;
+  logic [1:0]            judged_wait;
+  logic [1:0]            judged_wait_next;
   logic                  uses_write_event;
 
   // Window state
@@ -148,8 +152,27 @@ module in_port
 
   assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty) | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
 
-  // A judged entry stays in the lane FIFO while another one is queued, unless the one being checked waits
-  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full & ~(judging_entry & queued_valid & ~judged_waiting);
+  // A judged entry stays in the lane FIFO while another one is queued, but only for a few cycles
+  // The lane cannot be stalled, and a FIFO overflow would lose every fragment up to the next control block. Once a
+  // judged entry has waited STALL_LIMIT cycles, judged entries are dropped and counted as window drops until the
+  // queued one moves on.
+  logic                  holding;
+  logic                  stall_expired;
+  logic [2:0]            stall_count;
+
+  assign holding = fifo_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid;
+  assign stall_expired = (stall_count == STALL_LIMIT);
+  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full & ~(judging_entry & queued_valid & ~stall_expired);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stall_count <= '0;
+    end else if (!queued_valid) begin
+      stall_count <= '0;
+    end else if (holding && !stall_expired) begin
+      stall_count <= stall_count + 3'd1;
+    end
+  end
 
   // Act on the entry
   logic take_head;
@@ -182,8 +205,8 @@ module in_port
 
   assign fragment_closed = take_end | (take_head & entry_empty) | cut;
   assign judge_good = (take_head & entry_empty) | (take_end & entry_word[0]);
-  assign judge_load = judge_good & ~judged_waiting;
-  assign judge_drop = judge_good & judged_waiting;
+  assign judge_load = judge_good & ~judged_waiting & ~queued_valid;
+  assign judge_drop = judge_good & (judged_waiting | queued_valid);
 
   // Track the page position
   // The last beat of a page is written only once the next page is linked. A fragment that ends on a page boundary
@@ -202,9 +225,10 @@ module in_port
       next_valid <= 1'b0;
       current_beat <= '0;
     end else begin
+      // Start each port on its own bank, so that lanes sending in step do not queue on one bank
       if (alloc_grant && !page_valid) begin
         page_valid <= 1'b1;
-        current_beat <= '0;
+        current_beat <= FIRST_BEAT;
       end else if (alloc_grant) begin
         next_valid <= 1'b1;
       end
@@ -320,10 +344,15 @@ module in_port
   logic                  end_truncated;
   logic [COUNT_BITS-1:0] stored_count;
   logic                  transfer;
+  logic                  queued_drop;
 
   assign end_truncated = fragment_truncated | beat_lost;
   assign stored_count = (fragment_beats == '0) ? '0 : {fragment_beats[COUNT_BITS-2:0] - 1'b1, 1'b1};
   assign queued_wait_next = (dequeue && (queued_wait != 2'd0)) ? queued_wait - 2'd1 : queued_wait;
+  assign judged_wait_next = (dequeue && (judged_wait != 2'd0)) ? judged_wait - 2'd1 : judged_wait;
+
+  // Only one fragment waits at the window edge, so a queued one is dropped behind it
+  assign queued_drop = queued_valid & judged_waiting;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -333,7 +362,7 @@ module in_port
       queued_valid <= 1'b1;
       queued_wait <= queue_count_next;
     end else begin
-      queued_valid <= queued_valid & ~transfer;
+      queued_valid <= queued_valid & ~transfer & ~queued_drop;
       queued_wait <= queued_wait_next;
     end
   end
@@ -357,6 +386,7 @@ module in_port
   always_ff @(posedge clk) begin
     if (transfer) begin
       judged_event <= queued_event;
+      judged_following <= queued_event + 32'd1;
       judged_page <= queued_page;
       judged_beat <= queued_beat;
       judged_count <= queued_count;
@@ -375,7 +405,10 @@ module in_port
   logic                 basis_valid;
   logic [31:0]          late_difference;
   logic [31:0]          duplicate_difference;
-  logic [31:0]          basis_ahead;
+  logic [31:0]          expected_ahead;
+  logic [31:0]          following_ahead;
+  logic                 expected_start;
+  logic                 following_start;
   logic [31:0]          mark_start;
   logic [31:0]          window_event;
   logic [31:0]          window_offset;
@@ -384,14 +417,17 @@ module in_port
   assign checking = (judge_state == JUDGE_CHECK);
   assign passed = judged_busy & ~checking;
   assign compare_event = checking ? judged_event : queued_event;
-  assign judged_following = judged_event + 32'd1;
   assign basis_event = passed ? judged_following : expected_event;
   assign basis_valid = passed | expected_valid;
 
   assign late_difference = compare_event - head_event;
   assign duplicate_difference = compare_event - basis_event;
-  assign basis_ahead = basis_event - head_event;
-  assign mark_start = (basis_valid && !basis_ahead[31]) ? basis_event : head_event;
+  assign expected_ahead = expected_event - head_event;
+  assign following_ahead = judged_following - head_event;
+
+  // The first write event is the later of the basis and the head. The choice is a cycle old, which is exact because
+  // the head moves by at most one event a cycle and the expected event only moves forward.
+  assign mark_start = (passed ? following_start : expected_start) ? basis_event : head_event;
   assign window_event = uses_write_event ? write_event : compare_event;
   assign window_offset = window_event - tail_event;
   assign slot_sum = {1'b0, tail_slot} + {1'b0, window_offset[SLOT_BITS-1:0]};
@@ -405,6 +441,8 @@ module in_port
   end
 
   always_ff @(posedge clk) begin
+    expected_start <= (acknowledged && desc_final) ? ~following_ahead[31] : (expected_valid & ~expected_ahead[31]);
+    following_start <= ~following_ahead[31];
     event_late <= late_difference[31];
     event_duplicate <= basis_valid & duplicate_difference[31];
     window_beyond <= ~window_offset[31] & (window_offset >= 32'(SLOTS));
@@ -437,7 +475,7 @@ module in_port
   assign check_init = ~head_seen;
   assign check_duplicate = head_seen & event_duplicate;
   assign check_late = head_seen & ~event_duplicate & event_late;
-  assign check_pass = head_seen & ~event_duplicate & ~event_late;
+  assign check_pass = head_seen & ~event_duplicate & ~event_late & (judged_wait == 2'd0);
   assign check_marks = check_pass & (write_event != judged_event);
   assign check_run = check_marks & ~window_beyond;
   assign check_slow = check_marks & window_beyond;
@@ -457,10 +495,11 @@ module in_port
   assign fragment_written = acknowledged & desc_final & ~desc_late;
 
   // Hand the queued fragment over in the cycle the checked one finishes, so that one is checked every two cycles
-  // The queued one's compare results and first write event are ready only while the write event follows it.
+  // The queued one's compare results and first write event are ready only while the write event follows it. Its
+  // beats may still be waiting for their grants, which the check step then waits for.
   assign tracking = ~checking & ~uses_write_event;
-  assign judged_free = (judge_state == JUDGE_IDLE) | ((judge_state == JUDGE_ACK) & desc_ack & ~uses_write_event);
-  assign transfer = queued_valid & (queued_wait == 2'd0) & tracking & judged_free;
+  assign judged_free = (judge_state == JUDGE_IDLE) | (acknowledged & desc_final & ~uses_write_event);
+  assign transfer = queued_valid & tracking & judged_free;
 
   always_comb begin
     judge_state_next = judge_state;
@@ -484,7 +523,9 @@ module in_port
       end
 
       JUDGE_RUN: begin
-        if (desc_ack && desc_final) begin
+        if (transfer) begin
+          judge_state_next = JUDGE_CHECK;
+        end else if (desc_ack && desc_final) begin
           judge_state_next = JUDGE_IDLE;
         end
       end
@@ -514,6 +555,7 @@ module in_port
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       judge_state <= JUDGE_IDLE;
+      judged_wait <= '0;
       judged_waiting <= 1'b0;
       uses_write_event <= 1'b0;
       expected_valid <= 1'b0;
@@ -523,12 +565,16 @@ module in_port
       good_fragment <= 1'b0;
     end else begin
       judge_state <= judge_state_next;
+      judged_wait <= transfer ? queued_wait_next : judged_wait_next;
       judged_waiting <= (checking & check_wait) | ((judge_state == JUDGE_ISSUE) & window_beyond);
       head_init_req <= checking & check_init;
-      good_fragment <= transfer;
+      good_fragment <= judge_good;
 
+      // The final request names the judged event itself, so the write event is free to follow the queued one
       if (run_start || (checking && check_slow)) begin
         uses_write_event <= 1'b1;
+      end else if ((run_step && (marks_left == '0)) || (issue && (write_event == judged_event))) begin
+        uses_write_event <= 1'b0;
       end else if (judge_state_next == JUDGE_IDLE) begin
         uses_write_event <= 1'b0;
       end
@@ -652,15 +698,15 @@ module in_port
 
   always_comb begin
     count_next = '0;
-    count_next[COUNT_GOOD] = transfer;
+    count_next[COUNT_GOOD] = judge_good;
     count_next[COUNT_CRC_ERROR] = take_end & ~entry_word[0];
     count_next[COUNT_FRAMING_ERROR] = take_error & (entry_word[1:0] == ERROR_FRAMING);
     count_next[COUNT_HEADER_ERROR] = take_error & (entry_word[1:0] == ERROR_HEADER);
-    count_next[COUNT_CUT] = cut | (take_error & (entry_word[1:0] == ERROR_CUT));
+    count_next[COUNT_CUT] = (in_fragment & (take_head | lane_reset)) | (take_error & (entry_word[1:0] == ERROR_CUT));
     count_next[COUNT_TRUNCATED] = beat_lost;
     count_next[COUNT_LATE] = (checking & check_late) | (acknowledged & desc_final & desc_late);
     count_next[COUNT_DUPLICATE] = checking & check_duplicate;
-    count_next[COUNT_WINDOW_DROP] = judge_drop;
+    count_next[COUNT_WINDOW_DROP] = judge_drop | queued_drop;
     count_next[COUNT_MISSING_MARKED] = acknowledged & ~desc_final & ~desc_late;
   end
 
