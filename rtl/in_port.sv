@@ -117,6 +117,7 @@ module in_port
   logic                  judged_busy;
   logic                  judged_waiting;
   logic [31:0]           judged_event;
+  logic [31:0]           judged_following;
   logic [PAGE_BITS-1:0]  judged_page;
   logic [4:0]            judged_beat;
   logic [COUNT_BITS-1:0] judged_count;
@@ -136,6 +137,7 @@ module in_port
   logic                  window_beyond;
   logic [SLOT_BITS-1:0]  window_slot;
   logic                  desc_final;
+  logic                  acknowledged;
 
   // Release state
   logic [OUTSTANDING_BITS-1:0] outstanding;
@@ -150,7 +152,8 @@ module in_port
   assign queue_full = queue_valid[0] & queue_valid[1];
   assign queue_empty = ~queue_valid[0] & ~queue_valid[1];
 
-  assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty) | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
+  assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty)
+                       | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
 
   // A judged entry stays in the lane FIFO while another one is queued, but only for a few cycles
   // The lane cannot be stalled, and a FIFO overflow would lose every fragment up to the next control block. Once a
@@ -162,7 +165,8 @@ module in_port
 
   assign holding = fifo_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid;
   assign stall_expired = (stall_count == STALL_LIMIT);
-  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full & ~(judging_entry & queued_valid & ~stall_expired);
+  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full
+                  & ~(judging_entry & queued_valid & (~stall_expired | judged_waiting));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -400,7 +404,6 @@ module in_port
   logic                 checking;
   logic                 passed;
   logic [31:0]          compare_event;
-  logic [31:0]          judged_following;
   logic [31:0]          basis_event;
   logic                 basis_valid;
   logic [31:0]          late_difference;
@@ -446,7 +449,8 @@ module in_port
     event_late <= late_difference[31];
     event_duplicate <= basis_valid & duplicate_difference[31];
     window_beyond <= ~window_offset[31] & (window_offset >= 32'(SLOTS));
-    window_slot <= (slot_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(SLOTS)) : slot_sum[SLOT_BITS-1:0];
+    window_slot <= (slot_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(SLOTS))
+                                                         : slot_sum[SLOT_BITS-1:0];
   end
 
   // Step through the judgement
@@ -462,7 +466,6 @@ module in_port
   logic                 issue;
   logic                 run_start;
   logic                 run_step;
-  logic                 acknowledged;
   logic                 fragment_written;
   logic                 judged_free;
   logic                 tracking;
@@ -485,7 +488,8 @@ module in_port
   // Marks below an event inside the window are inside it too, so they stream without window checks
   assign mark_count = judged_event[SLOT_BITS:0] - write_event[SLOT_BITS:0];
   assign first_sum = {1'b0, window_slot} + (SLOT_BITS + 1)'(SLOTS) - mark_count;
-  assign first_slot = (first_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(first_sum - (SLOT_BITS + 1)'(SLOTS)) : first_sum[SLOT_BITS-1:0];
+  assign first_slot = (first_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(first_sum - (SLOT_BITS + 1)'(SLOTS))
+                                                             : first_sum[SLOT_BITS-1:0];
   assign slot_increment = (desc_slot == SLOT_BITS'(SLOTS - 1)) ? '0 : desc_slot + 1'b1;
 
   assign issue = (checking & check_issue) | ((judge_state == JUDGE_ISSUE) & ~window_beyond);
@@ -629,7 +633,8 @@ module in_port
   end
 
   assign desc_event = uses_write_event ? write_event : judged_event;
-  assign desc_data = desc_final ? {judged_page, judged_beat, judged_count, 1'b0, judged_truncated, 9'h0} : MISSING_DESCRIPTOR;
+  assign desc_data = desc_final ? {judged_page, judged_beat, judged_count, 1'b0, judged_truncated, 9'h0}
+                                : MISSING_DESCRIPTOR;
   assign head_init_event = judged_event;
 
   // Release pages
@@ -649,7 +654,8 @@ module in_port
   assign retire_end = COUNT_BITS'(retire_beat) + retire_beats;
 
   // Pages behind the last closed fragment go back once nothing of this port is outstanding
-  assign idle_release = ~retire_mine & (outstanding == '0) & queue_empty & ~judged_busy & ~queued_valid & page_valid & (~released_valid | (released_page != done_page));
+  assign idle_release = ~retire_mine & (outstanding == '0) & queue_empty & ~judged_busy & ~queued_valid & page_valid
+                      & (~released_valid | (released_page != done_page));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -702,8 +708,9 @@ module in_port
     count_next[COUNT_CRC_ERROR] = take_end & ~entry_word[0];
     count_next[COUNT_FRAMING_ERROR] = take_error & (entry_word[1:0] == ERROR_FRAMING);
     count_next[COUNT_HEADER_ERROR] = take_error & (entry_word[1:0] == ERROR_HEADER);
-    count_next[COUNT_CUT] = (in_fragment & (take_head | lane_reset)) | (take_error & (entry_word[1:0] == ERROR_CUT));
-    count_next[COUNT_TRUNCATED] = beat_lost;
+    count_next[COUNT_CUT] = (in_fragment & (take_head | lane_reset))
+                          | (take_error & (entry_word[1:0] == ERROR_CUT));
+    count_next[COUNT_TRUNCATED] = beat_lost & ~fragment_truncated;
     count_next[COUNT_LATE] = (checking & check_late) | (acknowledged & desc_final & desc_late);
     count_next[COUNT_DUPLICATE] = checking & check_duplicate;
     count_next[COUNT_WINDOW_DROP] = judge_drop | queued_drop;

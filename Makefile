@@ -1,0 +1,163 @@
+# evb_slice build
+
+NUM_THREADS ?= 8
+export NUM_THREADS
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(or $(PYTHON_EXE),python3)
+export FLOW_HOME PLATFORM_DIR
+
+# Flops, ties and clock buffers come from LVT
+PRIMARY_VT ?= L
+export PRIMARY_VT
+
+TOP := evb_slice
+CONFIG := signoff/$(TOP).toml
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FILES := constraints/func.sdc constraints/shift.sdc constraints/capture.sdc
+
+SYNTH_DIR := build/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+VIEWS_DIR := build/views
+
+.PHONY: all synth floorplan place cts route finish views signoff ci model bench clean FORCE
+.DELETE_ON_ERROR:
+
+all: finish
+
+# Content stamps
+# A stamp is rewritten only when the hashes of its inputs change, so a stage that depends on it reruns on a change
+# of content and never on a touched date. $(call content_stamp,FILES,SETTINGS) is the recipe of a stamp target
+# that also depends on FORCE.
+define content_stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo '$(2)'; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $@ changed"; fi
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST) $(SYNTH_DIR)/timing.txt
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call content_stamp,$(RTL_FILES) flow/synth.tcl,$(PLATFORM_DIR))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	SYNTH_DIR=$(SYNTH_DIR) RTL_FILES="$(RTL_FILES)" yosys -q -l $(SYNTH_DIR)/synth.log -c flow/synth.tcl
+	@tail -n 4 $(SYNTH_DIR)/stat.txt
+
+$(SYNTH_DIR)/timing.sha256: $(SYNTH_NETLIST) FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(SDC_FILES) flow/synth_timing.tcl,)
+
+$(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha256
+	for mode in func shift capture; do \
+	    SYNTH_DIR=$(SYNTH_DIR) MODE=$$mode sta -no_splash -exit flow/synth_timing.tcl \
+	        > $(SYNTH_DIR)/timing_$$mode.txt 2>&1 || exit 1; \
+	done
+	grep -h -e '^Checking' -e '^worst slack' -e '^tns' -e ' flops ' $(SYNTH_DIR)/timing_*.txt > $@
+	@cat $@
+
+# Physical stages: floorplan, place, cts, route and finish
+# They read SYNTH_NETLIST and SDC_FILES, and leave the routed database in PNR_FINAL_ODB.
+PNR_DIR ?= build/pnr
+PNR_FINAL_ODB ?= $(PNR_DIR)/final.odb
+include flow/pnr.mk
+
+# Hand-off views
+# The GDS and the scan-chain description come from the physical stages.
+finish: views
+
+views: $(VIEWS_DIR)/views.sha256
+
+$(VIEWS_DIR)/inputs.sha256: $(PNR_FINAL_ODB) $(PNR_DIR)/$(TOP).gds FORCE
+	$(call content_stamp,$(PNR_FINAL_ODB) $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/scan_chains.txt $(SDC_FILES) flow/views.tcl,)
+
+$(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
+	@mkdir -p $(VIEWS_DIR)
+	for corner in SS TT FF; do \
+	    VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(PNR_FINAL_ODB) CORNER=$$corner \
+	        openroad -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	done
+	cp $(SDC_FILES) $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	sha256sum $(VIEWS_DIR)/$(TOP)* $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/scan_chains.txt > $@
+
+# Sign-off
+signoff: finish
+	signoff run $(CONFIG)
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+ci:
+	.ci/run
+
+# Protocol models
+# The Murphi models run outside CI, each within five minutes.
+include model/murphi/model.mk
+
+clean:
+	rm -rf $(SYNTH_DIR) $(VIEWS_DIR) build/model
+
+# Project checks
+# Every check runs even when an earlier one fails, and the target fails if any of them did.
+CHECKS_DIR := build/checks
+CHECK_ODB ?= $(PNR_FINAL_ODB)
+CHECK_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+CHECK_JOBS ?= 4
+CHECKS := timing-report clock-report cell-mix scan-shift xcheck
+
+.PHONY: checks check-cases $(addprefix check-,$(CHECKS))
+
+checks:
+	@failed=""; \
+	for check in $(CHECKS); do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory check-$$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks: FAIL$$failed"; exit 1; fi; \
+	echo "checks: PASS on $(CHECK_ODB)"
+
+check-timing-report:
+	$(PYTHON) scripts/timing_report.py --odb $(CHECK_ODB) --out $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+check-clock-report:
+	$(PYTHON) scripts/clock_report.py --odb $(CHECK_ODB) --out $(CHECKS_DIR) --jobs $(CHECK_JOBS)
+
+check-cell-mix:
+	$(PYTHON) scripts/cell_mix.py $(CHECK_ODB) --out $(CHECKS_DIR)
+
+check-scan-shift:
+	$(PYTHON) scripts/scan_shift/scan_shift.py --odb $(CHECK_ODB) --chains $(CHECK_CHAINS) \
+	    --out $(CHECKS_DIR)/scan --jobs $(CHECK_JOBS)
+
+check-xcheck:
+	scripts/xcheck/xcheck.sh
+
+# Bad inputs of the checks
+# Each check must fail on its case in tests/cases for the reason that the case plants, not because it could
+# not run. The timing and clock cases read CASE_ODB, which needs built clock trees.
+CASE_DIR := $(CHECKS_DIR)/cases
+CASE_ODB ?= $(CHECK_ODB)
+
+define bad_case
+	@mkdir -p $(CASE_DIR)
+	@echo "== $(1) on its bad case"
+	@$(2) > $(CASE_DIR)/$(1).log 2>&1; status=$$?; \
+	verdict=$$(grep "^$(1): " $(CASE_DIR)/$(1).log | tail -n 1); \
+	echo "$$verdict"; \
+	case "$$status $$verdict" in \
+	    "0 "*|*"could not run"*|*": PASS"*) echo "$(1) did not fail on its bad case, see $(CASE_DIR)/$(1).log"; exit 1 ;; \
+	esac
+endef
+
+check-cases:
+	$(call bad_case,timing_report,$(PYTHON) scripts/timing_report.py --odb $(CASE_ODB) \
+	    --mode func=tests/cases/timing_hold_bad.sdc --corner TT --out $(CASE_DIR))
+	$(call bad_case,clock_report,$(PYTHON) scripts/clock_report.py --odb $(CASE_ODB) \
+	    --extra tests/cases/clock_late_memory.tcl --out $(CASE_DIR))
+	$(call bad_case,cell_mix,$(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def --out $(CASE_DIR))
+	$(call bad_case,scan_shift,$(PYTHON) scripts/scan_shift/scan_shift.py --netlist tests/cases/scan_shift_skipped.v \
+	    --chains tests/cases/scan_shift_skipped.txt --out $(CASE_DIR)/scan)
+	$(call bad_case,xcheck,XCHECK_OUT=$(CASE_DIR)/xcheck scripts/xcheck/xcheck.sh tests/cases/xcheck_tx_link_unreset.sv)
+	@echo "check-cases: every check failed on its bad case"

@@ -1,0 +1,575 @@
+evb_slice specification
+=======================
+
+The evb_slice is the event-builder switch slice of a detector readout concentrator. A concentrator carries four
+slices. Each slice takes eight 25 Gb/s front-end lanes on its west edge, stores their fragments in a 32 KB buffer
+striped over eight SRAM banks, and sends every complete event on one of two 100 Gb/s links on its east edge. Events
+leave in event-number order, each as one event header followed by the fragments that carry data, in source order.
+Configuration and counters are reached over a register ring that runs through the four slices.
+
+The slice is built flat on ASAP7 at 1.125 GHz, with about 50,000 placed instances and twelve SRAM macros (eight
+fakeram_256x128 banks and four fakeregfile_64x64 descriptor memories). The ports and registers are specified in the
+interface document, and the integration notes cover what you need to place the slice in the chip.
+
+Lane format
+-----------
+
+Each lane delivers one 64-bit block per clk_rx cycle (390.625 MHz) when its ``rx_valid`` bit is high. The two
+``rx_sync`` bits of the lane tell a data block (01) from a control block (10). The codes 00 and 11 are framing
+errors. A lane with ``rx_valid`` low sends nothing in that cycle, and this may happen anywhere, also inside a
+fragment. Control blocks are idle fill and their content is ignored.
+
+A fragment is a run of data blocks: a header word, the payload words and a trailer word. A fragment with a payload
+count of zero is the header word alone, with no trailer. Control blocks never occur inside a fragment. The sender
+must put at least one control block between fragments at least once every 1,024 blocks, so that a lane can
+resynchronise after an error. Otherwise fragments may follow back to back.
+
+.. table:: Header word
+
+   ========  ===================  =====================================================================
+   bits      field                rule
+   ========  ===================  =====================================================================
+   63:32     event number         compared modulo 2^32
+   31:24     source ID            must equal the lane number, else the header is bad
+   23:14     payload word count   0 to 1,023
+   13:8      flags                carried to the output unchanged, not interpreted
+   7:0       header check         CRC-8 over bits 63:8
+   ========  ===================  =====================================================================
+
+.. table:: Check codes
+
+   ==============  ==========  ============  =========  ==========  =========================================
+   check           polynomial  initial       reflected  final xor   covers
+   ==============  ==========  ============  =========  ==========  =========================================
+   header CRC-8    0x07        0x00          no         none        header bits 63:8, bit 63 first
+   trailer CRC-32  0x04C11DB7  0xFFFFFFFF    no         none        header and payload words, bit 63 first
+   ==============  ==========  ============  =========  ==========  =========================================
+
+The trailer carries the CRC-32 in bits 31:0, and bits 63:32 must be zero. Any mismatch is a CRC error. The header
+check protects every header, so an empty fragment is protected although it has no trailer. A lane sends one fragment
+per event in increasing event-number order and may skip events.
+
+The format follows the sparse readout of "FASTBUS - A Description, a Status Report, and a Summary of Ongoing
+Projects", section Sparse Data Scans: only sources that hold data send payload, and the rest are visible only as
+empty fragments. The framing follows the frame layout of "The GBT-SCA, a radiation tolerant ASIC for detector
+control and monitoring applications in HEP experiments", section 3.1 (The E-link transport protocol layer), with a
+length field in the header and a CRC frame check at the end.
+
+Event sizes for tests
+~~~~~~~~~~~~~~~~~~~~~
+
+The same FASTBUS report (section Fermilab's Colliding Detector Data Acquisition System) gives events of 500 to
+1,000 32-bit words. Tests therefore use fragments of 29 to 60 payload words, so that an event of eight fragments
+carries 496 to 992 32-bit words with headers and trailers. Sparse events replace some fragments by empty ones. Two
+further sizes stress the slice at its edges: fragments of one payload word (the shortest that still has a trailer),
+and a long event of 200 payload words per lane. An event of 992 32-bit words takes 159 ns at the full 200 Gb/s.
+
+Event and link format
+---------------------
+
+A link beat is 128 bits on ``tx_data`` with ``tx_valid``. It is taken when ``tx_valid`` and ``tx_ready`` are both
+high. Word 0 of a beat is bits 63:0 and word 1 is bits 127:64. An event starts with its header beat (``tx_first``
+high) and ends with the beat that has ``tx_last`` high.
+
+.. table:: Event header beat
+
+   ======  ======  =========================================================================================
+   word    bits    field
+   ======  ======  =========================================================================================
+   0       63:32   event number
+   0       31:24   present mask: sources whose fragment arrived with a good check
+   0       23:16   missing mask: expected sources without a fragment (timed out, absent or marked missing)
+   0       15:8    error mask: present sources whose fragment was truncated
+   0       7:0     zero
+   1       63:16   zero
+   1       15:0    total words of the event, header beat included
+   ======  ======  =========================================================================================
+
+After the header, each present source with a payload count above zero follows in increasing source order as its
+header word and its stored payload words. The words are packed on 64-bit boundaries, and the last beat of the event
+is padded with a zero word when the total is odd. The total is 2 plus the sum of (1 + count) over those sources.
+Empty and missing sources appear only in the masks, and the trailers are not sent. A truncated fragment is sent
+with its original header word, followed by the payload words that were stored, and its error bit is set. For
+example, an event in which sources 0 and 3 carry 5 and 2 payload words and source 6 sent an empty fragment has
+present mask 0x49 and 2 + 6 + 3 = 11 words, sent as 6 beats.
+
+Units and data flow
+-------------------
+
+.. table:: Units
+
+   ==================  =========  =====  ==============================================================================
+   unit                clock      count  job
+   ==================  =========  =====  ==============================================================================
+   rx_lane             clk_rx     8      block framing, header check, CRC-32, lane FIFO write side
+   in_port             clk_core   8      lane FIFO read side, beat packing, page position, judgement, window and slot
+   write_xbar          clk_core   1      per-bank arbiter with priority levels, bank input registers
+   read_path           clk_core   1      assembler reads in free bank cycles, read buses to the east edge
+   page_manager        clk_core   1      free list of 64 pages, page links, release walker
+   completion_tracker  clk_core   1      head and tail, arrived and absent bits, head timeout
+   desc_store          clk_core   1      descriptor write arbitration, landing recheck, the four descriptor memories
+   out_scheduler       clk_core   1      dispatch of the head, retire in dispatch order
+   out_assembler       clk_core   2      event header, beat reads, word realignment, link FIFO write side
+   tx_link             clk_tx     2      link FIFO read side, output register
+   ring_node           clk_ring   1      ring protocol with a fixed latency
+   reg_block           clk_core   1      registers and counters
+   ==================  =========  =====  ==============================================================================
+
+A block passes the lane's input register, check stage and FIFO write in three clk_rx cycles. Each rx_lane hunts for
+a control block after a reset or an error and then expects headers. A good header is pushed into the lane FIFO as a
+HEAD entry, payload words as DATA entries and the trailer as an END entry that carries the CRC result. Framing
+errors, bad headers and cut fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries)
+takes the entries across to clk_core.
+
+The in_port packs the words of a fragment into 128-bit beats. The header is word 0 of the fragment's first beat, so a
+fragment of w stored words takes ceil(w/2) beats, and an odd last beat is padded with a zero word. Beats go into the
+port's two-entry write queue and to the banks at once, because lanes cannot be stalled and pages are not tied to
+events. A fragment is judged when its END entry arrives (an empty one at its HEAD), and the judgement is acted on
+only after every beat queued before it has been granted a bank. A good fragment then clears its source's absent
+mark, passes the window check, has any skipped events marked missing, and gets its descriptor written. A fragment
+that fails its CRC is counted, and its beats are passed over when its pages are released.
+
+The tracker sets the arrived bit of (slot, source) when the descriptor write lands. The scheduler dispatches the
+head event when it is complete or timed out, hands it to the first idle assembler, and later retires events in
+dispatch order. Each assembler reads the event's beats through the read path, follows the page links and writes the
+event into its link FIFO (130 bits by 8 entries), from which the tx_link sends it.
+
+Pages and slots
+---------------
+
+Pages
+~~~~~
+
+The buffer holds 64 pages of 512 B. A page is 32 beats, and beat b of page p is held in bank b mod 8 at row
+4p + b div 8, so consecutive beats go to consecutive banks. Each port owns a current page that holds its write
+position, and tries to hold one prefetched next page. The page manager grants one page a cycle, round robin, from
+the head of its free list, and writes the link from the current page to the new one at the grant. The position
+advances by one beat for every stored beat. The last beat of a page (beat 31) is written only when the next page is
+linked, and the port then moves to that page. Without a next page the fragment is truncated at beat 31: the rest of
+it is not stored, its descriptor is marked truncated with the payload words actually stored (2n - 1 for n stored
+beats, 0 for none), and later fragments are truncated too until a page arrives. The position stays on beat 31
+meanwhile. A fragment that gets no beat at all is sent with no data, present and flagged in the error mask.
+
+A fragment's start page and beat are the write position when its header is taken. The position moves only when a
+beat is written, so this is where its first beat goes. After a core reset a port takes no lane entry until it holds
+its first page, which it gets a few core cycles after the reset's end.
+
+Pages are freed by a walker in the page manager, one page a cycle, that follows each port's chain from its oldest
+page. A release request (page, extra) frees every page up to the target page, then extra more pages. A newer request
+replaces the target of an older one. Because a page is full only once the port has moved past it, no release
+reaches the page that holds a port's write position. A port makes a release request in two cases:
+
+- When an event retires and the port's fragment is present in it. The target is the fragment's start page and extra
+  is (start beat + stored beats) div 32.
+- When nothing of it is outstanding: no present fragment waits to retire, no judged good fragment is held, no
+  descriptor write is open and the write queue is empty. The target is the page of the write position after its
+  last closed fragment, and extra is 0, so every page behind that position is freed.
+
+The second case frees the pages of failed, late, duplicate and dropped fragments, so a lane that only sends bad or
+late fragments never holds more than its current and next page. When traffic stops and every event has retired,
+the ports hold 16 pages and the free-page count in the STATUS register reads 48.
+
+Slots
+~~~~~
+
+A slot holds one in-flight event: its arrived bits in the tracker and one 32-bit descriptor per source in the
+descriptor memories. Memory j holds sources 2j and 2j+1 at the slot's address, so one read gives all eight
+descriptors.
+
+.. table:: Descriptor
+
+   =====  ==================================================================
+   bits   field
+   =====  ==================================================================
+   31:26  start page
+   25:21  start beat
+   20:11  payload words stored
+   10     missing
+   9      truncated
+   8:0    zero
+   =====  ==================================================================
+
+The window holds the events from the tail (the oldest event not yet retired) to the tail plus ``SLOTS`` minus 1.
+The slot of event e is the tail slot plus (e - tail event), modulo ``SLOTS``. A slot is held from the first
+descriptor that lands in it until its event retires, so a slot is never reused while an assembler still reads from
+the pages it names. ``SLOTS`` is 64 and may be set between 48 and 64 at the first synthesis, because the descriptor
+memories have 64 words.
+
+Completion, timeout and absent sources
+--------------------------------------
+
+Every comparison of two event numbers takes their difference modulo 2^32 and reads bit 31 of it as the sign, so
+the event number may wrap. After a core reset the head is not valid. The first good fragment of any port sets the
+head and the tail to its event number, with slot 0. When several ports ask in one cycle the lowest port wins. Each
+port expects the event after its last good one, or the head event when it has had none since the reset. A good
+fragment for event e is then handled in this order:
+
+1. Duplicate or out of order: the port has a last good event and e is not after it. The fragment is dropped and
+   counted.
+2. Late: e is before the head event. The fragment is dropped and counted.
+3. Missing marks: every event from the later of the expected event and the head event up to e - 1 gets a descriptor
+   with the missing bit set, one a cycle. A port whose first good fragment after a core reset is ahead of the head
+   therefore marks the events from the head up to it missing, and the first event does not wait for a timeout.
+4. The descriptor of e is written.
+
+Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
+earlier one of the same port still waits is dropped and counted as a window drop.
+
+The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
+runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when
+the counter reaches TIMEOUT x 16 core cycles, and a TIMEOUT of 0 turns the timeout off. A head that times out is
+dispatched with its sources that have not arrived marked missing, and those sources are marked absent. An absent
+source is not waited for, so a dead lane costs one timeout and not one timeout per event. Any fragment of the source
+that passes its check clears its absent mark, even one that is then dropped as late or duplicate. In the cycle
+that both happen the clear wins.
+
+Note that a timeout longer than the buffer lasts truncates fragments while a lane dies. At the full input rate the
+48 free pages hold 983 ns of input. Keep TIMEOUT at 0x40 (1,024 cycles, 910 ns) or less if no fragment may be
+truncated when a lane stops at full load. The reset value 0x400 (14.6 us) suits lower rates only.
+
+Dispatch and retire
+-------------------
+
+The tracker registers ``head_ready``, which is set when the head is complete or timed out, has at least one arrived
+bit, and lies inside the window. The scheduler uses one descriptor read port for both dispatch and retire, one read a
+cycle. A dispatch starts only when no other dispatch is in its t+1 or t+2 cycle, and a retire only when no other
+retire is in progress and no dispatch starts in the same cycle. A dispatch and a retire may overlap.
+
+.. table:: Dispatch, cycle by cycle
+
+   ======  =============================================================================================
+   cycle   action
+   ======  =============================================================================================
+   t       ``head_ready`` seen and an assembler available: dispatch starts, dispatch freeze asserted
+   t+1     arrived bits of the head slot captured, descriptor read of the head slot issued (freeze held)
+   t+2     descriptors valid: present = arrived and not missing, missing = expected and not present,
+           error = present and truncated. The event goes to the first idle assembler (A before B), the head
+           advances, absent marks are set if the event timed out (freeze held)
+   t+3     ``head_ready`` describes the new head. It is low, or formed from the new head's arrived bits
+   ======  =============================================================================================
+
+A descriptor write is accepted in cycle a and lands, in its memory and in its arrived bit, at the end of cycle a+1.
+At acceptance the descriptor store rechecks it. The write is late when its event is before the head event, or is the
+head event while the dispatch freeze is asserted. A late write is acknowledged as late, not written, and counted.
+So a write accepted before t lands before the capture at t+1 and is part of the event, and a write accepted from t
+on is dropped as late. No descriptor ever lands in the slot of an event that has been read.
+
+The tail retires when it differs from the head and neither assembler holds the tail slot. The scheduler reads the
+tail slot's descriptors (r to r+2, like a dispatch), sends the retire to the ports with the present mask and the
+fragments' start and size, clears the slot's arrived bits and advances the tail. Events therefore retire in dispatch
+order, and no port releases the pages of an event while an earlier event is still being sent on the other link.
+
+A new dispatch can start at t+3 when ``head_ready`` is formed from the new head, or at t+4 when it is cleared, and
+the retires fit in between. The slice therefore handles an event every three or four core cycles (at most 3.6 ns).
+At 200 Gb/s this keeps up with events of at least 711 input bits (12 words). The shortest fragments of the test
+sizes (three words) make events of 24 words, which arrive every 7.7 ns.
+
+Resets
+------
+
+Each clock domain's reset pin acts alone. A pin is asserted asynchronously, and each domain leaves reset on its own
+clock through a two-flop synchronizer, two or three clock cycles after the pin rises. While the logic behind a port
+is in reset, that port accepts no transfer. Every dual-clock FIFO is reset as a whole when either of its domains is
+in reset. Registers and counters are cleared by the core reset only.
+
+.. table:: Resets in mid-traffic
+
+   =============  ==================================================================  ================================
+   pin            what it does                                                        registers and counters cleared
+   =============  ==================================================================  ================================
+   rst_rx_n       Every rx_lane, the lane FIFOs and the in_ports' lane state reset.   none
+                  ``rx_valid`` is ignored. A fragment in progress is cut (counted
+                  as cut, no descriptor). After the reset each lane discards blocks
+                  until a control block, then takes the next header.
+   rst_core_n     Every core unit resets: the free list holds all 64 pages, the       all
+                  head is not valid, the slots are empty, both assemblers are idle.
+                  Both sides of the lane FIFOs and link FIFOs reset, so the links
+                  send nothing (``tx_valid`` low) and an event being sent is cut.
+                  Ring frames addressed to the slice are rejected, and the ring
+                  still forwards frames. After the reset the head comes from the
+                  first good header (see Completion).
+   rst_tx_n       Both tx_links and both link FIFOs reset, ``tx_valid`` is low.       none
+                  Each assembler cuts the event it is sending, reports it done and
+                  stays unavailable until its link leaves reset. Events are then
+                  dispatched to the other link only. The cut event retires
+                  normally and its pages are freed.
+   rst_ring_n     The ring_node and both sides of the register handshake reset.       none
+                  ``ring_out_valid`` is low, words in flight are lost and an access
+                  in flight is dropped. The configuration is kept, because it lives
+                  in the core domain.
+   =============  ==================================================================  ================================
+
+A link that is cut ends its event without ``tx_last``. The next beat it sends after its reset is the header beat of
+a newly dispatched event. The first transfer taken after each reset is: a lane's first block after the rx reset's
+end (discarded until a control block), the first link beat after the tx reset's end (``tx_valid`` rises only with a
+header beat), and the first ring frame whose word 0 reaches the node after the ring reset's end (forwarded, and
+served when its hop count is 0).
+
+Clocks and modes
+----------------
+
+.. table:: Clocks
+
+   =========  =============  ==========  =======================  =========  =========
+   clock      frequency      period      source                   setup unc  hold unc
+   =========  =============  ==========  =======================  =========  =========
+   clk_core   1.125 GHz      0.8889 ns   fabric PLL               26.7 ps    10 ps
+   clk_rx     390.625 MHz    2.56 ns     input PHY, all lanes     76.8 ps    10 ps
+   clk_tx     781.25 MHz     1.28 ns     output PHY               38.4 ps    10 ps
+   clk_ring   100 MHz        10 ns       register ring            300 ps     10 ps
+   clk_test   200, 100 MHz   5, 10 ns    tester, shift, capture   3%         10 ps
+   =========  =============  ==========  =======================  =========  =========
+
+The five clocks are asynchronous to one another. Receive and transmit share the core's reference but arrive through
+the PHYs with unknown phase. Crossings use dual-clock FIFOs with Gray pointers (lane words, link beats), toggle
+handshakes with held data (register accesses) and reset synchronizers. Their paths are bounded by a maximum delay
+in the func mode, with hold not checked across them.
+
+The slice has three modes. In func every domain runs on its own clock. ``test_mode`` is static. When it is high,
+the four clock multiplexers select ``clk_test`` for every domain and every reset synchronizer passes its pin
+straight through. In shift (200 MHz, ``scan_enable`` high) the 24 chains shift. In capture (100 MHz, ``scan_enable``
+low) every domain captures on ``clk_test``, and the crossings between the four functional domains become ordinary
+timed paths.
+
+Floorplan and clocking plan
+---------------------------
+
+The core is about 320 um wide and 160 um tall, sized after the first synthesis so that standard cells, taps and
+macros fill 48% of it. The input PHY is to the west and the output PHY to the east.
+
+::
+
+                   north: clk_*, rst_*, ring_*, test_mode, scan_*
+    +--------+-------+-------------------------------------------+--------+
+    |        |       | write bus, 8 x 136 bits running east,     |        |
+    | rx     | in    | selects and arbiters above each pair      | out    |
+    | lanes  | ports |-------------------------------------------| assem- |
+    | 0 to 7 | lane  | B0 ch B1 | B2 ch B3 | B4 ch B5 | B6 ch B7 | blers, |
+    |        | FIFOs | bank row, 84 um tall                      | link   |
+    |        |       |-------------------------------------------| FIFOs, |
+    |        |       | read buses 2 x 128 running east,          | tx     |
+    |        |       | tracker, D0 to D3 at the east end         | links  |
+    +--------+-------+-------------------------------------------+--------+
+     west: rx_*, lane 0 at the north end                    east: tx_*
+
+The banks form one row across the middle, in four back-to-back pairs. The left bank of a pair is mirrored (MY) and
+the right one is in R0, so each pair's pin edges face one shared channel of about 12 um. Banks are never rotated,
+because their M4 pins would then lie off track. The write bus runs east on M4 and M6 in a north band at least 40 um
+tall. Each pair's two 8:1 selects and arbiters are placed in that band above the pair's channel, so only 2 x 138
+selected bits drop into the channel. The channel holds both banks' input registers and hold buffers and the AND-OR
+gates that put each bank's read data on the read buses. Write data enters the upper half of each pin edge and read
+data leaves the lower half. The descriptor memories sit at the east end of the south band, next to the tracker and
+the scheduler. Each lane's logic sits beside its own pins, and the lane FIFOs at the boundary between the rx strip
+and the ports.
+
+Each functional domain has its own clock tree, rooted at its clock multiplexer near the domain's centre on the north
+side. The targets are 60 ps of skew (limit 80 ps) with the memory clock pins included, and 300 ps of insertion
+(limit 350 ps). The memory clock pins join the core register tree. ``clk_test`` reaches the four multiplexers on four
+branches, and a delay on each branch is sized after the trees are built so that the four test-mode insertions match
+within 20 ps at the fast corner. This keeps capture-mode crossings and shift paths between domains free of hold
+buffers.
+
+Latency
+-------
+
+The bound is 32 ns, from the clk_rx edge that samples an event's last word at the west pins to the clk_tx edge that
+presents its header beat at the east pins, with no other traffic. The table uses the worst phase of both pointer
+synchronizers.
+
+.. table:: Latency by stage
+
+   ==========================================================================  ==========  ======  =======
+   stage                                                                       clock       cycles  ns
+   ==========================================================================  ==========  ======  =======
+   input register, check stage, lane FIFO write                                clk_rx      3       7.68
+   write pointer through the synchronizer into clk_core                        clk_core    3       2.67
+   END entry popped, last beat queued, bank granted                            clk_core    3       2.67
+   judgement, descriptor request, acceptance, landing                          clk_core    3       2.67
+   ``head_ready``, dispatch, descriptor read, hand-over to the assembler       clk_core    4       3.56
+   event header formed, link FIFO write                                        clk_core    2       1.78
+   write pointer through the synchronizer into clk_tx                          clk_tx      3       3.84
+   FIFO read, output register                                                  clk_tx      2       2.56
+   total                                                                                           27.4
+   ==========================================================================  ==========  ======  =======
+
+This leaves 4.6 ns of margin. The bank grant goes to the port and not back through the tracker, and the arrival
+needs no read of the written beats. Write data goes from each port's queue register to the bank input registers
+in one cycle, and read data from the memory outputs to the register at the east end in one cycle. A mid-row stage on
+either bus (1,088 or 256 flops) is allowed if placement needs it, because neither bus is on this path. Any stage
+added on the path must come out of the margin, count against the scan limit and be shown in the latency run.
+
+Sizes and margins
+-----------------
+
+Bandwidth
+~~~~~~~~~
+
+Eight lanes at 64 bits and 390.625 MHz bring 200 Gb/s, which is 1.5625 G beats/s or 1.39 bank writes per core
+cycle when every beat is full. The two links take 2 x 128 bits at 781.25 MHz, also 200 Gb/s, so reads reach at most
+1.39 per cycle. Each bank takes one access a cycle, and the eight banks together have 8, so a bank is busy 35% of
+the time at full load. Because every fragment starts on a beat, a fragment of w words costs ceil(w/2) writes and
+reads, which is at most one padding word per fragment. The output of an event is never longer than its input,
+because the event header (2 words) replaces eight trailers. With one-word payloads every fragment is one beat, and
+the banks see 1.04 G writes/s.
+
+Buffer
+~~~~~~
+
+The 64 pages hold 32 KB. With 16 pages held by the ports, 48 pages (24 KB) are left for events in flight, which is
+983 ns of input at full rate, or about six events of 992 32-bit words. The 64 slots are not the limit at the test
+sizes. They bound the skew between lanes for short events to 64 events.
+
+Wires across the bank row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The write bus carries 8 x 136 = 1,088 bits (128 data and 8 row bits per port) across the row. M4 (48 nm pitch) and
+M6 (64 nm pitch) give 36.5 horizontal tracks per um, so a 40 um band has 1,458 tracks and the bus uses 75% of them.
+Each channel takes 2 x 138 bits from above and 2 x 128 read bits below. Its 12 um give 437 vertical tracks on M5 and
+M7 for each half. The read side carries 2 x 128 = 256 bits to the east edge in the south band.
+
+Scan
+~~~~
+
+Every flop except the 18 flops of the nine reset synchronizers is a scan flop with a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. The design has about 18,500 flops. The 24 tester channels allow 24
+chains of at most 1,000 flops, which leaves about 20% of room. Each chain stays in one clock domain and is stitched
+by placement. The planned split is 5 rx chains (about 900 flops each), 17 core (about 760), 1 tx and 1 ring,
+adjusted to the flop counts of the first synthesis so that the chains of a domain are balanced. No chain ends on a
+synchronizer's first stage.
+
+Hold
+~~~~
+
+Hold buffers and delay cells must stay under 10% of the standard-cell area. The budget gives 3% to the memory input
+pins (50 ps of hold at every corner), 2% to shift paths, 1% to capture crossings after the test branches are
+balanced, 2% to functional paths, and keeps 2% in reserve. Hold is repaired at every corner with margin at the fast
+corner.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+These figures are estimates until the workload run gives the activity. The macros are counted at their budgets,
+2.0 mW for each bank and 0.4 mW for each descriptor memory, 17.6 mW in all, on top of their typical-only Liberty.
+The standard cells add about 45 mW at 0.7 V: 24 mW of clock (about 18,500 flops at 3 fF each, mostly at 1.125 GHz),
+11 mW for the two buses, 5 mW of other logic and 5 mW of leakage. The total of about 63 mW draws 90 mA. The static
+drop may be 3% of 0.7 V, 21 mV per rail, and is shared out as follows. The resistances are those of the platform's
+RC settings.
+
+.. table:: IR budget per rail
+
+   ==============  ========================  ============  ============  ==============
+   level           layer, width              pitch         drop budget   estimated drop
+   ==============  ========================  ============  ============  ==============
+   rails           M1 and M2, 18 nm          0.54 um       4 mV          1.1 mV
+   straps          M5, 0.12 um               10.8 um       3 mV          0.8 mV
+   straps          M6, 0.288 um              10.8 um       3 mV          2.1 mV
+   layer           M7, 0.5 um                21.6 um       4 mV          2.5 mV
+   mesh and vias   M8 and M9, to the bumps   chip's        5 mV          not yet run
+   reserve                                                 2 mV
+   ==============  ========================  ============  ============  ==============
+
+The rail estimate assumes four times the average current density of 1.26 uA/um^2 in the arbiter and select rows,
+with each rail fed from both ends. Each macro gets M5 straps across its M4 supply pins. The feed points of the
+analysis stand for the chip's bumps on M9.
+
+Protocol models
+---------------
+
+The slot, page and dispatch protocol was model-checked in Murphi (Rumur) before the RTL was trusted. The two models
+are run by ``make model``, outside CI, with the verifier compiled at -O2 on two threads. Each checks the ownership of
+pages and slots, the data that every read returns, the order of events, and deadlock. ``make model-broken`` applies
+a broken variant's patch to a copy of each model and requires a counterexample.
+
+.. table:: Model results
+
+   ===========  ==============================================================  ============  ========  =============
+   model        size                                                            states        time      result
+   ===========  ==============================================================  ============  ========  =============
+   messages     2 ports, 2 slots, 3 events, 2 assemblers, 3 pages of 2 beats    6,102,334     112 s     no error
+   pipeline     2 ports on one descriptor memory, 2 slots, 3 events,            131,144       28 s      no error
+                2 assemblers, cycle by cycle
+   messages     broken: pages released when an event has been sent              below 300 k   4 s       error found
+   pipeline     broken: landing recheck without the dispatch freeze             below 3 k     0 s       error found
+   ===========  ==============================================================  ============  ========  =============
+
+The times are for two threads on a shared machine and vary by about a third with its load. With two threads the
+first counterexample of a broken variant is not always the same one.
+
+The messages model follows every fragment from its lane to its pages, its descriptor, the assembler that reads it
+and the release of its pages. Every beat carries a tag of its fragment, and every read is checked against the
+descriptor's fragment. Freeing a page that holds a live fragment, reading another fragment's data, a descriptor
+outside the window, a second descriptor for one slot and source, and a page that is still held when traffic is over
+are errors. The pipeline model is one clk_core cycle per step. It holds the port's request register, the desc_store
+arbitration and landing stage, the memory with its reads, the arrived bits, ``head_ready`` in both its forms, and the
+overlapping dispatch and retire stages. A descriptor that lands after its event was read, a dispatch of a head that was not found ready, and a
+retire that differs from what was sent are errors, and every state must be able to reach the end of traffic.
+
+What the models found
+~~~~~~~~~~~~~~~~~~~~~
+
+Each finding below is fixed in the rules above, and each counterexample is a case for the testbench.
+
+.. table:: Counterexamples
+
+   ====  ===========================================================  ============================================
+   case  counterexample                                               fix
+   ====  ===========================================================  ============================================
+   M1    A fragment ends exactly at the end of a page while the       The last beat of a page is written only
+         free list is empty, so the port has no next page. Its        when the next page is linked, so a full
+         retire asks for one extra page, which still holds the        page is always behind the write position.
+         port's write position. The walker frees it and walks past
+         the end of the port's chain.
+   M2    A good fragment that filled its page waits for the head      The release with nothing outstanding waits
+         to be set. The port has nothing outstanding and releases     until no judged good fragment is held and
+         every page behind its write position, the fragment's page    no descriptor write is open.
+         among them.
+   M3    A fragment fills its page with no next page at hand. The     As M1. The write position never rests at
+         page granted next becomes the write page at once, but the    the end of a full page.
+         release target recorded at the judgement still names the
+         full page, which stays held while the lane is quiet. The
+         other port runs out of pages.
+   M4    A header is taken while the current page is full. A page     As M1. The position moves only when a beat
+         arrives before its first beat is stored, but the             is written.
+         descriptor names the full page.
+   P1    ``head_ready`` is a register, so in the cycle after the      In the cycle the head advances,
+         head advances it can still show the old head. The            ``head_ready`` is cleared or formed from
+         scheduler dispatched the next event before it was            the new head's arrived bits.
+         complete, or an event that did not exist.
+   ====  ===========================================================  ============================================
+
+The first four were found on the page rules as first written, and the last on the tracker's first timing. The
+broken variants show the checks at work. Releasing pages when an event has been sent lets a short event on one link
+free pages that an earlier event still names (the first design-review finding), which is reported as a page freed
+under a live fragment, or as the earlier event's own release walking past the port's write position. A landing
+recheck without the freeze lets a descriptor for the head land after the head slot was read.
+
+What was decided
+~~~~~~~~~~~~~~~~
+
+The models needed these choices, which the rules above state:
+
+- A dispatch and a retire may overlap on the one descriptor read port, one read a cycle, and a retire never starts
+  in the cycle a dispatch starts.
+- ``head_ready`` may take either form of the dispatch table. The pipeline model lets each cycle take either one.
+- When two ports write different slots of one descriptor memory in a cycle, the winner alternates between them on
+  each such conflict.
+- In the cycle a held fragment's descriptor is acknowledged, a newly judged fragment of the port takes its place.
+- A port's own descriptor that is acknowledged late still counts as its last good event.
+- A port takes no lane entry until it has its first page after a core reset, so every fragment's start names a
+  page of the port's own chain.
+- The release with nothing outstanding targets the write position after the last closed fragment. Failed, late,
+  duplicate and dropped fragments are all closed, so their pages go back without an event retiring.
+- The memory read that captures a slot and the landing of a write in that slot never fall in one cycle, so the
+  memory's read-during-write behaviour does not matter.
+
+What the models leave out
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The messages model lets each lane send at most two fragments, in non-decreasing event order, of at most two beats,
+with all sources expected. It leaves out resets, link cuts, event-number wrap, priority levels and bank conflicts. A
+free page is granted before anything else happens, to any port that lacks a next page, because a grant takes a few
+cycles and a port fills a page in no fewer than 32. The walker runs a whole release in one step, and an assembler
+reads a whole event in one step, which still sees any page freed between the dispatch and the last read. The
+pipeline model has no pages and no bank writes, gets its fragments already judged, lets each port judge at most two
+good fragments and uses one descriptor memory. Its timeout may fire in any cycle after the head's first arrival.
+The testbench covers resets, wrap, link cuts and the bank order.
