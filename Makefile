@@ -155,7 +155,7 @@ check-cases:
 	$(call bad_case,timing_report,$(PYTHON) scripts/timing_report.py --odb $(CASE_ODB) \
 	    --mode func=tests/cases/timing_hold_bad.sdc --corner TT --out $(CASE_DIR))
 	$(call bad_case,clock_report,$(PYTHON) scripts/clock_report.py --odb $(CASE_ODB) \
-	    --extra tests/cases/clock_late_memory.tcl --out $(CASE_DIR))
+	    --extra tests/cases/clock_early_memory.tcl --out $(CASE_DIR))
 	$(call bad_case,cell_mix,$(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def --out $(CASE_DIR))
 	$(call bad_case,scan_shift,$(PYTHON) scripts/scan_shift/scan_shift.py --netlist tests/cases/scan_shift_skipped.v \
 	    --chains tests/cases/scan_shift_skipped.txt --out $(CASE_DIR)/scan)

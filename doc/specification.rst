@@ -213,7 +213,11 @@ fragment for event e is then handled in this order:
 4. The descriptor of e is written.
 
 Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
-earlier one of the same port still waits is dropped and counted as a window drop.
+earlier one of the same port still waits is dropped and counted as a window drop. A port holds one judged fragment
+behind the one it is writing, and a finished fragment waits in the lane FIFO for at most two core cycles behind
+that. A fragment judged after a long run of missing marks can therefore also be dropped as a window drop although
+the window is not full, because the lane FIFO cannot wait longer without overflowing. Lanes that skip many events
+at once should expect this.
 
 The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
 runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when

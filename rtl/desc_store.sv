@@ -20,18 +20,18 @@ module desc_store
   output logic [LANES*32-1:0]        rd_data
 );
 
-  // Event number before another, modulo 2^32
-  function automatic logic earlier(input logic [31:0] number, input logic [31:0] reference);
-    return (number - reference) >= 32'h8000_0000;
-  endfunction
-
   // Recheck each request against the head
   // The head event is late once its dispatch has started, because the scheduler reads the slot in the next cycle.
-  logic [LANES-1:0] late;
+  // Only the low eight bits of the event numbers are compared, to keep the acknowledge loop short. A request passed
+  // its port's window check a few cycles before, so its event lies less than 2 x SLOTS from the head, and the 8-bit
+  // difference has the sign of the full one. The assertion at the end checks that distance.
+  logic [LANES-1:0]      late;
+  logic [7:0]       distance [LANES];
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      late[k] = earlier(wr_event[32*k +: 32], head_event) | ((wr_event[32*k +: 32] == head_event) & dispatch_freeze);
+      distance[k] = wr_event[32*k +: 8] - head_event[7:0];
+      late[k] = distance[k][7] | ((distance[k] == 8'd0) & dispatch_freeze);
     end
   end
 
@@ -114,6 +114,18 @@ module desc_store
       if (rst_n) begin
         assert (!(rd_en && (write_low || write_high) && rd_slot == write_slot))
           else $error("desc_store: slot %0d written while it is read", rd_slot);
+      end
+    end
+  end
+
+  // Check that every request lies near the head
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int k = 0; k < LANES; k++) begin
+        if (wr_req[k]) begin
+          assert ((wr_event[32*k +: 32] - head_event) < 32'd128 || (wr_event[32*k +: 32] - head_event) > 32'hFFFF_FF80)
+            else $error("desc_store: port %0d requests event %h, too far from head %h", k, wr_event[32*k +: 32], head_event);
+        end
       end
     end
   end

@@ -85,7 +85,9 @@ module page_manager
     end
   end
 
-  // Pick one port to release a page a cycle
+  // Pick one port to release a page every other cycle
+  // The pick is registered and acted on in the next cycle, which keeps the round-robin choice out of the cycle
+  // that reads the link table. Pages are used at about one in 20 cycles at full load, so half rate is ample.
   logic [LANES-1:0]     started;
   logic [LANES-1:0]     at_target;
   logic [4:0]           extra [LANES];
@@ -93,6 +95,8 @@ module page_manager
   logic [PAGE_BITS-1:0] target [LANES];
   logic [LANES-1:0]     work;
   logic [2:0]           walk_last;
+  logic [LANES-1:0]     walk_choice;
+  logic [LANES-1:0]     walk_chosen;
   logic [LANES-1:0]     walk_pick;
   logic                 walk_take;
   logic [PAGE_BITS-1:0] walk_page;
@@ -104,7 +108,8 @@ module page_manager
     end
   end
 
-  assign walk_pick = round_robin(work, walk_last);
+  assign walk_choice = (walk_chosen != '0) ? '0 : round_robin(work, walk_last);
+  assign walk_pick = walk_chosen & work;
   assign walk_take = |walk_pick;
 
   always_comb begin
@@ -118,10 +123,12 @@ module page_manager
     if (!rst_n) begin
       started <= '0;
       walk_last <= 3'(LANES - 1);
+      walk_chosen <= '0;
     end else begin
       started <= started | alloc_pick;
-      if (walk_take) begin
-        walk_last <= encode(walk_pick);
+      walk_chosen <= walk_choice;
+      if (walk_choice != '0) begin
+        walk_last <= encode(walk_choice);
       end
     end
   end

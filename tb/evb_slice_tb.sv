@@ -111,6 +111,7 @@ module evb_slice_tb;
   int timeouts_low = 0;
   int timeouts_high = 0;
   real watchdog_ns = 60000.0;
+  bit capture_clock = 1'b0;
 
   initial begin
     test_mode = 1'b0;
@@ -206,11 +207,18 @@ module evb_slice_tb;
   initial begin
     wait (setup_done);
     #(offset_ps[4] * 1ps);
-    forever begin
+    while (!capture_clock) begin
       clk_test = 1'b1;
       #2500ps;
       clk_test = 1'b0;
       #2500ps;
+    end
+  end
+
+  // Capture mode runs clk_test at 100 MHz in step with the ring master, which drives and samples on falling edges
+  always @(clk_ring) begin
+    if (capture_clock) begin
+      clk_test = clk_ring;
     end
   end
 
@@ -462,6 +470,8 @@ module evb_slice_tb;
     int counts[LANES];
     realtime start;
     bit [31:0] first;
+    // Raise port 4 above the others
+    ring_write(ADDR_PRIORITY, 32'h0000_0100);
     first = 32'(stimulus.random.next());
     start_traffic(first);
     start = $realtime;
@@ -543,8 +553,60 @@ module evb_slice_tb;
     end
     $display("FIGURE latency_ns %0.3f", board.latency_max);
     board.measure_latency = 1'b0;
+
+    // Check descriptor writes beside runs of missing marks, each side of every memory in turn
+    storm_latency(1'b0);
+    storm_latency(1'b1);
+    board.set_final(next_event - 1);
+    drain();
     check_registers();
     check_port_counters(8'hff);
+  endtask
+
+  // One port of each descriptor memory jumps 60 events ahead while the other ends the head event
+  // The marks take a write cycle each, so the other port's descriptor lands only if the two take turns.
+  task automatic storm_latency(input bit marks_high);
+    bit [31:0] head;
+    real latency;
+    wait_lanes();
+    wait_all_sent(2000.0);
+    #100ns;
+    head = next_event;
+    stimulus.align_lanes(1);
+    for (int k = 0; k < LANES; k++) begin
+      if (k % 2 == int'(marks_high)) begin
+        stimulus.fragment(k, head + 60, 0, ATTR_MARKS);
+      end else begin
+        stimulus.fragment(k, head, 1);
+        stimulus.control(k, 40);
+        for (int i = 1; i <= 60; i++) begin
+          stimulus.fragment(k, head + i, 0);
+        end
+      end
+    end
+    next_event = head + 61;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    for (int k = int'(!marks_high); k < LANES; k += 2) begin
+      Fragment fragment;
+      fragment = null;
+      foreach (board.epoch.fragments[k][i]) begin
+        if (board.epoch.fragments[k][i].number == head && !board.epoch.fragments[k][i].duplicate) begin
+          fragment = board.epoch.fragments[k][i];
+        end
+      end
+      if (fragment == null || !board.epoch.seen_time.exists(head)) begin
+        board.error($sformatf("event %08h or its fragment from lane %0d is missing", head, k));
+        continue;
+      end
+      latency = board.epoch.seen_time[head] - fragment.last_time;
+      if (latency > 32.0) begin
+        board.error($sformatf("event %08h sent %0.3f ns after the last word of lane %0d beside a run of marks", head,
+                              latency, k));
+      end
+    end
+    $display("%0.3f ns: event %08h beside marks on the %s ports, header %0.3f ns after its last word", $realtime, head,
+             marks_high ? "odd" : "even", latency);
   endtask
 
   // A long event held on link 0 while short ones pass on link 1, then every page rewritten
@@ -918,11 +980,14 @@ module evb_slice_tb;
     stimulus.fragment(0, head, 0);
     for (int k = 1; k < LANES; k++) begin
       stimulus.control(k, 10);
-      stimulus.fragment(k, k == 5 ? head + 3 : head, 2);
+      stimulus.fragment(k, (k == 4 || k == 5) ? head + 3 : head, 2);
     end
+
+    // Send lane 4 back to an event it is marking missing
+    stimulus.fragment(4, head + 1, 0);
     for (int i = 1; i <= 6; i++) begin
       stimulus.same_counts(2, counts);
-      stimulus.event_fragments(head + i, counts, i <= 3 ? 8'hdf : 8'hff);
+      stimulus.event_fragments(head + i, counts, i <= 3 ? 8'hcf : 8'hff);
     end
     next_event = head + 7;
     #((start + 183.0 * RX_PERIOD - $realtime) * 1ns);
@@ -1347,8 +1412,59 @@ module evb_slice_tb;
     put_final();
     drain();
     expect_register(ADDR_PRIORITY, 32'h0000_e4e4, "PRIORITY");
+
+    // Repeat lane 7's last event until its duplicate counter passes 4,096
+    $display("%0.3f ns: lane 7 sends 4,100 duplicates of event %08h", $realtime, board.epoch.final_event);
+    for (int i = 0; i < 4100; i++) begin
+      stimulus.fragment(7, board.epoch.final_event, 0);
+    end
+    wait_lanes();
+    #100ns;
     check_registers();
     check_port_counters(8'h81);
+    test_capture_ring();
+  endtask
+
+  // Both sides of the register handshake follow the ring reset in capture mode
+  // The core runs at the ring's rate here, too slowly for a read's answer to meet the frame, so only writes are used.
+  task automatic test_capture_ring();
+    bit [31:0] value;
+    bit rejected;
+    bit returned;
+    $display("%0.3f ns: capture mode, every domain on clk_test", $realtime);
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #20ns;
+    test_mode = 1'b1;
+    capture_clock = 1'b1;
+    #50ns;
+    @(negedge clk_ring);
+    #1ns;
+    rst_ring_n = 1'b1;
+    rst_tx_n = 1'b1;
+    rst_core_n = 1'b1;
+    repeat (4) @(negedge clk_ring);
+
+    // Leave the handshake toggles odd before the ring reset
+    ring_write(ADDR_PRIORITY, 32'h0000_0155);
+    ring_write(ADDR_TIMEOUT, 32'h0000_0033);
+    ring_write(ADDR_EXPECTED, 32'h0000_00f0);
+    $display("%0.3f ns: ring reset in capture mode", $realtime);
+    rst_ring_n = 1'b0;
+    #35ns;
+    @(negedge clk_ring);
+    #1ns;
+    rst_ring_n = 1'b1;
+
+    // Write once the acknowledge has had time to cross, which a stale core side would answer with a reject
+    repeat (4) @(negedge clk_ring);
+    u_ring.access(1'b1, ADDR_TIMEOUT, 32'h0000_0044, 4'd0, 1'b0, value, rejected, returned);
+    $display("%0.3f ns: ring write after the ring reset: %s", $realtime, outcome(returned, rejected));
+    if (!returned || rejected) begin
+      board.error($sformatf("ring write after a ring reset in capture mode %s", outcome(returned, rejected)));
+    end
   endtask
 
   // Directed stimulus and expected output from the reference model

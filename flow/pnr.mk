@@ -1,0 +1,86 @@
+# Physical stages, included by the top Makefile
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/synth/evb_slice.synth.v
+PNR_SDC ?= constraints/func.sdc
+NUM_THREADS ?= 4
+PNR_QUICK ?= 0
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+
+PNR_SCRIPTS := flow/pnr
+PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
+	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
+
+.PHONY: floorplan place cts route finish check-floorplan pnr-clean FORCE
+
+floorplan: $(PNR_DIR)/pdn.odb
+place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/cts.odb
+route: $(PNR_DIR)/route.odb
+finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png
+
+# Stage inputs by content
+# Each stage's .inputs file holds a hash of what the stage reads, and is rewritten only when that hash
+# changes, so a stage reruns when its inputs change and not when they are merely touched.
+define pnr_inputs
+$(PNR_DIR)/$(1).inputs: $(2) FORCE
+	@mkdir -p $(PNR_DIR)
+	@cat $(2) | sha256sum > $$@.new
+	@echo "$(PNR_ENV)" | sha256sum >> $$@.new
+	@if cmp -s $$@ $$@.new; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+PNR_COMMON := $(PNR_SCRIPTS)/setup.tcl $(PNR_SDC)
+$(eval $(call pnr_inputs,floorplan,$(PNR_COMMON) $(PNR_SCRIPTS)/floorplan.tcl $(PNR_NETLIST)))
+$(eval $(call pnr_inputs,scan,$(PNR_COMMON) $(PNR_SCRIPTS)/scan.tcl $(PNR_DIR)/floorplan.odb))
+$(eval $(call pnr_inputs,pdn,$(PNR_COMMON) $(PNR_SCRIPTS)/pdn.tcl $(PNR_DIR)/scan.odb))
+$(eval $(call pnr_inputs,place,$(PNR_COMMON) $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/chains.tcl $(PNR_DIR)/pdn.odb))
+$(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/place.odb))
+$(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/cts.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
+
+# Run one stage
+# The log keeps the whole run, and its tail is shown when the stage fails.
+define pnr_stage
+	@echo "pnr: $(1)"
+	@$(PNR_ENV) openroad -no_splash -exit $(PNR_SCRIPTS)/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/$(1).log; exit 1; }
+	@grep -q "^\[ERROR" $(PNR_DIR)/$(1).log && { grep "^\[ERROR" $(PNR_DIR)/$(1).log; exit 1; } || true
+endef
+
+$(PNR_DIR)/floorplan.odb: $(PNR_DIR)/floorplan.inputs
+	$(call pnr_stage,floorplan)
+
+$(PNR_DIR)/scan.odb: $(PNR_DIR)/scan.inputs
+	$(call pnr_stage,scan)
+
+$(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs
+	$(call pnr_stage,pdn)
+
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/place.inputs
+	$(call pnr_stage,place)
+
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
+	$(call pnr_stage,cts)
+
+$(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
+	$(call pnr_stage,route)
+
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_DIR)/final.inputs
+	$(call pnr_stage,finish)
+
+# Stream the GDS and draw the pictures
+$(PNR_DIR)/evb_slice.gds: $(PNR_DIR)/final.def $(PNR_SCRIPTS)/stream_gds.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) $(PNR_SCRIPTS)/stream_gds.py $< $@
+
+$(PNR_DIR)/%.png: $(PNR_DIR)/%.def $(PNR_SCRIPTS)/layout_image.py
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) $(PNR_SCRIPTS)/layout_image.py $< $@
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt
+	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) scripts/check_floorplan.py --def $(PNR_DIR)/place.def \
+		--chains $(PNR_DIR)/scan_chains.txt --scripts $(PNR_SCRIPTS)
+
+pnr-clean:
+	rm -rf $(PNR_DIR)

@@ -1,0 +1,214 @@
+# Clock trees
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage place
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Set clock wires to M5
+# The platform's clock estimate is 51 ohm/um, while the trees are routed on M5 at about 19.
+set_wire_rc -clock -layer M5
+
+# Take the memory clock pins off their nets
+# The tree builder would give the memories a macro tree of their own, clocked well before the flops. They
+# are hung on the core register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk}} {
+            lappend memory_clocks $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+}
+
+# Build one tree for each functional domain
+# Each tree starts at the output of its domain's clock mux.
+set muxes [clock_muxes]
+set roots {}
+dict for {port mux} $muxes {
+    lappend roots [[output_net_of $mux] getName]
+}
+set vt [primary_vt]
+clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx12_ASAP7_75t_$vt \
+    -buf_list [lmap drive {4 6f 8 12} {format BUFx%s_ASAP7_75t_%s $drive $vt}] \
+    -sink_clustering_enable -apply_ndr none
+repair_clock_nets
+
+# Hang the memories on the core register tree
+# Each clock pin joins the core leaf net whose driver is nearest to it.
+set core_mux "inst [[dict get $muxes clk_core] getName]"
+set leaves {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+    set net [$clock getNet]
+    if {[dict exists $leaves [$net getName]] || [clock_source $net] ne $core_mux} { continue }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [list $net [$iterm getInst]] }
+    }
+}
+foreach {iterm net} $memory_clocks {
+    if {[clock_source $net] ne $core_mux} {
+        error "[[$iterm getInst] getName] is not clocked by clk_core"
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach {name leaf} $leaves {
+        lassign $leaf leaf_net driver
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf_net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+}
+write_db $::env(PNR_DIR)/cts_tree.odb
+
+# Time with the built trees
+set ::clock_tree_built 1
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_enable]
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_latency
+
+# Balance the test clock branches
+# In test mode every domain runs on clk_test through its mux, so the four insertions must agree within
+# 20 ps at the fast corner, or capture crossings and shift paths between domains need hold buffers. Each
+# branch is padded with buffers, about 10 ps each at the fast corner, until it is within 10 ps of the latest
+# domain.
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[lindex [$path tag] 1] eq $corner && [string match "*clk_test*" [$path tag]]} {
+                    set sum [expr {$sum + [$path arrival]}]
+                    incr count
+                }
+            }
+            $paths finish
+        }
+    }
+    if {$count == 0} { error "no clk_test arrival at the $corner corner" }
+    return [expr {$sum / $count * 1e12}]
+}
+
+# Find the mux input that clk_test reaches, through at most a few gates
+proc test_input {mux} {
+    foreach iterm [signal_inputs $mux] {
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getName] eq "clk_test"} { return $iterm }
+                }
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        foreach input [signal_inputs [$driver getInst]] { lappend next [$input getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    error "clk_test does not reach [$mux getName]"
+}
+if {[get_clocks -quiet clk_test] eq ""} {
+    create_clock -name clk_test -period 5000 [get_ports clk_test]
+}
+set sinks {}
+foreach inst [$block getInsts] {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+    set source [clock_source [$clock getNet]]
+    dict for {port mux} $muxes {
+        if {$source eq "inst [$mux getName]"} {
+            dict lappend sinks $port [sta::find_pin "[$inst getName]/CLK"]
+        }
+    }
+}
+set test_pins {}
+dict for {port mux} $muxes {
+    dict set test_pins $port [test_input $mux]
+}
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+for {set round 0} {$round < 8} {incr round} {
+    report_worst_slack -max
+    set latency {}
+    dict for {port pins} $sinks {
+        set step [expr {max(1, [llength $pins] / 400)}]
+        set sample {}
+        for {set i 0} {$i < [llength $pins]} {incr i $step} {
+            lappend sample [lindex $pins $i]
+        }
+        dict set latency $port [mean_arrival $sample ff]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $latency]]
+    puts "test clock insertion at ff: $latency"
+    set padded 0
+    dict for {port mux} $muxes {
+        set short [expr {$latest - [dict get $latency $port]}]
+        if {$short <= 10.0} { continue }
+        set pin [dict get $test_pins $port]
+        set count [expr {max(1, int($short / 10.0))}]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt \
+                -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
+                -buffer_name "[string map {clk_ test_branch_} $port]_$round\_$i"
+        }
+        incr padded
+    }
+    if {$padded == 0} { break }
+    array unset ::source_of
+    estimate_parasitics -placement
+}
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_enable]
+
+# Repair timing at the slow and fast corners together
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 15 -max_buffer_percent 8
+detailed_placement
+check_placement -verbose
+
+# Report the trees and the repair
+estimate_parasitics -placement
+report_clock_skew -setup
+report_clock_skew -hold
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+set dbu [$block getDbUnitsPerMicron]
+set total 0
+set slvt 0
+set cell_area 0.0
+set hold_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
+    incr total
+    if {[string match *_SL [$master getName]]} { incr slvt }
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
+}
+puts [format "SLVT %.1f%% of %d cells, hold buffers %.1f%% of cell area" \
+    [expr {100.0 * $slvt / $total}] $total [expr {100.0 * $hold_area / $cell_area}]]
+
+write_db $::env(PNR_DIR)/cts.odb

@@ -1,0 +1,15 @@
+# Fill and final views
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage route 1
+
+# Fill the rows
+# Plain fillers only, because decap cells added after routing can break spacing to the wires.
+filler_placement [list FILLER_ASAP7_75t_[primary_vt] FILLERxp5_ASAP7_75t_[primary_vt]]
+global_connect
+check_placement -verbose
+
+# Write the final views
+write_db $::env(PNR_DIR)/final.odb
+write_def $::env(PNR_DIR)/final.def
+write_verilog $::env(PNR_DIR)/evb_slice.final.v
