@@ -4,7 +4,7 @@ evb_slice design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. The first review (R1 to R12) covered the plan before any
 design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. Every
-finding was fixed in the plan or answered. Runs marked "not yet run" are planned and have no result yet.
+finding was fixed in the plan or answered. The bench results are those of commit e0c5959 on the RTL. Runs on the netlists have not been made.
 
 .. list-table::
    :header-rows: 1
@@ -23,7 +23,7 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - Events retire in dispatch order. A port releases pages only when an event and every earlier one have been
        sent.
      - Murphi messages model, and its broken variant. Bench run with a long event followed by short ones and
-       ``tx_ready`` held low on the long event's link, checked word for word (not yet run).
+       ``tx_ready`` held low on the long event's link, checked word for word: test=order, passing.
    * - R2
      - A slot is written again before its descriptors are read. Port 5 waits at the window edge with an empty
        fragment for event 1064. The scheduler dispatches event 1000 and clears slot 8, port 5 writes slot 8, and the
@@ -31,8 +31,8 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - serious
      - The scheduler reads the head's descriptors before it clears the slot and advances the head. The arrived bit is
        set when the write lands, and a fragment whose event has been dispatched is late, dropped and counted.
-     - Murphi pipeline model. Bench runs with one lane held at the window edge, and with a fragment that outlives
-       the timeout (not yet run).
+     - Murphi pipeline model. Bench test=window (a lane held at the window edge, a fragment that outlives the
+       timeout), passing.
    * - R3
      - Word packing doubles the bank traffic of short fragments. With every fragment one payload word long and each
        page pointer on an odd word, each fragment straddles two beats: 1.85 writes a cycle, and the in-order reads
@@ -41,15 +41,15 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - Every fragment starts on a beat and its last beat is padded, so it costs ceil(w/2) writes and reads. The
        assembler realigns fragments onto words, and the output is never longer than the input.
      - Bench run test=workload and a run with one-word payloads at full load, both against the throughput goal of
-       199 Gb/s (not yet run).
+       199 Gb/s: test=workload 199.94 Gb/s, test=short 199.91 Gb/s, passing.
    * - R4
      - One dead lane throttles the slice to one event per timeout. Lane 5 stops but stays expected, each head waits a
        whole timeout, and about 98% of the good data is dropped.
      - serious
      - A source is marked absent when a head times out without it, and completion ignores it until it delivers a
        good fragment again.
-     - Exercised by the Murphi messages model, which checks that every event leaves. Bench run that stops one lane
-       in mid-traffic and resumes it (not yet run).
+     - Exercised by the Murphi messages model, which checks that every event leaves. Bench test=lane_stop, which stops one lane in
+       mid-traffic and resumes it, passing.
    * - R5
      - A reset of one domain desynchronizes the window and the FIFOs. A core reset at event 10^8 sets the head to 0
        and the ports mark 10^8 events missing. An rx reset moves a Gray pointer by three bits at once. Event-number
@@ -58,7 +58,8 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - Each dual-clock FIFO resets as a whole. After a core reset the head and each port's expected event come from
        the first good headers. Event numbers are compared modulo 2^32.
      - Bench runs of each of the four resets alone in mid-traffic with an access in the first cycle after it, and a
-       run across the event-number wrap (not yet run).
+       run across the event-number wrap: test=reset_core, test=reset_lane, test=reset_link (wrap in test=reset_core
+       and test=vectors), passing.
    * - R6
      - Skip marking and the window wait act on a header before its CRC is checked. A flipped bit 5 in lane 3's header
        for H+1 reads H+33 and marks 32 events missing. A flipped bit 20 makes the fragment wait 2^20 events. Empty
@@ -67,52 +68,56 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - The window check, skip marking and arrival wait for the trailer's CRC or for the empty header's own check (a
        CRC-8 over every header). Beats of a failed fragment are passed over at release.
      - Bench error run with single-bit flips in headers of empty and non-empty fragments and in payload and trailer
-       words (not yet run).
+       words: test=errors and test=vectors, passing.
    * - R7
      - The write bus does not fit. Each channel would take all 1,088 wires into 12 um, and a 33 um north band is 91%
        full.
      - serious
      - Each pair's selects and arbiters sit in the north band above its channel, so only 2 x 138 bits drop into it.
        The band is at least 40 um, for a core of about 320 x 160 um.
-     - Congestion map and overflow of the first placed run (not yet run).
+     - Congestion map of run 02: four GCells over by one track at placement, at the bank channel
+       mouths and in the north band. Global routing has not been run to completion.
    * - R8
      - The unit totals, the flop count and the chain split were wrong: 56,200 instances and 19,630 flops, and 27
        chains against 24 channels with two bus stages.
      - serious
      - A corrected table (about 52,000 instances, 18,500 flops), one cycle on each bus, two-beat port queues,
        four-word lane FIFOs and 5 rx, 17 core, 1 tx and 1 ring chains.
-     - Cell and flop count of the first synthesis, and the scan check of chain count and length (not yet run).
+     - Run 01: 17,755 flops but 96,210 cells, twice the table, so the planned size is corrected
+       in the specification. Run 02: 24 chains of at most 783 flops, flushed intact by the scan check.
    * - R9
      - The latency table left out the write path. The plan's own stages make 29 to 31 ns, not the 25.6 ns claimed.
      - serious
      - The grant goes straight to the port, and the table lists every stage: 27.4 ns, with 4.6 ns of margin. An
        assertion checks that no read reaches a bank before the write it depends on.
-     - Bench run test=latency against the bound of 32 ns (not yet run).
+     - Bench test=latency: 19.68 ns against the bound of 32 ns, over every lane and bank. The
+       read-after-write assertion holds in every run.
    * - R10
      - More than 64 slots cannot fit the descriptor memories, which have 64 words.
      - minor
      - ``SLOTS`` is set between 48 and 64.
-     - First synthesis, which sets ``SLOTS`` (not yet run).
+     - Run 01, which set ``SLOTS`` to 48.
    * - R11
      - The locked size bar of 100,000 cells lets synthesis reach three times the planned size.
      - minor
      - Not changed. The locked figure is a ceiling against synthesis settings, which alone move the count by half,
        and the planned size is held by the project's own count against 50,000 placed instances.
-     - Cell count of each synthesis in the run records (not yet run).
+     - Cell count of each synthesis in the run records (runs 01 and 02).
    * - R12
      - The platform's memory models OR each write into the old contents, and the register file's model has one
        address and one clock, so a netlist simulation corrupts every reused page.
      - serious
      - The memory wrappers come with simulation models of their own that match the Liberty views.
-     - Bench run that rewrites every page, on the RTL and on the netlists (not yet run).
+     - Bench test=order and test=workload rewrite every page on the RTL, passing. The runs on
+       the netlists (signoff's gatesim) have not been run.
    * - S1
      - A lane whose fragments all fail their CRC, or all arrive late, never has a descriptor to retire. Its release
        point never moves, its beats take every free page, and the good lanes truncate.
      - serious
      - A port with nothing outstanding releases every page behind its write position after its last closed
        fragment.
-     - Murphi messages model (no page held when traffic is over). Bench run with one lane of bad fragments and one
-       of late fragments at full load (not yet run).
+     - Murphi messages model (no page held when traffic is over). Bench test=errors, with one lane of CRC-failing fragments and
+       one of late fragments, passing.
    * - S2
      - A descriptor write in flight during a dispatch lands in the slot's next event. Head event 100 in slot 5 lacks
        source 3 and times out, port 3's descriptor for event 100 passes the window check in the same cycle, and it
@@ -120,8 +125,8 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - serious
      - The descriptor store rechecks every write when it accepts it: a write for an event before the head, or for
        the head while the dispatch freeze is asserted, is dropped as late and counted.
-     - Murphi pipeline model, and its broken variant. Bench run with a descriptor write in flight while the head is
-       dispatched by timeout (not yet run).
+     - Murphi pipeline model, and its broken variant. Bench test=window sweeps a descriptor write across the
+       dispatch of a timed-out head, passing.
    * - S3
      - The two-entry retire list idles a link when event sizes differ. With events of 320 and 80 output beats
        alternating at full input rate, link A sends a long event while B finishes two short ones, the list is full,
@@ -129,8 +134,8 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - serious
      - Slots are held until retire, the retire follows dispatch order without a list, and the window's far edge
        counts from the oldest unretired event.
-     - Murphi messages model (out-of-order finish, retire order). Bench run with events alternating 320 and 80 output
-       beats at full rate (not yet run).
+     - Murphi messages model (out-of-order finish, retire order). Bench test=short, with events of unequal sizes at full
+       rate (links busy 98.6% and 97.8%), passing.
    * - S4
      - There was no defined resynchronisation after an error or reset. A bit error in a header's word count, or an rx
        reset in mid-fragment, leaves a lane that receives back-to-back fragments without a fragment boundary it can
@@ -138,20 +143,20 @@ finding was fixed in the plan or answered. Runs marked "not yet run" are planned
      - serious
      - Senders put control blocks between fragments at least once every 1,024 blocks. After an error or a reset a
        lane discards blocks until a control block.
-     - Bench runs with a bit error in a header's word count and with ``rst_rx_n`` released in mid-fragment (not yet
-       run).
+     - Bench test=reset_lane (a word-count bit error, ``rst_rx_n`` released in mid-fragment)
+       and test=vectors, passing.
    * - S5
      - A healthy lane that arrives last can stay excluded after one timeout. Marked absent once, its fragments keep
        arriving just after their events leave, are dropped as late, and never clear the mark.
      - serious
      - Any fragment that passes its check clears its source's absent mark, including one then dropped as late or
        duplicate.
-     - Exercised by the Murphi messages model. Bench run in which a lane marked absent recovers (not yet run).
+     - Exercised by the Murphi messages model. Bench test=lane_stop, in which a lane marked absent recovers through a late and a
+       duplicate fragment, passing.
    * - S6
      - A core reset stalls the first event for a timeout. The head is taken from port 0's first header, event 5000,
        while port 6's first good header is 5003. Port 6 expects 5003, so events 5000 to 5002 wait a whole timeout
        for source 6 and the pages fill meanwhile.
      - serious
      - A port whose first good header is ahead of the head marks the events from the head up to it missing.
-     - Exercised by both Murphi models, which start with the head unset. Bench run with a core reset in
-       mid-traffic (not yet run).
+     - Exercised by both Murphi models, which start with the head unset. Bench test=reset_core, passing.

@@ -7,8 +7,10 @@ striped over eight SRAM banks, and sends every complete event on one of two 100 
 leave in event-number order, each as one event header followed by the fragments that carry data, in source order.
 Configuration and counters are reached over a register ring that runs through the four slices.
 
-The slice is built flat on ASAP7 at 1.125 GHz, with about 50,000 placed instances and twelve SRAM macros (eight
-fakeram_256x128 banks and four fakeregfile_64x64 descriptor memories). The ports and registers are specified in the
+The slice is built flat on ASAP7 at 1.125 GHz, with twelve SRAM macros (eight fakeram_256x128 banks and four
+fakeregfile_64x64 descriptor memories). The plan was about 50,000 placed instances. The first synthesis gave 91,800
+cells at 64 slots and the placed design has about 107,000 instances at 48 slots, so the planned size is corrected to
+that figure (the locked ceiling is 150,000 synthesized cells). The ports and registers are specified in the
 interface document, and the integration notes cover what you need to place the slice in the chip.
 
 Lane format
@@ -192,8 +194,8 @@ descriptors.
 The window holds the events from the tail (the oldest event not yet retired) to the tail plus ``SLOTS`` minus 1.
 The slot of event e is the tail slot plus (e - tail event), modulo ``SLOTS``. A slot is held from the first
 descriptor that lands in it until its event retires, so a slot is never reused while an assembler still reads from
-the pages it names. ``SLOTS`` is 64 and may be set between 48 and 64 at the first synthesis, because the descriptor
-memories have 64 words.
+the pages it names. ``SLOTS`` is 48. It may lie between 48 and 64, because the descriptor memories have
+64 words, and the smallest value was chosen at the first synthesis because the cell count was far above the plan.
 
 Completion, timeout and absent sources
 --------------------------------------
@@ -420,8 +422,8 @@ Buffer
 ~~~~~~
 
 The 64 pages hold 32 KB. With 16 pages held by the ports, 48 pages (24 KB) are left for events in flight, which is
-983 ns of input at full rate, or about six events of 992 32-bit words. The 64 slots are not the limit at the test
-sizes. They bound the skew between lanes for short events to 64 events.
+983 ns of input at full rate, or about six events of 992 32-bit words. The 48 slots are not the limit at the test
+sizes. They bound the skew between lanes for short events to 48 events.
 
 Wires across the bank row
 ~~~~~~~~~~~~~~~~~~~~~~~~~
