@@ -23,6 +23,15 @@ descriptors, yellow assemblers and links, grey ring and registers).
    [WARNING GRT-0115] Global routing finished with congestion.
    worst slack max -519.09                       (after the global-route estimate)
 
+The congestion map below is drawn by flow/pnr/congestion_image.py from the global router's segments on place.odb
+(M2 to M7, the placement stage's 25% layer adjustment). Each 4 um tile shows the larger of its horizontal and
+vertical wire length as a share of its track length. The memories' blockage of M1 to M4 is not subtracted, so tiles
+over the banks read low. The busiest tiles (78%) are in the north write band and at the mouths of the bank channels,
+where the router's own report also has its four overflowed GCells.
+
+.. image:: 02-congestion.png
+   :width: 600
+
 Results
 -------
 

@@ -56,7 +56,7 @@ and, for `make model`, the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (about 48 minutes on 8 threads from a clean clone at commit e0c5959, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching |
 | `make cts route finish` | clock trees, routing, GDS and hand-off views |
