@@ -83,5 +83,12 @@ Committed in e0c5959, not yet placed:
 Still open: the window check and the write-grant loop in the input port need another register stage, which adds a
 core cycle to the latency (19.7 ns measured against 32 ns). This is the next RTL change.
 
-Not checked in this run: clock trees, routing, sign-off timing with extracted parasitics, and IR drop (the placement
-script's drop analysis stopped with PSM-0029 on a macro instance name).
+The placed database did not come from one clean ``make place``. The first legalization left 1,878 end caps outside
+legal rows because of hard blockages in the gaps between bank pairs, so the floorplan now uses soft blockages and
+placement was resumed from the saved global placement with the blockages made soft. The fixed floorplan has since
+run cleanly in run 03 and in CI.
+
+Not checked in this run: clock trees, routing, sign-off timing with extracted parasitics, and IR drop. The placement
+stage's drop estimate is not meaningful yet: it stopped with PSM-0029 on a macro instance name here, and in later
+runs OpenSTA's vectorless activity (385 mW, running away through the CRC logic) replaced the intended per-instance
+powers and read 44% to 58% of drop.

@@ -12,7 +12,8 @@ run's own report. Placement figures use parasitics estimated from placement and 
    01   first RTL (2221920)         synthesis          not judged       not judged        not judged  n/a        n/a    91,825 cells at 64 slots
    01   2221920 with SLOTS = 48     synthesis          not judged       not judged        not judged  n/a        n/a    96,210 cells, 25,278 um2
    02   2221920 with SLOTS = 48     placement          -317.5 ps core   -871,651 ps       -9.0 ps     4 GCells   n/a    28,195 um2 placed
+   03   e0c5959                     placement          -424.7 ps core   -1,062,416 ps     not run     1 GCell    n/a    97,831 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
-The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). No run has reached clock tree
-synthesis on the project's own flow, and none has been routed.
+The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). No run has been taken through
+clock tree synthesis to a saved database, and none has been routed.

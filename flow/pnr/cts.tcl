@@ -180,8 +180,9 @@ set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 
 # Repair timing at the slow and fast corners together
+# Setup repair works on the worst path only, because the misses come from logic depth that sizing cannot mend.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -setup -setup_margin 10 -repair_tns 0
 repair_timing -hold -hold_margin 15 -max_buffer_percent 8
 detailed_placement
 check_placement -verbose

@@ -14,7 +14,8 @@ timing at placement. No clock tree, routing or sign-off run exists yet.
 
 ## Targets
 
-Figures come from commit e0c5959 (bench) and run 02 in runs/ (placement of the 48-slot netlist). Placement slack
+Figures come from commit e0c5959: the bench, and run 03 in runs/ (its placement). Hold and SLVT figures come from run
+02, the placement of the same floorplan at commit 2221920. Placement slack
 uses parasitics estimated from placement and ideal clocks, so it is an estimate. Every figure that includes the
 memories rests on their typical-only Liberty views and is an estimate too.
 
@@ -22,13 +23,13 @@ memories rests on their typical-only Liberty views and is an estimate too.
 |---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | met |
 | latency without contention | at most 32 ns | 19.68 ns (bench, test=latency) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -317.5 ps at placement | open |
-| clk_rx, clk_tx, clk_ring setup at SS | 2.56, 1.28, 10 ns | +949.7, +365.5, +4,569.9 ps at placement | met at placement |
+| clk_core setup at SS | 0.8889 ns | WNS -424.7 ps at placement (run 03) | open |
+| clk_rx, clk_tx, clk_ring setup at SS | 2.56, 1.28, 10 ns | +936.5, +335.0, +4,555.4 ps at placement (run 03) | met at placement |
 | hold at SS, TT, FF in every mode | 0 ps | -9.0 ps at TT before hold repair | open |
 | clock skew, insertion | 80 ps, 350 ps | no tree yet | open |
 | hold buffers and delay cells | under 10% of cell area | no hold repair yet | open |
 | SLVT share | at most 32% | 4.0% at placement | met at placement |
-| utilization at the start | 48% | 45.7% at floorplan, 50.5% placed | met |
+| utilization at the start | 48% | 45.7% at floorplan, 51.4% placed (run 03) | met |
 | static IR drop | 3% per rail | not analyzed | open |
 | scan chains | 24, at most 1,000 flops each | 24, longest 783 | met |
 | placed instances | about 50,000 | 107,431 (run 02) | over plan, see below |
@@ -42,8 +43,8 @@ so flat timing across a hierarchy does not apply.
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing), RTL coverage (signoff's coverage check
 passes), the two Murphi models of the slot, page and dispatch protocol, the three mode SDCs, the flow through
-placement, and the scan chains. Open: the input port's window check and write-grant loop miss the core clock by
-about 280 ps at placement and need a register stage; 13 of 20 control mutants are caught, against 14 needed
+placement, and the scan chains. Open: every failing core path is now inside the input ports (up to 425 ps at placement in
+run 03), which need registers on the retire broadcast, the lane FIFO entry and the window check; 13 of 20 control mutants are caught, against 14 needed
 (signoff/pending); clock trees, routing, the GDS and a whole `signoff` run are the next work.
 
 ## Tools
@@ -59,9 +60,9 @@ and, for `make model`, the Debian package rumur.
 | `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (about 48 minutes on 8 threads from a clean clone at commit e0c5959, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement and chain stitching |
-| `make cts route finish` | clock trees, routing, GDS and hand-off views |
+| `make cts route finish` | clock trees, routing, GDS and hand-off views (the scripts exist, but no run has finished the clock-tree stage's timing repair, and routing has never run) |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml` |
-| `make checks` | the project's own checks on the routed database |
+| `make checks` | the project's own checks on the routed database (run so far on run 02's placed database only) |
 | `make model` | the Murphi models |
 
 The specification is in doc/specification.rst, the ports and registers in doc/interface.rst, the integration notes
