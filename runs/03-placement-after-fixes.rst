@@ -5,6 +5,13 @@ The RTL of commit e0c5959 (descriptor-store compare on eight bits, release walke
 in the SDC) was synthesized (97,831 cells) and placed with the same flow as run 02, timing- and routability-driven,
 on 8 threads. Global placement took about 25 minutes.
 
+.. image:: 03-place.png
+   :width: 600
+
+The input ports (teal) no longer stay in the west strip: they spread along the south band and under the north band,
+pulled east by the tracker, the descriptor store and the retire broadcast. The router's estimate has one GCell over
+by one track.
+
 .. code-block:: text
 
    [INFO GPL-0019] Utilization:                    51.410 %

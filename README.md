@@ -7,7 +7,7 @@ order on two 100 Gb/s links on its east edge. Configuration and counters sit on 
 asynchronous clocks (core 1.125 GHz, receive 390.625 MHz, transmit 781.25 MHz, ring 100 MHz, test 200 MHz) and three
 modes (func, shift, capture), and is implemented flat on ASAP7.
 
-<img src="runs/02-place.png" width="480" alt="Placed evb_slice: the bank row across the middle, lanes on the west, links on the east">
+<img src="runs/03-place.png" width="480" alt="Placed evb_slice (run 03): the bank row across the middle, lanes on the west, links on the east">
 
 The slice is **not signed off**. It is placed on its floorplan with scan chains stitched, and the core clock misses
 timing at placement. No clock tree, routing or sign-off run exists yet.
