@@ -646,10 +646,30 @@ module in_port
   logic [COUNT_BITS-1:0] retire_end;
   logic                  idle_release;
 
-  assign retire_mine = retire_valid & retire_present;
-  assign retire_page = retire_fragment[20:15];
-  assign retire_beat = retire_fragment[14:10];
-  assign retire_count = retire_fragment[9:0];
+  // Register the retire broadcast
+  // It comes from the scheduler at the east end, so it gets a cycle of its own to cross the die. A release one
+  // cycle later changes nothing at the pins.
+  logic                 retire_valid_held;
+  logic                 retire_present_held;
+  logic [FRAG_BITS-1:0] retire_fragment_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retire_valid_held <= 1'b0;
+    end else begin
+      retire_valid_held <= retire_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    retire_present_held <= retire_present;
+    retire_fragment_held <= retire_fragment;
+  end
+
+  assign retire_mine = retire_valid_held & retire_present_held;
+  assign retire_page = retire_fragment_held[20:15];
+  assign retire_beat = retire_fragment_held[14:10];
+  assign retire_count = retire_fragment_held[9:0];
   assign retire_beats = (retire_count == '0) ? '0 : COUNT_BITS'(({1'b0, retire_count} + 11'd2) >> 1);
   assign retire_end = COUNT_BITS'(retire_beat) + retire_beats;
 
