@@ -14,8 +14,8 @@ timing at placement. No clock tree, routing or sign-off run exists yet.
 
 ## Targets
 
-Figures come from commit e0c5959: the bench, and run 03 in runs/ (its placement). Hold and SLVT figures come from run
-02, the placement of the same floorplan at commit 2221920. Placement slack
+Figures come from commit 94d950e: the bench, and run 04 in runs/ (its placement). The picture is run 03's (commit
+e0c5959). Hold and SLVT figures come from run 02, the placement of the same floorplan at commit 2221920. Placement slack
 uses parasitics estimated from placement and ideal clocks, so it is an estimate. Every figure that includes the
 memories rests on their typical-only Liberty views and is an estimate too.
 
@@ -23,28 +23,28 @@ memories rests on their typical-only Liberty views and is an estimate too.
 |---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | met |
 | latency without contention | at most 32 ns | 19.68 ns (bench, test=latency) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -424.7 ps at placement (run 03) | open |
-| clk_rx, clk_tx, clk_ring setup at SS | 2.56, 1.28, 10 ns | +936.5, +335.0, +4,555.4 ps at placement (run 03) | met at placement |
+| clk_core setup at SS | 0.8889 ns | WNS -347.8 ps at placement (run 04) | open |
+| clk_rx, clk_tx, clk_ring setup at SS | 2.56, 1.28, 10 ns | +961.2, +392.7, +4,548.5 ps at placement (run 04) | met at placement |
 | hold at SS, TT, FF in every mode | 0 ps | -9.0 ps at TT before hold repair | open |
 | clock skew, insertion | 80 ps, 350 ps | no tree yet | open |
 | hold buffers and delay cells | under 10% of cell area | no hold repair yet | open |
 | SLVT share | at most 32% | 4.0% at placement | met at placement |
-| utilization at the start | 48% | 45.7% at floorplan, 51.4% placed (run 03) | met |
+| utilization at the start | 48% | 45.7% at floorplan, 51.2% placed (run 04) | met |
 | static IR drop | 3% per rail | not analyzed | open |
 | scan chains | 24, at most 1,000 flops each | 24, longest 783 | met |
 | placed instances | about 50,000 | 107,431 (run 02) | over plan, see below |
 | signal layers | M1 to M7 | set in the flow, not yet routed | open |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
-48, and the slice synthesizes to 97,676 cells. runs/01-first-synthesis.rst gives the breakdown. The design is flat,
+48, and the slice synthesizes to 97,284 cells (commit 94d950e). runs/01-first-synthesis.rst gives the breakdown. The design is flat,
 so flat timing across a hierarchy does not apply.
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing), RTL coverage (signoff's coverage check
 passes), the two Murphi models of the slot, page and dispatch protocol, the three mode SDCs, the flow through
-placement, and the scan chains. Open: every failing core path is now inside the input ports (up to 425 ps at placement in
-run 03), which need registers on the retire broadcast, the lane FIFO entry and the window check; 13 of 20 control mutants are caught, against 14 needed
+placement, and the scan chains. Open: every failing core path is inside the input ports (up to 348 ps at placement in run
+04), which next need a register on the lane FIFO entry and on the window check; 13 of 20 control mutants are caught, against 14 needed
 (signoff/pending); clock trees, routing, the GDS and a whole `signoff` run are the next work.
 
 ## Tools
