@@ -12,11 +12,12 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place cts route finish check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts grt route finish check-floorplan pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
-place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png
+place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png
 cts: $(PNR_DIR)/cts.odb
+grt: $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_congestion.png
 route: $(PNR_DIR)/route.odb
 finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png
 
@@ -37,7 +38,8 @@ $(eval $(call pnr_inputs,scan,$(PNR_COMMON) $(PNR_SCRIPTS)/scan.tcl $(PNR_DIR)/f
 $(eval $(call pnr_inputs,pdn,$(PNR_COMMON) $(PNR_SCRIPTS)/pdn.tcl $(PNR_DIR)/scan.odb))
 $(eval $(call pnr_inputs,place,$(PNR_COMMON) $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/chains.tcl $(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/place.odb))
-$(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/cts.odb))
+$(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/cts.odb))
+$(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
 $(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
 
 # Run one stage
@@ -58,11 +60,14 @@ $(PNR_DIR)/scan.odb: $(PNR_DIR)/scan.inputs
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/pdn.inputs
 	$(call pnr_stage,pdn)
 
-$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/place.inputs
+$(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/place_segments.txt &: $(PNR_DIR)/place.inputs
 	$(call pnr_stage,place)
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(call pnr_stage,cts)
+
+$(PNR_DIR)/grt.odb $(PNR_DIR)/grt_segments.txt &: $(PNR_DIR)/grt.inputs
+	$(call pnr_stage,grt)
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(call pnr_stage,route)
@@ -73,6 +78,9 @@ $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_
 # Stream the GDS and draw the pictures
 $(PNR_DIR)/evb_slice.gds: $(PNR_DIR)/final.def $(PNR_SCRIPTS)/stream_gds.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) $(PNR_SCRIPTS)/stream_gds.py $< $@
+
+$(PNR_DIR)/%_congestion.png: $(PNR_DIR)/%_segments.txt $(PNR_DIR)/place.def $(PNR_SCRIPTS)/congestion_image.py
+	$(PYTHON_EXE) $(PNR_SCRIPTS)/congestion_image.py $< $(PNR_DIR)/place.def $@
 
 $(PNR_DIR)/%.png: $(PNR_DIR)/%.def $(PNR_SCRIPTS)/layout_image.py
 	PLATFORM_DIR=$(PLATFORM_DIR) $(PYTHON_EXE) $(PNR_SCRIPTS)/layout_image.py $< $@

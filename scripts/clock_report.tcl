@@ -86,7 +86,7 @@ foreach domain $domains {
 }
 foreach pin $sinks {
     set name [get_full_name $pin]
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL"} {
         error "$name has no net"
     }

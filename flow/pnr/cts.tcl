@@ -31,42 +31,68 @@ set roots {}
 dict for {port mux} $muxes {
     lappend roots [[output_net_of $mux] getName]
 }
+# Build the trees from SLVT buffers
+# With LVT buffers and clusters of ten sinks the core tree reached 390 ps at the slow corner, against the
+# insertion limit of 350 ps. SLVT buffers and clusters of up to twenty sinks within 60 um brought it to 300 ps
+# with 38 ps of skew. The buffers are under 2% of the cells, so the SLVT share barely moves.
 set vt [primary_vt]
-clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx12_ASAP7_75t_$vt \
-    -buf_list [lmap drive {4 6f 8 12} {format BUFx%s_ASAP7_75t_%s $drive $vt}] \
-    -sink_clustering_enable -apply_ndr none
+clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx16f_ASAP7_75t_SL \
+    -buf_list [lmap drive {4 6f 8 12 16f} {format BUFx%s_ASAP7_75t_SL $drive}] \
+    -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+    -balance_levels -apply_ndr none
 repair_clock_nets
 
 # Hang the memories on the core register tree
-# Each clock pin joins the core leaf net whose driver is nearest to it.
+# A memory clock pin loads 25 fF, as much as fifty flops, so it gets a leaf buffer of its own. The buffer is a
+# copy of the nearest core leaf buffer and shares that buffer's input net, so the memory sits at the same depth
+# of the tree as the flops around it.
 set core_mux "inst [[dict get $muxes clk_core] getName]"
 set leaves {}
 foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
     set net [$clock getNet]
-    if {[dict exists $leaves [$net getName]] || [clock_source $net] ne $core_mux} { continue }
+    if {[clock_source $net] ne $core_mux} { continue }
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set leaves [$net getName] [list $net [$iterm getInst]] }
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            if {[llength [signal_inputs $driver]] == 1} { dict set leaves [$driver getName] $driver }
+        }
     }
 }
+set count 0
 foreach {iterm net} $memory_clocks {
     if {[clock_source $net] ne $core_mux} {
         error "[[$iterm getInst] getName] is not clocked by clk_core"
     }
     lassign [$iterm getAvgXY] found x y
     set best ""
-    foreach {name leaf} $leaves {
-        lassign $leaf leaf_net driver
-        set box [$driver getBBox]
-        set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    dict for {name driver} $leaves {
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf_net
+            set best $driver
             set best_distance $distance
         }
     }
-    $iterm connect $best
+    set parent [[lindex [signal_inputs $best] 0] getNet]
+    set buffer [odb::dbInst_create $block [$best getMaster] "memory_clock_buffer_$count"]
+    set leaf_net [odb::dbNet_create $block "memory_clock_$count"]
+    $leaf_net setSigType CLOCK
+    foreach pin [$buffer getITerms] {
+        set mterm [$pin getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} { continue }
+        if {[$mterm getIoType] eq "INPUT"} { $pin connect $parent } else { $pin connect $leaf_net }
+    }
+    $iterm connect $leaf_net
+    lassign [$best getLocation] best_x best_y
+    $buffer setLocation [expr {($best_x + round($x)) / 2}] [expr {($best_y + round($y)) / 2}]
+    $buffer setPlacementStatus PLACED
+    puts "memory clock [[$iterm getInst] getName] from a copy of [$best getName], [expr {$best_distance / double([$block getDbUnitsPerMicron])}] um away"
+    incr count
 }
+global_connect
+detailed_placement
 write_db $::env(PNR_DIR)/cts_tree.odb
 
 # Time with the built trees
@@ -179,11 +205,11 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 
-# Repair timing at the slow and fast corners together
-# Setup repair works on the worst path only, because the misses come from logic depth that sizing cannot mend.
+# Repair hold at every corner
+# Setup is not repaired here. Its misses come from logic depth in the RTL, and a setup pass over thousands of
+# failing endpoints did not finish in half an hour.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10 -repair_tns 0
-repair_timing -hold -hold_margin 15 -max_buffer_percent 8
+repair_hold_with_delay_cells 15
 detailed_placement
 check_placement -verbose
 
@@ -195,21 +221,6 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
-set dbu [$block getDbUnitsPerMicron]
-set total 0
-set slvt 0
-set cell_area 0.0
-set hold_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
-    incr total
-    if {[string match *_SL [$master getName]]} { incr slvt }
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-    set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]]} { set hold_area [expr {$hold_area + $area}] }
-}
-puts [format "SLVT %.1f%% of %d cells, hold buffers %.1f%% of cell area" \
-    [expr {100.0 * $slvt / $total}] $total [expr {100.0 * $hold_area / $cell_area}]]
+hold_cell_share
 
 write_db $::env(PNR_DIR)/cts.odb

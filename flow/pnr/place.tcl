@@ -47,6 +47,7 @@ write_def $::env(PNR_DIR)/place.def
 # The clock nets are left out, because the trees are not built yet.
 global_route -allow_congestion -skip_large_fanout_nets 1000 -congestion_iterations 10 -verbose \
     -congestion_report_file $::env(PNR_DIR)/place_congestion.rpt
+grt::write_segments $::env(PNR_DIR)/place_segments.txt
 estimate_parasitics -global_routing
 report_worst_slack -max
 

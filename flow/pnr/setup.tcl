@@ -117,3 +117,38 @@ proc output_net_of {inst} {
     }
     error "[$inst getName] has no output"
 }
+
+# Repair hold with delay cells
+# The delay cells (HB*xp67) are freed for this repair only, because they give the most delay for their area and
+# the hold cells must stay under 10% of the standard-cell area.
+proc repair_hold_with_delay_cells {margin} {
+    set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+    foreach cell {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
+        set_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
+    }
+    repair_timing -hold -hold_margin $margin -max_buffer_percent 8
+    keep_out_cells
+}
+
+# Report the SLVT share and the hold cells' share of cell area
+proc hold_cell_share {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set total 0
+    set slvt 0
+    set cell_area 0.0
+    set hold_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} { continue }
+        incr total
+        if {[string match *_SL [$master getName]]} { incr slvt }
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        set cell_area [expr {$cell_area + $area}]
+        if {[string match HB* [$master getName]] || [string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $area}]
+        }
+    }
+    puts [format "SLVT %.1f%% of %d cells, hold cells %.1f%% of cell area" \
+        [expr {100.0 * $slvt / $total}] $total [expr {100.0 * $hold_area / $cell_area}]]
+}

@@ -1,0 +1,39 @@
+# Global routing
+
+source $::env(FLOW_DIR)/setup.tcl
+read_stage cts 1
+set block [ord::get_db_block]
+
+# Keep signals on M2 to M7
+# M8 and M9 carry only the power mesh, and clocks stay on M4 and above.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# Route globally
+global_route -congestion_iterations 50 -congestion_report_file $::env(PNR_DIR)/grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair hold on the routed wires
+global_route -start_incremental
+repair_hold_with_delay_cells 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/grt_congestion_repair.rpt
+
+# Report timing at global route
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+hold_cell_share
+
+# Check antennas
+# The technology LEF has no antenna rules and the kit no diode cell, so this only confirms a clean report.
+check_antennas -report_file $::env(PNR_DIR)/antennas_global.rpt
+
+write_db $::env(PNR_DIR)/grt.odb
+grt::write_segments $::env(PNR_DIR)/grt_segments.txt
