@@ -563,28 +563,36 @@ module evb_slice_tb;
     check_port_counters(8'hff);
   endtask
 
-  // One port of each descriptor memory jumps 60 events ahead while the other ends the head event
-  // The marks take a write cycle each, so the other port's descriptor lands only if the two take turns.
+  // One port of each descriptor memory jumps ahead while the other ends the head event
+  // The marks take a write cycle each, so the other port's descriptor lands only if the two take turns. The jump
+  // stays inside the window, because marks towards an event beyond it go out one at a time and leave gaps.
+  // Behind the jump, one fragment is held while the marks run and the next is dropped as a window drop. The long
+  // fragment after them arrives whole only if the dropped one left the lane FIFO within two cycles.
   task automatic storm_latency(input bit marks_high);
     bit [31:0] head;
     real latency;
+    int jump;
     wait_lanes();
     wait_all_sent(2000.0);
     #100ns;
     head = next_event;
+    jump = SLOTS - 8;
     stimulus.align_lanes(1);
     for (int k = 0; k < LANES; k++) begin
       if (k % 2 == int'(marks_high)) begin
-        stimulus.fragment(k, head + 60, 0, ATTR_MARKS);
+        stimulus.fragment(k, head + jump, 0, ATTR_MARKS);
+        stimulus.fragment(k, head + jump + 1, 0);
+        stimulus.fragment(k, head + jump + 2, 1, ATTR_WINDOW_DROP);
+        stimulus.fragment(k, head + jump + 3, 30);
       end else begin
         stimulus.fragment(k, head, 1);
         stimulus.control(k, 40);
-        for (int i = 1; i <= 60; i++) begin
+        for (int i = 1; i <= jump + 3; i++) begin
           stimulus.fragment(k, head + i, 0);
         end
       end
     end
-    next_event = head + 61;
+    next_event = head + jump + 4;
     wait_lanes();
     wait_event(next_event - 1, 3000.0);
     for (int k = int'(!marks_high); k < LANES; k += 2) begin
@@ -1458,12 +1466,32 @@ module evb_slice_tb;
     #1ns;
     rst_ring_n = 1'b1;
 
-    // Write once the acknowledge has had time to cross, which a stale core side would answer with a reject
+    // Write once the acknowledge has had time to cross
     repeat (4) @(negedge clk_ring);
     u_ring.access(1'b1, ADDR_TIMEOUT, 32'h0000_0044, 4'd0, 1'b0, value, rejected, returned);
     $display("%0.3f ns: ring write after the ring reset: %s", $realtime, outcome(returned, rejected));
     if (!returned || rejected) begin
       board.error($sformatf("ring write after a ring reset in capture mode %s", outcome(returned, rejected)));
+    end
+
+    // Write a few cycles after a one-cycle ring reset, with the toggles odd each time
+    // A core side that missed the reset still answers the last access, and the ring side rejects the frame meanwhile.
+    for (int delay = 0; delay <= 4; delay++) begin
+      ring_write(ADDR_PRIORITY, 32'h0000_0155);
+      ring_write(ADDR_EXPECTED, 32'h0000_00f0);
+      @(negedge clk_ring);
+      #1ns;
+      rst_ring_n = 1'b0;
+      @(negedge clk_ring);
+      #1ns;
+      rst_ring_n = 1'b1;
+      repeat (delay) @(negedge clk_ring);
+      u_ring.access(1'b1, ADDR_TIMEOUT, 32'(delay), 4'd0, 1'b0, value, rejected, returned, 1'b1);
+      $display("%0.3f ns: ring write %0d cycles after a short ring reset: %s", $realtime, delay, outcome(returned, rejected));
+      if (!returned || rejected) begin
+        board.error($sformatf("ring write %0d cycles after a ring reset in capture mode %s", delay,
+                              outcome(returned, rejected)));
+      end
     end
   endtask
 
