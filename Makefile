@@ -82,9 +82,15 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 	sha256sum $(VIEWS_DIR)/$(TOP)* $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/scan_chains.txt > $@
 
 # Sign-off
+# The sign-off command and the project's own checks all run, and the target fails if any of them failed.
 signoff: finish
-	signoff run $(CONFIG)
-	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt
+	@failed=""; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt \
+	    || failed="$$failed check_floorplan"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

@@ -2,10 +2,15 @@ include = "signoff/evb_slice.limits.toml"
 design = "design.json"
 patience = 4
 
+# The physical build's folder, so that a trial build can be judged with -D pnr=FOLDER
+[vars]
+synth = "build/synth"
+pnr = "build/pnr"
+
 [files]
-synth = "build/synth/evb_slice.synth.v"
-odb = "build/pnr/final.odb"
-gds = "build/pnr/evb_slice.gds"
+synth = "$synth/evb_slice.synth.v"
+odb = "$pnr/final.odb"
+gds = "$pnr/evb_slice.gds"
 
 [[mode]]
 name = "func"
@@ -93,6 +98,27 @@ reason = "handshake data, held from its toggle until the other side acknowledges
 
 [power]
 workload = "test=workload"
+
+# Bumps
+# Each rail has a bump every 50 um on a grid that starts 25 um in from the die corner, and the two grids are
+# staggered by 25 um. A bump feeds the M9 strap of its own rail nearest its centre. M9 straps are 1.6 um wide
+# at a 21.6 um pitch, with VDD centred 7.36 um and VSS 4.16 um from the die's west edge.
+[power.sources]
+VDD = [
+    ["M9", 28.96, 25.0], ["M9", 72.16, 25.0], ["M9", 115.36, 25.0], ["M9", 180.16, 25.0],
+    ["M9", 223.36, 25.0], ["M9", 266.56, 25.0], ["M9", 331.36, 25.0], ["M9", 28.96, 75.0],
+    ["M9", 72.16, 75.0], ["M9", 115.36, 75.0], ["M9", 180.16, 75.0], ["M9", 223.36, 75.0],
+    ["M9", 266.56, 75.0], ["M9", 331.36, 75.0], ["M9", 28.96, 125.0], ["M9", 72.16, 125.0],
+    ["M9", 115.36, 125.0], ["M9", 180.16, 125.0], ["M9", 223.36, 125.0], ["M9", 266.56, 125.0],
+    ["M9", 331.36, 125.0],
+]
+VSS = [
+    ["M9", 47.36, 50.0], ["M9", 90.56, 50.0], ["M9", 155.36, 50.0], ["M9", 198.56, 50.0],
+    ["M9", 241.76, 50.0], ["M9", 306.56, 50.0], ["M9", 47.36, 100.0], ["M9", 90.56, 100.0],
+    ["M9", 155.36, 100.0], ["M9", 198.56, 100.0], ["M9", 241.76, 100.0], ["M9", 306.56, 100.0],
+    ["M9", 47.36, 150.0], ["M9", 90.56, 150.0], ["M9", 155.36, 150.0], ["M9", 198.56, 150.0],
+    ["M9", 241.76, 150.0], ["M9", 306.56, 150.0],
+]
 
 [routing]
 top_supply_layer = "M9"

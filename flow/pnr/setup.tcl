@@ -122,11 +122,12 @@ proc output_net_of {inst} {
 # The delay cells (HB*xp67) are freed for this repair only, because they give the most delay for their area and
 # the hold cells must stay under 10% of the standard-cell area.
 proc repair_hold_with_delay_cells {margin} {
-    set_dont_use {*x1p*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
-    foreach cell {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24} {
-        set_dont_use [get_lib_cells */${cell}_ASAP7_75t_*]
-    }
+    set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+    set buffers [get_lib_cells */BUFx*_ASAP7_75t_*]
+    unset_dont_use $delay_cells
+    set_dont_use $buffers
     repair_timing -hold -hold_margin $margin -max_buffer_percent 8
+    unset_dont_use $buffers
     keep_out_cells
 }
 
