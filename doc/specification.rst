@@ -123,7 +123,9 @@ HEAD entry, payload words as DATA entries and the trailer as an END entry that c
 errors, bad headers and cut fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries)
 takes the entries across to clk_core.
 
-The in_port packs the words of a fragment into 128-bit beats. The header is word 0 of the fragment's first beat, so a
+The in_port registers the head entry of its lane FIFO before it decodes it, and refills the register in the cycle
+the entry is used, so a lane still moves one entry a core cycle. The in_port packs the words of a fragment into
+128-bit beats. The header is word 0 of the fragment's first beat, so a
 fragment of w stored words takes ceil(w/2) beats, and an odd last beat is padded with a zero word. Beats go into the
 port's two-entry write queue and to the banks at once, because lanes cannot be stalled and pages are not tied to
 events. A fragment is judged when its END entry arrives (an empty one at its HEAD), and the judgement is acted on
@@ -214,10 +216,15 @@ fragment for event e is then handled in this order:
    therefore marks the events from the head up to it missing, and the first event does not wait for a timeout.
 4. The descriptor of e is written.
 
+A port judges against copies of the head and the tail that it takes one core cycle late, because the tracker sits at
+the east end. The descriptor store checks every request against the current head again, so a descriptor whose event
+the head has just passed is dropped there and counted as late, and such a missing mark is dropped without a count.
+A tail one cycle old can only hold a fragment at the window's far edge a cycle longer.
+
 Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
 earlier one of the same port still waits is dropped and counted as a window drop. A port holds one judged fragment
-behind the one it is writing, and a finished fragment waits in the lane FIFO for at most two core cycles behind
-that. A fragment judged after a long run of missing marks can therefore also be dropped as a window drop although
+behind the one it is writing, and a finished fragment waits in the port's entry register for at most two core
+cycles behind that. A fragment judged after a long run of missing marks can therefore also be dropped as a window drop although
 the window is not full, because the lane FIFO cannot wait longer without overflowing. Lanes that skip many events
 at once should expect this.
 
@@ -389,16 +396,16 @@ synchronizers.
    ==========================================================================  ==========  ======  =======
    input register, check stage, lane FIFO write                                clk_rx      3       7.68
    write pointer through the synchronizer into clk_core                        clk_core    3       2.67
-   END entry popped, last beat queued, bank granted                            clk_core    3       2.67
+   END entry registered and popped, last beat queued, bank granted             clk_core    4       3.56
    judgement, descriptor request, acceptance, landing                          clk_core    3       2.67
    ``head_ready``, dispatch, descriptor read, hand-over to the assembler       clk_core    4       3.56
    event header formed, link FIFO write                                        clk_core    2       1.78
    write pointer through the synchronizer into clk_tx                          clk_tx      3       3.84
    FIFO read, output register                                                  clk_tx      2       2.56
-   total                                                                                           27.4
+   total                                                                                           28.3
    ==========================================================================  ==========  ======  =======
 
-This leaves 4.6 ns of margin. The bank grant goes to the port and not back through the tracker, and the arrival
+This leaves 3.7 ns of margin. The bank grant goes to the port and not back through the tracker, and the arrival
 needs no read of the written beats. Write data goes from each port's queue register to the bank input registers
 in one cycle, and read data from the memory outputs to the register at the east end in one cycle. A mid-row stage on
 either bus (1,088 or 256 flops) is allowed if placement needs it, because neither bus is on this path. Any stage

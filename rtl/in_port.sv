@@ -58,15 +58,39 @@ module in_port
   } judge_state_t;
 
   // Lane entry fields
-  logic [1:0]            entry_kind;
-  logic [63:0]           entry_word;
-  logic [COUNT_BITS-1:0] entry_count;
-  logic                  entry_empty;
+  logic                       entry_valid;
+  logic [LANE_ENTRY_BITS-1:0] entry;
+  logic                       entry_pop;
+  logic [1:0]                 entry_kind;
+  logic [63:0]                entry_word;
+  logic [COUNT_BITS-1:0]      entry_count;
+  logic                       entry_empty;
+
+  // Register the lane entry
+  // The FIFO's pointer compare and read multiplexer leave too little of the cycle for the decode behind them, so
+  // the head entry is registered first. The register refills in the cycle it is used, so it costs no throughput.
+  assign fifo_pop = fifo_valid & (~entry_valid | entry_pop);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || lane_reset) begin
+      entry_valid <= 1'b0;
+    end else if (fifo_pop) begin
+      entry_valid <= 1'b1;
+    end else if (entry_pop) begin
+      entry_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fifo_pop) begin
+      entry <= fifo_entry;
+    end
+  end
 
   // Decode the lane entry
-  assign entry_kind = fifo_entry[65:64];
-  assign entry_word = fifo_entry[63:0];
-  assign entry_count = fifo_entry[23:14];
+  assign entry_kind = entry[65:64];
+  assign entry_word = entry[63:0];
+  assign entry_count = entry[23:14];
   assign entry_empty = (entry_count == '0);
 
   // Page position
@@ -100,6 +124,8 @@ module in_port
   logic [1:0][63:0]           queue_high;
   logic                       queue_full;
   logic                       queue_empty;
+  logic                       request_valid;
+  logic [2:0]                 request_bank;
   logic                       dequeue;
   logic [1:0]                 queue_count_next;
 
@@ -155,7 +181,7 @@ module in_port
   assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty)
                        | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
 
-  // A judged entry stays in the lane FIFO while another one is queued, but only for a few cycles
+  // A judged entry stays in the entry register while another one is queued, but only for a few cycles
   // The lane cannot be stalled, and a FIFO overflow would lose every fragment up to the next control block. Once a
   // judged entry has waited STALL_LIMIT cycles, judged entries are dropped and counted as window drops until the
   // queued one moves on.
@@ -163,10 +189,10 @@ module in_port
   logic                  stall_expired;
   logic [2:0]            stall_count;
 
-  assign holding = fifo_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid;
+  assign holding = entry_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid;
   assign stall_expired = (stall_count == STALL_LIMIT);
-  assign fifo_pop = fifo_valid & page_valid & ~lane_reset & ~queue_full
-                  & ~(judging_entry & queued_valid & (~stall_expired | judged_waiting));
+  assign entry_pop = entry_valid & page_valid & ~lane_reset & ~queue_full
+                   & ~(judging_entry & queued_valid & (~stall_expired | judged_waiting));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -194,10 +220,10 @@ module in_port
   logic judge_drop;
   logic [63:0] upper_word;
 
-  assign take_head = fifo_pop & (entry_kind == KIND_HEAD);
-  assign take_data = fifo_pop & (entry_kind == KIND_DATA) & in_fragment;
-  assign take_end = fifo_pop & (entry_kind == KIND_END) & in_fragment;
-  assign take_error = fifo_pop & (entry_kind == KIND_ERROR);
+  assign take_head = entry_pop & (entry_kind == KIND_HEAD);
+  assign take_data = entry_pop & (entry_kind == KIND_DATA) & in_fragment;
+  assign take_end = entry_pop & (entry_kind == KIND_END) & in_fragment;
+  assign take_error = entry_pop & (entry_kind == KIND_ERROR);
 
   assign cut = in_fragment & (take_head | take_error | lane_reset);
 
@@ -295,7 +321,7 @@ module in_port
   end
 
   // Queue beats for the write crossbar
-  assign dequeue = queue_valid[queue_read] & wr_grant;
+  assign dequeue = request_valid & wr_grant;
 
   always_comb begin
     queue_valid_next = queue_valid;
@@ -339,8 +365,29 @@ module in_port
     end
   end
 
-  assign wr_req = queue_valid[queue_read];
-  assign wr_bank = queue_bank[queue_read];
+  // Keep the request and bank of the oldest beat in flops of their own
+  // They start the bank arbitration, whose grant must come back within the cycle, so they do not wait for the
+  // slot multiplexer. Row and data have the whole cycle to the bank input registers and stay behind it.
+  logic       read_next;
+  logic [2:0] bank_next;
+
+  assign read_next = queue_read ^ dequeue;
+  assign bank_next = (beat_write && (queue_write == read_next)) ? current_beat[2:0] : queue_bank[read_next];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= queue_valid_next[read_next];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_bank <= bank_next;
+  end
+
+  assign wr_req = request_valid;
+  assign wr_bank = request_bank;
   assign wr_row = queue_row[queue_read];
   assign wr_data = {queue_high[queue_read], queue_low[queue_read]};
 
@@ -417,29 +464,52 @@ module in_port
   logic [31:0]          window_offset;
   logic [SLOT_BITS:0]   slot_sum;
 
+  // Hold the window at the port
+  // The head and the tail come from the tracker at the east end, so every 32-bit compare starts from these local
+  // copies. A head seen a cycle late is safe, because the descriptor store checks each request against the head
+  // again, and a tail seen a cycle late only keeps a fragment at the window edge a cycle longer.
+  logic                 window_valid;
+  logic [31:0]          window_head;
+  logic [31:0]          window_tail;
+  logic [SLOT_BITS-1:0] window_tail_slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_valid <= 1'b0;
+    end else begin
+      window_valid <= head_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    window_head <= head_event;
+    window_tail <= tail_event;
+    window_tail_slot <= tail_slot;
+  end
+
   assign checking = (judge_state == JUDGE_CHECK);
   assign passed = judged_busy & ~checking;
   assign compare_event = checking ? judged_event : queued_event;
   assign basis_event = passed ? judged_following : expected_event;
   assign basis_valid = passed | expected_valid;
 
-  assign late_difference = compare_event - head_event;
+  assign late_difference = compare_event - window_head;
   assign duplicate_difference = compare_event - basis_event;
-  assign expected_ahead = expected_event - head_event;
-  assign following_ahead = judged_following - head_event;
+  assign expected_ahead = expected_event - window_head;
+  assign following_ahead = judged_following - window_head;
 
   // The first write event is the later of the basis and the head. The choice is a cycle old, which is exact because
   // the head moves by at most one event a cycle and the expected event only moves forward.
-  assign mark_start = (passed ? following_start : expected_start) ? basis_event : head_event;
+  assign mark_start = (passed ? following_start : expected_start) ? basis_event : window_head;
   assign window_event = uses_write_event ? write_event : compare_event;
-  assign window_offset = window_event - tail_event;
-  assign slot_sum = {1'b0, tail_slot} + {1'b0, window_offset[SLOT_BITS-1:0]};
+  assign window_offset = window_event - window_tail;
+  assign slot_sum = {1'b0, window_tail_slot} + {1'b0, window_offset[SLOT_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_seen <= 1'b0;
     end else begin
-      head_seen <= head_valid;
+      head_seen <= window_valid;
     end
   end
 
@@ -673,9 +743,22 @@ module in_port
   assign retire_beats = (retire_count == '0) ? '0 : COUNT_BITS'(({1'b0, retire_count} + 11'd2) >> 1);
   assign retire_end = COUNT_BITS'(retire_beat) + retire_beats;
 
+  // Count written fragments a cycle after their acknowledge
+  // The acknowledge arrives late in the cycle from the descriptor store, so the count takes it from a flop. The
+  // idle release also waits for that flop, because the fragment's pages are not yet counted as outstanding.
+  logic written;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      written <= 1'b0;
+    end else begin
+      written <= fragment_written;
+    end
+  end
+
   // Pages behind the last closed fragment go back once nothing of this port is outstanding
-  assign idle_release = ~retire_mine & (outstanding == '0) & queue_empty & ~judged_busy & ~queued_valid & page_valid
-                      & (~released_valid | (released_page != done_page));
+  assign idle_release = ~retire_mine & ~written & (outstanding == '0) & queue_empty & ~judged_busy & ~queued_valid
+                      & page_valid & (~released_valid | (released_page != done_page));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -683,9 +766,9 @@ module in_port
       released_valid <= 1'b0;
       release_req <= 1'b0;
     end else begin
-      if (fragment_written && !(retire_mine && (outstanding != '0))) begin
+      if (written && !(retire_mine && (outstanding != '0))) begin
         outstanding <= outstanding + 1'b1;
-      end else if (!fragment_written && retire_mine && (outstanding != '0)) begin
+      end else if (!written && retire_mine && (outstanding != '0)) begin
         outstanding <= outstanding - 1'b1;
       end
 
@@ -752,6 +835,8 @@ module in_port
       assert (!(alloc_grant && !alloc_req)) else $error("in_port %0d: page granted without request", PORT);
       assert (!(desc_ack && !desc_req)) else $error("in_port %0d: descriptor acknowledged without request", PORT);
       assert (!(word_start && queue_valid[queue_write])) else $error("in_port %0d: write queue overrun", PORT);
+      assert (request_valid == queue_valid[queue_read] && (!request_valid || request_bank == queue_bank[queue_read]))
+        else $error("in_port %0d: write request out of step with its queue", PORT);
     end
   end
 
