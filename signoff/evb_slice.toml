@@ -65,6 +65,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain flops after floorplanning, and the chains are stitched after global placement"
 
+# Scan outputs in func mode
+# Each scan output is driven by the last flop of its chain, which belongs to a functional domain, and the func
+# constraints bound it against the test clock. The tester reads scan outputs only in the scan modes, so in func
+# mode their value is unused. This entry comes first so that it takes these crossings before the schemes below.
+[[crossing]]
+scheme = "other"
+from = ["*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan outputs are read by the tester only in the scan modes, and in func mode they carry the last flop of each chain unused"
+
 # Resets
 [[crossing]]
 scheme = "reset"

@@ -20,23 +20,35 @@ foreach inst [$block getInsts] {
 }
 
 # Mark synchronizer first stages
-# A flop whose D comes straight from a flop of another domain is a first stage, and no chain may end on one.
+# A flop whose D comes from a flop of another domain, straight or through buffers and inverters, is a first
+# stage, and no chain may end on one. The flops drive only QN, so an inverter usually stands between them.
 set first_stage {}
 dict for {domain insts} $flops {
     foreach inst $insts { set domain_of_flop([$inst getName]) $domain }
 }
+proc driving_flop {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return "" }
+        if {[info exists ::domain_of_flop([$driver getName])]} { return [$driver getName] }
+        set inputs [signal_inputs $driver]
+        if {[llength $inputs] != 1} { return "" }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
 dict for {domain insts} $flops {
     foreach inst $insts {
-        set net [[$inst findITerm D] getNet]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isOutputSignal]} { continue }
-            set driver [[$iterm getInst] getName]
-            if {[info exists domain_of_flop($driver)] && $domain_of_flop($driver) ne $domain} {
-                dict set first_stage [$inst getName] 1
-            }
+        set driver [driving_flop [[$inst findITerm D] getNet]]
+        if {$driver ne "" && $domain_of_flop($driver) ne $domain} {
+            dict set first_stage [$inst getName] 1
         }
     }
 }
+puts "[dict size $first_stage] synchronizer first stages kept off the chain ends"
 
 # Share the 24 chains out
 # Each domain gets enough chains for 1,000 flops a chain, and the rest go where chains are longest.

@@ -205,10 +205,12 @@ read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports scan_enable]
 
-# Repair hold at every corner
-# Setup is not repaired here. Its misses come from logic depth in the RTL, and a setup pass over thousands of
-# failing endpoints did not finish in half an hour.
+# Repair setup, then hold, at every corner
+# Setup repair works on the worst endpoint only and stops after 250 moves. Each move takes about five seconds
+# at this size with three corners, and on run 03's placement the first 300 moves gained 130 ps, mostly by
+# sizing. Buffers are not removed, so the tree and the port buffers stay.
 estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 250 -skip_buffer_removal
 repair_hold_with_delay_cells 15
 detailed_placement
 check_placement -verbose

@@ -15,8 +15,11 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair hold on the routed wires
+# Repair setup and hold on the routed wires
+# Setup gets a second pass of at most 150 moves on the worst endpoint, because the routed wires read slower than
+# the placement estimate.
 global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal
 repair_hold_with_delay_cells 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/grt_congestion_repair.rpt
