@@ -212,8 +212,9 @@ fragment for event e is then handled in this order:
    counted.
 2. Late: e is before the head event. The fragment is dropped and counted.
 3. Missing marks: every event from the later of the expected event and the head event up to e - 1 gets a descriptor
-   with the missing bit set, one a cycle. A port whose first good fragment after a core reset is ahead of the head
-   therefore marks the events from the head up to it missing, and the first event does not wait for a timeout.
+   with the missing bit set, one every two cycles. A port whose first good fragment after a core reset is ahead of
+   the head therefore marks the events from the head up to it missing, and the first event does not wait for a
+   timeout.
 4. The descriptor of e is written.
 
 A port judges against copies of the head and the tail that it takes one core cycle late, because the tracker sits at
@@ -244,9 +245,11 @@ Dispatch and retire
 -------------------
 
 The tracker registers ``head_ready``, which is set when the head is complete or timed out, has at least one arrived
-bit, and lies inside the window. The scheduler uses one descriptor read port for both dispatch and retire, one read a
-cycle. A dispatch starts only when no other dispatch is in its t+1 or t+2 cycle, and a retire only when no other
-retire is in progress and no dispatch starts in the same cycle. A dispatch and a retire may overlap.
+bit, and lies inside the window. Each assembler offers itself to the scheduler from a register, so it is available
+from the cycle after it goes idle, and the dispatch freeze is formed from registers alone. The scheduler uses one
+descriptor read port for both dispatch and retire, one read a cycle. A dispatch starts only when no other dispatch
+is in its t+1 or t+2 cycle, and a retire only when no other retire is in progress and no dispatch starts in the same
+cycle. A dispatch and a retire may overlap.
 
 .. table:: Dispatch, cycle by cycle
 
@@ -266,6 +269,10 @@ At acceptance the descriptor store rechecks it. The write is late when its event
 head event while the dispatch freeze is asserted. A late write is acknowledged as late, not written, and counted.
 So a write accepted before t lands before the capture at t+1 and is part of the event, and a write accepted from t
 on is dropped as late. No descriptor ever lands in the slot of an event that has been read.
+
+The acknowledge and its late flag are registered in the descriptor store, so the port sees them in cycle a+1. The
+port's request is still up in that cycle and the store ignores it. A port therefore gets at most one acknowledge
+every two cycles, and judges a fragment every three.
 
 The tail retires when it differs from the head and neither assembler holds the tail slot. The scheduler reads the
 tail slot's descriptors (r to r+2, like a dispatch), sends the retire to the ports with the present mask and the
@@ -566,7 +573,8 @@ The models needed these choices, which the rules above state:
 - ``head_ready`` may take either form of the dispatch table. The pipeline model lets each cycle take either one.
 - When two ports write different slots of one descriptor memory in a cycle, the winner alternates between them on
   each such conflict.
-- In the cycle a held fragment's descriptor is acknowledged, a newly judged fragment of the port takes its place.
+- In the cycle a held fragment's descriptor acknowledge reaches its port, a newly judged fragment of the port takes
+  its place.
 - A port's own descriptor that is acknowledged late still counts as its last good event.
 - A port takes no lane entry until it has its first page after a core reset, so every fragment's start names a
   page of the port's own chain.

@@ -52,6 +52,19 @@ module completion_tracker
   logic [SLOT_BITS-1:0] head_slot_next;
   logic [SLOT_BITS-1:0] head_following;
 
+  // Step the head event from a registered upper part
+  // Only the low byte is added in the cycle of the step. The head never moves in the cycle before a step, because
+  // dispatches are at least three cycles apart and the first one comes well after the init.
+  logic [31:8] head_upper_plus;
+  logic [31:0] head_stepped;
+
+  always_ff @(posedge clk) begin
+    head_upper_plus <= head_event[31:8] + 24'd1;
+  end
+
+  assign head_stepped[7:0] = head_event[7:0] + 8'd1;
+  assign head_stepped[31:8] = (head_event[7:0] == 8'hFF) ? head_upper_plus : head_event[31:8];
+
   // Slots start at 0 after reset, and head_valid falls only at reset, so an init loads event numbers alone.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -63,7 +76,7 @@ module completion_tracker
       head_valid <= 1'b1;
       head_event <= init_event;
     end else if (advance_head) begin
-      head_event <= head_event + 32'd1;
+      head_event <= head_stepped;
       head_slot <= head_following;
       head_following <= following(head_following);
     end
@@ -211,6 +224,8 @@ module completion_tracker
         end
       end
       if (advance_head) begin
+        assert (head_stepped == head_event + 32'd1)
+          else $error("completion_tracker: head event %0d stepped from a stale upper part", head_event);
         assert (head_valid && int'(dispatched) < SLOTS && |arrived[head_slot])
           else $error("completion_tracker: head event %0d advanced while not dispatchable", head_event);
       end

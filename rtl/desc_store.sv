@@ -20,6 +20,26 @@ module desc_store
   output logic [LANES*32-1:0]        rd_data
 );
 
+  // Answer each port from a register
+  // The acknowledge reaches the port a cycle after the acceptance, and the port keeps its request up in that
+  // cycle, so the request is ignored there. This keeps the recheck and the arbitration out of the port's own
+  // cycle, which fans the acknowledge out to its whole judgement state.
+  logic [LANES-1:0] requesting;
+  logic [LANES-1:0] answer;
+  logic [LANES-1:0] answer_late;
+
+  assign requesting = wr_req & ~wr_ack;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wr_ack <= '0;
+      wr_late <= '0;
+    end else begin
+      wr_ack <= answer;
+      wr_late <= answer_late;
+    end
+  end
+
   // Recheck each request against the head
   // The head event is late once its dispatch has started, because the scheduler reads the slot in the next cycle.
   // Only the low eight bits of the event numbers are compared, to keep the acknowledge loop short. A request passed
@@ -53,8 +73,8 @@ module desc_store
     logic [31:0]          data_high;
 
     // Arbitrate the two sources
-    assign want_low = wr_req[LOW] & ~late[LOW];
-    assign want_high = wr_req[HIGH] & ~late[HIGH];
+    assign want_low = requesting[LOW] & ~late[LOW];
+    assign want_high = requesting[HIGH] & ~late[HIGH];
     assign same_slot = wr_slot[SLOT_BITS*LOW +: SLOT_BITS] == wr_slot[SLOT_BITS*HIGH +: SLOT_BITS];
     assign take_low = want_low & (~want_high | same_slot | ~prefer_high);
     assign take_high = want_high & (~want_low | same_slot | prefer_high);
@@ -68,10 +88,10 @@ module desc_store
     end
 
     // Acknowledge late requests and writes taken
-    assign wr_ack[LOW] = (wr_req[LOW] & late[LOW]) | take_low;
-    assign wr_ack[HIGH] = (wr_req[HIGH] & late[HIGH]) | take_high;
-    assign wr_late[LOW] = wr_req[LOW] & late[LOW];
-    assign wr_late[HIGH] = wr_req[HIGH] & late[HIGH];
+    assign answer[LOW] = (requesting[LOW] & late[LOW]) | take_low;
+    assign answer[HIGH] = (requesting[HIGH] & late[HIGH]) | take_high;
+    assign answer_late[LOW] = requesting[LOW] & late[LOW];
+    assign answer_late[HIGH] = requesting[HIGH] & late[HIGH];
 
     // Register the write
     always_ff @(posedge clk) begin
@@ -122,7 +142,7 @@ module desc_store
   always @(posedge clk) begin
     if (rst_n) begin
       for (int k = 0; k < LANES; k++) begin
-        if (wr_req[k]) begin
+        if (requesting[k]) begin
           assert ((wr_event[32*k +: 32] - head_event) < 32'd128 || (wr_event[32*k +: 32] - head_event) > 32'hFFFF_FF80)
             else $error("desc_store: port %0d requests event %h, too far from head %h", k, wr_event[32*k +: 32], head_event);
         end

@@ -61,9 +61,12 @@ module in_port
   logic                       entry_valid;
   logic [LANE_ENTRY_BITS-1:0] entry;
   logic                       entry_pop;
-  logic [1:0]                 entry_kind;
   logic [63:0]                entry_word;
   logic [COUNT_BITS-1:0]      entry_count;
+  logic                       entry_head;
+  logic                       entry_data;
+  logic                       entry_end;
+  logic                       entry_error;
   logic                       entry_empty;
 
   // Register the lane entry
@@ -81,17 +84,21 @@ module in_port
     end
   end
 
+  // Decode the kind and the empty header on the way in
+  // The decode feeds the pop and the write enables of the queue, so it is taken from flops of its own.
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
       entry <= fifo_entry;
+      entry_head <= (fifo_entry[65:64] == KIND_HEAD);
+      entry_data <= (fifo_entry[65:64] == KIND_DATA);
+      entry_end <= (fifo_entry[65:64] == KIND_END);
+      entry_error <= (fifo_entry[65:64] == KIND_ERROR);
+      entry_empty <= (fifo_entry[23:14] == '0);
     end
   end
 
-  // Decode the lane entry
-  assign entry_kind = entry[65:64];
   assign entry_word = entry[63:0];
   assign entry_count = entry[23:14];
-  assign entry_empty = (entry_count == '0);
 
   // Page position
   logic                  page_valid;
@@ -132,6 +139,7 @@ module in_port
   // Judged fragments, one queued behind the one being checked
   logic                  queued_valid;
   logic [31:0]           queued_event;
+  logic [31:0]           queued_event_next;
   logic [PAGE_BITS-1:0]  queued_page;
   logic [4:0]            queued_beat;
   logic [COUNT_BITS-1:0] queued_count;
@@ -178,8 +186,7 @@ module in_port
   assign queue_full = queue_valid[0] & queue_valid[1];
   assign queue_empty = ~queue_valid[0] & ~queue_valid[1];
 
-  assign judging_entry = ((entry_kind == KIND_HEAD) & entry_empty)
-                       | ((entry_kind == KIND_END) & in_fragment & entry_word[0]);
+  assign judging_entry = (entry_head & entry_empty) | (entry_end & in_fragment & entry_word[0]);
 
   // A judged entry stays in the entry register while another one is queued, but only for a few cycles
   // The lane cannot be stalled, and a FIFO overflow would lose every fragment up to the next control block. Once a
@@ -220,10 +227,10 @@ module in_port
   logic judge_drop;
   logic [63:0] upper_word;
 
-  assign take_head = entry_pop & (entry_kind == KIND_HEAD);
-  assign take_data = entry_pop & (entry_kind == KIND_DATA) & in_fragment;
-  assign take_end = entry_pop & (entry_kind == KIND_END) & in_fragment;
-  assign take_error = entry_pop & (entry_kind == KIND_ERROR);
+  assign take_head = entry_pop & entry_head;
+  assign take_data = entry_pop & entry_data & in_fragment;
+  assign take_end = entry_pop & entry_end & in_fragment;
+  assign take_error = entry_pop & entry_error;
 
   assign cut = in_fragment & (take_head | take_error | lane_reset);
 
@@ -231,7 +238,7 @@ module in_port
   assign word_finish = (take_data | take_end) & ~fragment_truncated & half_beat;
   assign beat_write = word_finish & beat_room;
   assign beat_lost = word_finish & ~beat_room;
-  assign upper_word = take_end ? 64'h0 : entry_word;
+  assign upper_word = entry_end ? 64'h0 : entry_word;
 
   assign fragment_closed = take_end | (take_head & entry_empty) | cut;
   assign judge_good = (take_head & entry_empty) | (take_end & entry_word[0]);
@@ -418,15 +425,24 @@ module in_port
     end
   end
 
+  always_comb begin
+    queued_event_next = queued_event;
+    if (judge_load) begin
+      queued_event_next = take_head ? entry_word[63:32] : fragment_event;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    queued_event <= queued_event_next;
+  end
+
   always_ff @(posedge clk) begin
     if (judge_load && take_head) begin
-      queued_event <= entry_word[63:32];
       queued_page <= current_page;
       queued_beat <= current_beat;
       queued_count <= '0;
       queued_truncated <= 1'b0;
     end else if (judge_load) begin
-      queued_event <= fragment_event;
       queued_page <= fragment_page;
       queued_beat <= fragment_beat;
       queued_count <= end_truncated ? stored_count : fragment_count;
@@ -450,18 +466,22 @@ module in_port
   // queued one is compared against the expected event that the checked one leaves behind.
   logic                 checking;
   logic                 passed;
+  logic                 check_hold;
   logic [31:0]          compare_event;
   logic [31:0]          basis_event;
-  logic                 basis_valid;
   logic [31:0]          late_difference;
-  logic [31:0]          duplicate_difference;
+  logic [31:0]          following_difference;
+  logic [31:0]          expected_difference;
   logic [31:0]          expected_ahead;
   logic [31:0]          following_ahead;
   logic                 expected_start;
   logic                 following_start;
   logic [31:0]          mark_start;
-  logic [31:0]          window_event;
-  logic [31:0]          window_offset;
+  logic [31:0]          compare_offset;
+  logic [31:0]          write_offset;
+  logic                 compare_beyond;
+  logic                 write_beyond;
+  logic [SLOT_BITS-1:0] window_offset;
   logic [SLOT_BITS:0]   slot_sum;
 
   // Hold the window at the port
@@ -489,21 +509,26 @@ module in_port
 
   assign checking = (judge_state == JUDGE_CHECK);
   assign passed = judged_busy & ~checking;
-  assign compare_event = checking ? judged_event : queued_event;
   assign basis_event = passed ? judged_following : expected_event;
-  assign basis_valid = passed | expected_valid;
 
+  // Subtract from registers and select only the results
+  // Each candidate operand gets its own subtractor, so that the state multiplexers act on the sign and window bits.
   assign late_difference = compare_event - window_head;
-  assign duplicate_difference = compare_event - basis_event;
+  assign following_difference = compare_event - judged_following;
+  assign expected_difference = compare_event - expected_event;
   assign expected_ahead = expected_event - window_head;
   assign following_ahead = judged_following - window_head;
+
+  assign compare_offset = compare_event - window_tail;
+  assign write_offset = write_event - window_tail;
+  assign compare_beyond = ~compare_offset[31] & (compare_offset >= 32'(SLOTS));
+  assign write_beyond = ~write_offset[31] & (write_offset >= 32'(SLOTS));
+  assign window_offset = uses_write_event ? write_offset[SLOT_BITS-1:0] : compare_offset[SLOT_BITS-1:0];
+  assign slot_sum = {1'b0, window_tail_slot} + {1'b0, window_offset};
 
   // The first write event is the later of the basis and the head. The choice is a cycle old, which is exact because
   // the head moves by at most one event a cycle and the expected event only moves forward.
   assign mark_start = (passed ? following_start : expected_start) ? basis_event : window_head;
-  assign window_event = uses_write_event ? write_event : compare_event;
-  assign window_offset = window_event - window_tail;
-  assign slot_sum = {1'b0, window_tail_slot} + {1'b0, window_offset[SLOT_BITS-1:0]};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -517,8 +542,8 @@ module in_port
     expected_start <= (acknowledged && desc_final) ? ~following_ahead[31] : (expected_valid & ~expected_ahead[31]);
     following_start <= ~following_ahead[31];
     event_late <= late_difference[31];
-    event_duplicate <= basis_valid & duplicate_difference[31];
-    window_beyond <= ~window_offset[31] & (window_offset >= 32'(SLOTS));
+    event_duplicate <= passed ? following_difference[31] : (expected_valid & expected_difference[31]);
+    window_beyond <= uses_write_event ? write_beyond : compare_beyond;
     window_slot <= (slot_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(SLOTS))
                                                          : slot_sum[SLOT_BITS-1:0];
   end
@@ -555,6 +580,18 @@ module in_port
   assign check_wait = check_pass & (write_event == judged_event) & window_beyond;
   assign check_issue = check_pass & (write_event == judged_event) & ~window_beyond;
 
+  // Keep the compared event in a register of its own
+  // It follows the queued event, and holds the checked one while the check step waits. The check step is only
+  // entered by a transfer, in which the queued event is the one handed over, so the register needs no multiplexer
+  // on the state that the acknowledge decides.
+  assign check_hold = checking & ~(check_duplicate | check_late | check_run | check_slow | check_issue);
+
+  always_ff @(posedge clk) begin
+    if (!check_hold) begin
+      compare_event <= queued_event_next;
+    end
+  end
+
   // Marks below an event inside the window are inside it too, so they stream without window checks
   assign mark_count = judged_event[SLOT_BITS:0] - write_event[SLOT_BITS:0];
   assign first_sum = {1'b0, window_slot} + (SLOT_BITS + 1)'(SLOTS) - mark_count;
@@ -568,12 +605,20 @@ module in_port
   assign run_step = (judge_state == JUDGE_RUN) & desc_ack & ~desc_final;
   assign fragment_written = acknowledged & desc_final & ~desc_late;
 
-  // Hand the queued fragment over in the cycle the checked one finishes, so that one is checked every two cycles
+  // Hand the queued fragment over in the cycle the checked one finishes, so that one is checked every three cycles
   // The queued one's compare results and first write event are ready only while the write event follows it. Its
-  // beats may still be waiting for their grants, which the check step then waits for.
+  // beats may still be waiting for their grants, which the check step then waits for. The acknowledge comes last
+  // in the cycle from the descriptor store, so everything else is reduced to two terms before it.
+  logic final_open;
+  logic transfer_idle;
+  logic transfer_on_ack;
+
   assign tracking = ~checking & ~uses_write_event;
-  assign judged_free = (judge_state == JUDGE_IDLE) | (acknowledged & desc_final & ~uses_write_event);
-  assign transfer = queued_valid & tracking & judged_free;
+  assign final_open = ((judge_state == JUDGE_ACK) | (judge_state == JUDGE_RUN)) & desc_final & ~uses_write_event;
+  assign transfer_idle = queued_valid & tracking & (judge_state == JUDGE_IDLE);
+  assign transfer_on_ack = queued_valid & tracking & final_open;
+  assign judged_free = (judge_state == JUDGE_IDLE) | (final_open & desc_ack);
+  assign transfer = transfer_idle | (transfer_on_ack & desc_ack);
 
   always_comb begin
     judge_state_next = judge_state;
@@ -671,13 +716,27 @@ module in_port
     end
   end
 
+  // Step the write event from a registered upper part
+  // The step follows the acknowledge, so only the low byte is added in that cycle. The upper part plus one is
+  // taken from a register of the previous cycle, which is current because the write event never moves in the
+  // cycle before a step (steps are two cycles apart, and no load comes just before one).
+  logic [31:8] write_upper_plus;
+  logic [31:0] write_stepped;
+
+  always_ff @(posedge clk) begin
+    write_upper_plus <= write_event[31:8] + 24'd1;
+  end
+
+  assign write_stepped[7:0] = write_event[7:0] + 8'd1;
+  assign write_stepped[31:8] = (write_event[7:0] == 8'hFF) ? write_upper_plus : write_event[31:8];
+
   // Follow the first write event of the fragment compared, and step it through the marks
   always_comb begin
     write_event_next = write_event;
     if (tracking || (checking && !check_marks)) begin
       write_event_next = mark_start;
     end else if (acknowledged && uses_write_event) begin
-      write_event_next = write_event + 32'd1;
+      write_event_next = write_stepped;
     end
   end
 
@@ -835,6 +894,12 @@ module in_port
       assert (!(alloc_grant && !alloc_req)) else $error("in_port %0d: page granted without request", PORT);
       assert (!(desc_ack && !desc_req)) else $error("in_port %0d: descriptor acknowledged without request", PORT);
       assert (!(word_start && queue_valid[queue_write])) else $error("in_port %0d: write queue overrun", PORT);
+      assert (!(acknowledged && uses_write_event) || write_stepped == write_event + 32'd1)
+        else $error("in_port %0d: write event stepped from a stale upper part", PORT);
+      assert (!checking || compare_event == judged_event)
+        else $error("in_port %0d: compared event differs from the checked one", PORT);
+      assert (checking || !queued_valid || compare_event == queued_event)
+        else $error("in_port %0d: compared event differs from the queued one", PORT);
       assert (request_valid == queue_valid[queue_read] && (!request_valid || request_bank == queue_bank[queue_read]))
         else $error("in_port %0d: write request out of step with its queue", PORT);
     end

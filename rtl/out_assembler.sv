@@ -42,6 +42,7 @@ module out_assembler
   // A start comes a cycle after available at the earliest, so the last read data of this event is taken no later
   // than the capture of the next. Its slot thus leaves the assembler with that data, as the retire order needs.
   logic       idle;
+  logic       idle_seen;
   logic       capture;
   logic       pointer_valid;
   logic       spare_valid;
@@ -51,8 +52,20 @@ module out_assembler
 
   assign idle = !busy
                 || (!pointer_valid && remaining == '0 && !rd_req && !spare_valid && !tag_valid[0] && !header_pending);
-  assign available = idle && !link_reset;
   assign capture = start && available;
+
+  // Offer the assembler from a register
+  // The offer starts the scheduler's dispatch and its freeze, which the descriptor store needs early in the cycle.
+  // An idle assembler stays idle until it captures, so the registered offer is never wrong, only a cycle late.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      idle_seen <= 1'b0;
+    end else begin
+      idle_seen <= idle && !capture;
+    end
+  end
+
+  assign available = idle_seen && !link_reset;
 
   // Sources with stored words in the offered event
   logic [7:0]                     offer_data;
@@ -163,6 +176,25 @@ module out_assembler
   assign pointer_cross = !pointer_end && pointer_beat == 5'd31;
   assign link_page = pointer_page;
 
+  // Take the link FIFO's free count from a register
+  // The count leaves the FIFO's pointer synchronizer and decode late in the cycle. The registered count less this
+  // assembler's own write in that cycle is never above the true count, because the reader only frees entries.
+  logic [3:0] free_held;
+  logic       wrote;
+  logic [3:0] free_seen;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      free_held <= '0;
+      wrote <= 1'b0;
+    end else begin
+      free_held <= fifo_free;
+      wrote <= fifo_write;
+    end
+  end
+
+  assign free_seen = free_held - 4'(wrote);
+
   // Issue a read when the request register frees and the queue and link FIFO have room for every beat owed
   logic                flush_pending;
   logic                flush_set;
@@ -174,7 +206,7 @@ module out_assembler
   logic                page_change;
   logic                take;
 
-  assign credit_ok = beats_owed < 5'(fifo_free) + 5'(QUEUE);
+  assign credit_ok = beats_owed < 5'(free_seen) + 5'(QUEUE);
   assign issue = pointer_valid && !spare_valid && credit_ok && !(pointer_cross && !linked_ready);
   assign load = capture || (issue && pointer_end);
   assign page_change = load || (issue && pointer_beat == 5'd31);
@@ -234,6 +266,20 @@ module out_assembler
   assign granted = rd_req && rd_grant;
   assign request_free = !rd_req || rd_grant;
 
+  // Choose the next request before the grant is known
+  // The grant arrives late from the bank arbitration, so it only enables the request register.
+  logic                request_next;
+  logic [2:0]          bank_next;
+  logic [ROW_BITS-1:0] row_next;
+  logic                one_word_next;
+  logic                last_next;
+
+  assign request_next = spare_valid || issue;
+  assign bank_next = spare_valid ? spare_bank : pointer_beat[2:0];
+  assign row_next = spare_valid ? spare_row : {pointer_page, pointer_beat[4:3]};
+  assign one_word_next = spare_valid ? spare_one_word : pointer_one_word;
+  assign last_next = spare_valid ? spare_last : (pointer_end && pointer_final);
+
   always_ff @(posedge clk) begin
     if (clear) begin
       rd_req <= 1'b0;
@@ -242,19 +288,11 @@ module out_assembler
       request_one_word <= 1'b0;
       request_last <= 1'b0;
     end else if (request_free) begin
-      if (spare_valid) begin
-        rd_req <= 1'b1;
-        rd_bank <= spare_bank;
-        rd_row <= spare_row;
-        request_one_word <= spare_one_word;
-        request_last <= spare_last;
-      end else begin
-        rd_req <= issue;
-        rd_bank <= pointer_beat[2:0];
-        rd_row <= {pointer_page, pointer_beat[4:3]};
-        request_one_word <= pointer_one_word;
-        request_last <= pointer_end && pointer_final;
-      end
+      rd_req <= request_next;
+      rd_bank <= bank_next;
+      rd_row <= row_next;
+      request_one_word <= one_word_next;
+      request_last <= last_next;
     end
   end
 
@@ -384,7 +422,7 @@ module out_assembler
   logic                                  queue_pop;
 
   assign queue_empty = queue_count == '0;
-  assign fifo_write = (!queue_empty || beat_valid) && fifo_free != '0;
+  assign fifo_write = (!queue_empty || beat_valid) && free_seen != '0;
   assign fifo_entry = queue_empty ? beat_entry : queue_entry[queue_head];
   assign queue_pop = fifo_write && !queue_empty;
   assign queue_push = beat_valid && !(fifo_write && queue_empty);
@@ -466,6 +504,7 @@ module out_assembler
   always_ff @(posedge clk) begin
     if (rst_n && !link_reset) begin
       assert (!start || available) else $error("out_assembler: event offered while busy");
+      assert (free_seen <= fifo_free) else $error("out_assembler: link FIFO room overstated");
       assert (!(queue_push && queue_count == (QUEUE_BITS+1)'(QUEUE) && !queue_pop))
         else $error("out_assembler: beat queue overflow");
       assert (!take || !header_pending) else $error("out_assembler: read data before the event header");

@@ -112,13 +112,6 @@ module page_manager
   assign walk_pick = walk_chosen & work;
   assign walk_take = |walk_pick;
 
-  always_comb begin
-    walk_page = '0;
-    for (int k = 0; k < LANES; k++) begin
-      walk_page = walk_page | ({PAGE_BITS{walk_pick[k]}} & oldest[k]);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= '0;
@@ -133,6 +126,24 @@ module page_manager
     end
   end
 
+  // Register the chosen port's oldest page with the choice
+  // A port's oldest page moves only in a cycle that acts on a pick, and the choice is made only in the other
+  // cycles, so the page is still current when the pick is acted on. The link read then starts from a register.
+  logic [PAGE_BITS-1:0] choice_page;
+
+  always_comb begin
+    choice_page = '0;
+    for (int k = 0; k < LANES; k++) begin
+      choice_page = choice_page | ({PAGE_BITS{walk_choice[k]}} & oldest[k]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (walk_choice != '0) begin
+      walk_page <= choice_page;
+    end
+  end
+
   // Track each port's oldest page and release point
   for (genvar k = 0; k < LANES; k++) begin : g_port
     logic [PAGE_BITS-1:0] oldest_next;
@@ -140,6 +151,15 @@ module page_manager
 
     assign oldest_next = walk_pick[k] ? walk_next : oldest[k];
     assign request_page = release_page[PAGE_BITS*k +: PAGE_BITS];
+
+    // Compare both candidates for the oldest page, so that the pick only selects a result
+    logic walk_reaches_request;
+    logic oldest_is_request;
+    logic walk_reaches_target;
+
+    assign walk_reaches_request = (walk_next == request_page);
+    assign oldest_is_request = (oldest[k] == request_page);
+    assign walk_reaches_target = (walk_next == target[k]);
 
     // Start the chain at the first page after reset
     // A newer release request replaces the target. Once the target is reached, extra pages are freed by moving
@@ -155,12 +175,12 @@ module page_manager
         if (release_req[k]) begin
           target[k] <= request_page;
           extra[k] <= release_extra[5*k +: 5];
-          at_target[k] <= oldest_next == request_page;
+          at_target[k] <= walk_pick[k] ? walk_reaches_request : oldest_is_request;
         end else if (walk_pick[k] && at_target[k]) begin
           target[k] <= walk_next;
           extra[k] <= extra[k] - 5'd1;
         end else if (walk_pick[k]) begin
-          at_target[k] <= walk_next == target[k];
+          at_target[k] <= walk_reaches_target;
         end
       end
     end
@@ -237,6 +257,8 @@ module page_manager
       assert (!(walk_take && free_count == (PAGE_BITS+1)'(PAGES)))
         else $error("page_manager: page %0d freed with every page free", walk_page);
       for (int k = 0; k < LANES; k++) begin
+        assert (!(walk_pick[k] && walk_page != oldest[k]))
+          else $error("page_manager: port %0d walk page %0d is not its oldest page %0d", k, walk_page, oldest[k]);
         assert (!(alloc_pick[k] && started[k] && !alloc_has_current[k]))
           else $error("page_manager: port %0d allocated without a current page", k);
         assert (!(walk_pick[k] && alloc_has_current[k] && oldest[k] == alloc_current[PAGE_BITS*k +: PAGE_BITS]))
