@@ -20,30 +20,35 @@ foreach inst [$block getInsts] {
 }
 
 # Mark synchronizer first stages
-# A flop whose D comes from a flop of another domain, straight or through buffers and inverters, is a first
-# stage, and no chain may end on one. The flops drive only QN, so an inverter usually stands between them.
+# A flop whose data input comes from a flop of another domain within three gates is a first stage, and no chain
+# may end on one. The gates in between are the synchronous reset's AND and the inverter behind each SDFH's QN.
 set first_stage {}
 dict for {domain insts} $flops {
     foreach inst $insts { set domain_of_flop([$inst getName]) $domain }
 }
-proc driving_flop {net} {
-    for {set depth 0} {$depth < 4} {incr depth} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+proc foreign_flop {net domain} {
+    set nets [list $net]
+    for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} { continue }
+                set driver [$iterm getInst]
+                set name [$driver getName]
+                if {[info exists ::domain_of_flop($name)]} {
+                    if {$::domain_of_flop($name) ne $domain} { return 1 }
+                    continue
+                }
+                foreach input [signal_inputs $driver] { lappend next [$input getNet] }
+            }
         }
-        if {$driver eq ""} { return "" }
-        if {[info exists ::domain_of_flop([$driver getName])]} { return [$driver getName] }
-        set inputs [signal_inputs $driver]
-        if {[llength $inputs] != 1} { return "" }
-        set net [[lindex $inputs 0] getNet]
+        set nets $next
     }
-    return ""
+    return 0
 }
 dict for {domain insts} $flops {
     foreach inst $insts {
-        set driver [driving_flop [[$inst findITerm D] getNet]]
-        if {$driver ne "" && $domain_of_flop($driver) ne $domain} {
+        if {[foreign_flop [[$inst findITerm D] getNet] $domain]} {
             dict set first_stage [$inst getName] 1
         }
     }
