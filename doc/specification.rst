@@ -594,3 +594,42 @@ reads a whole event in one step, which still sees any page freed between the dis
 pipeline model has no pages and no bank writes, gets its fragments already judged, lets each port judge at most two
 good fragments and uses one descriptor memory. Its timeout may fire in any cycle after the head's first arrival.
 The testbench covers resets, wrap, link cuts and the bank order.
+
+The pipeline model describes a port that sees its descriptor acknowledge in the cycle the store accepts the write.
+The store now answers from a register a cycle later and ignores the port's request in that cycle. The model has not
+been changed to match or run again, so the acknowledge rules above rest on the testbench and its assertions.
+
+Testbench and mutants
+---------------------
+
+The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s sustained and 20.96 ns of latency
+without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
+mutants at commit 9370ac6, the benches catch 27 of 30 drawn over all modules and 14 of 20 in control logic. The
+survivors below were read against the RTL and this specification. None was proved equivalent by a tool, and each
+stays a known weakness of the testbench.
+
+.. table:: Surviving mutants
+
+   ================================================  ============================================================
+   mutant                                            effect, and why no run sees it
+   ================================================  ============================================================
+   ``in_port`` queue empty ignores slot 0            The release with nothing outstanding can start while a beat
+                                                     of the open fragment is queued. It frees only pages behind
+                                                     the last closed fragment, which hold no queued beat.
+   ``reset_sync`` lane-side first stage stuck at 1   The lane side leaves reset a cycle early. The specification
+                                                     allows two or three cycles, and the crossing's phase is free.
+   ``rx_lane`` constant bit 13 of a FIFO entry       A bit of an entry kind that the port does not decode. Not
+                                                     traced to every reader.
+   ``in_port`` fragment beats, bit 9 stuck at 0      Matters only for a truncated fragment of 512 stored beats,
+                                                     and no fragment is longer, so none is cut.
+   ``in_port`` check step held                       The judgement waits in its check step a cycle longer. The
+                                                     specification bounds this wait, not its exact length.
+   ``desc_store`` memory 3 prefers its even port     The odd port waits while its partner writes. The latency run
+                                                     catches this on the memories that its jump reaches, but no
+                                                     run makes the ports of memory 3 contend for long.
+   ``read_path`` second link never favoured          Link 0 wins every shared bank. Each link needs about 0.69
+                                                     reads a cycle, so the queues absorb the lost turns.
+   ``out_assembler`` clear without the core reset    The link reset is asserted whenever the core reset is, so
+                                                     the clear does not change.
+   ``page_manager`` walk always reaches its request  Not analyzed yet.
+   ================================================  ============================================================
