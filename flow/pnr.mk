@@ -12,13 +12,14 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place cts grt route finish check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts grt route eco finish check-floorplan pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png
 cts: $(PNR_DIR)/cts.odb
 grt: $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_congestion.png
 route: $(PNR_DIR)/route.odb
+eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png
 
 # Stage inputs by content
@@ -40,7 +41,8 @@ $(eval $(call pnr_inputs,place,$(PNR_COMMON) $(PNR_SCRIPTS)/place.tcl $(PNR_SCRI
 $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/place.odb))
 $(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/cts.odb))
 $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
-$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
+$(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco.odb))
 
 # Run one stage
 # The log keeps the whole run, and its tail is shown when the stage fails.
@@ -71,6 +73,9 @@ $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_segments.txt &: $(PNR_DIR)/grt.inputs
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(call pnr_stage,route)
+
+$(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
+	$(call pnr_stage,eco)
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_DIR)/final.inputs
 	$(call pnr_stage,finish)

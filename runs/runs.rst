@@ -14,7 +14,12 @@ run's own report. Placement figures use parasitics estimated from placement and 
    02   2221920 with SLOTS = 48     placement          -317.5 ps core   -871,651 ps       -9.0 ps     4 GCells   n/a    28,195 um2 placed
    03   e0c5959                     placement          -424.7 ps core   -1,062,416 ps     not run     1 GCell    n/a    97,831 cells
    04   94d950e                     placement          -347.8 ps core   -851,200 ps       not run     not run    n/a    97,284 cells
+   05   e0c5959 (run 03 placed)     global route       -514.3 ps core   not recorded      +10.0 ps    0          n/a    120,548 instances
+   06   91c1d89                     GDS, sign-off      -208.3 ps core   -343,898 ps       -149.0 ps   0          0      118,322 cells routed
+   07   9370ac6                     placement          -159.7 ps core   -10,601 ps        -16.1 ps    9 GCells   n/a    102,258 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
-The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). No run has been taken through
-clock tree synthesis to a saved database, and none has been routed.
+The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
+repair with delay cells at the placement estimate, and its slack is at global route before repair. Run 07's hold is
+with ideal clocks, before the tree. Run 06's figures are extracted: setup in func, hold in shift and capture (func
+hold is +14.3 ps at TT), and DRC is the router's count.
