@@ -42,7 +42,7 @@ $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/pla
 $(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/cts.odb))
 $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
 $(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
-$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
 
 # Run one stage
 # The log keeps the whole run, and its tail is shown when the stage fails.

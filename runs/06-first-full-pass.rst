@@ -142,5 +142,13 @@ Routed ECO
 flow/pnr/eco.tcl reads the routed database with the shift constraints and repairs hold with delay cells, holding
 every placed cell in place, then reroutes the nets of the new cells. On this database it found 147 endpoints
 within the 10 ps margin at the placement estimate and added 154 delay cells, which met the margin there. Its
-detailed routing had not finished when this record was written, so the fill, GDS and sign-off above are of the
-database without the ECO.
+detailed routing then stopped ten minutes in:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_lane\[7\].u_in_port.queue_high\[102\]$_DFFE_PP_/SE does not have access point
+
+The pin is on the scan enable, whose whole net was rerouted because a delay cell joined it. The fill stage
+therefore still reads the routed database, and ``make eco`` stays outside the chain to the GDS until it routes
+clean. The fill, GDS and sign-off above are of the database without the ECO. The lasting fix is to repair hold in
+the test modes before routing, in the tree stage.

@@ -27,7 +27,7 @@ a31e29a. Every figure that includes the memories rests on their typical-only Lib
 | clk_core setup at SS | 0.8889 ns | WNS -208.3 ps, TNS -343.9 ns over 5,335 endpoints | open |
 | setup at TT and FF, and of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | met |
 | hold in func at SS, TT, FF | 0 ps | +31.0, +14.3, +2.1 ps | met |
-| hold in shift and capture at SS, TT, FF | 0 ps | -153.0, -149.0, -130.6 ps (test-mode port paths) | open, ECO written |
+| hold in shift and capture at SS, TT, FF | 0 ps | -153.0, -149.0, -130.6 ps (test-mode port paths) | open |
 | skew within each functional domain, memory pins included | 80 ps | 62.4 ps core, 75.9 ps rx, 20.0 ps tx, 4.5 ps ring at SS | met |
 | clock insertion | 350 ps | 340.6 ps core, 274.1 ps rx at SS | met |
 | test-mode insertions at FF | within 20 ps | within 58.2 ps | open |
@@ -58,9 +58,9 @@ Open, and listed in signoff/pending with their figures:
   -159.7 ps and TNS from -228.6 to -10.6 ns, but has not been routed. The window compares in the input ports are
   next.
 - Hold in shift and capture (-153 ps), on the reset pins and scan inputs, which count from the mean clk_test arrival
-  and were not repaired in func mode. The routed ECO stage (flow/pnr/eco.tcl) repairs hold under the shift
-  constraints on the routed database. Its first run added 154 delay cells and was still routing at the time of this
-  record.
+  and were not repaired in func mode. The routed ECO script (flow/pnr/eco.tcl, `make eco`) repairs hold under the
+  shift constraints on the routed database. Its first run added 154 delay cells, then stopped in detailed routing on
+  DRT-1231 at a scan-enable pin, so it is not yet part of the chain to the GDS.
 - signoff's rtl check: 6,274 of 18,935 registers differ from the RTL by its reading, and 549 RTL and 475 netlist
   registers have no partner, all in unpacked arrays (FIFO storage, page lists, read owners). equiv (synthesized
   against final) and gatesim pass. The cause has not been found.
