@@ -130,11 +130,15 @@ this record was written:
            fail registers: 6274 of 18935 registers' next states differ from the RTL: g_lane[0].u_lane_fifo.storage[0], ...
            note: 549 registers of the RTL have no partner: u_read_path.owner[1][6], ...
            note: 475 registers of the final netlist have no partner: u_page_manager.extra[0][5], ...
+   PASS  grid         7 of 7 items passed, 2518 s
+   PASS  lvs          7 of 7 items passed, 3150 s
+   PASS  drc          3 of 3 items passed, 4022 s
+   FAIL  crossings    9 of 10 items passed, 4327 s
 
 Every unpaired register belongs to an unpacked array, and the differing ones read them, so the check most likely
-pairs the bits of those arrays under names that synthesis gives otherwise. That has not been shown. A rehearsal of
-the crossings check on the tree stage's database failed only on chain 9. Timing, the layout checks, power, drop,
-DRC and LVS were still running, and their results are not part of this record.
+pairs the bits of those arrays under names that synthesis gives otherwise. That has not been shown. The crossings
+check fails only on chain 9. The checks not listed above were still running when this record was written, and
+their results are not part of it.
 
 Routed ECO
 ----------

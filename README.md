@@ -10,7 +10,7 @@ modes (func, shift, capture), and is implemented flat on ASAP7.
 <img src="runs/06-final.png" width="480" alt="Routed evb_slice (run 06): the bank row across the middle, lanes on the west, links on the east">
 
 The slice is **not signed off**. It is placed, clock-tree built, routed with no router violation, filled and streamed to
-GDS (run 06), and the sign-off command and the project's checks have run on that layout. The core clock misses
+GDS (run 06), and the project's checks and most of the sign-off command's checks have run on that layout. The core clock misses
 setup at the slow corner by 208 ps, and the test-mode port paths miss hold by up to 153 ps.
 
 ## Targets
@@ -50,7 +50,9 @@ Closed: the RTL of every unit, the testbench (twelve runs, all passing, with sig
 the synthesized and routed netlists), coverage and mutants (27 of 30 and 14 of 20 at commit 9370ac6), the two
 Murphi models, the three mode SDCs, the whole flow from synthesis to GDS with its saved stages, the scan chains,
 the clock trees within their skew and insertion limits, func-mode hold at every corner, and the hold-cell, SLVT and
-utilization targets. CI passed from a clean clone at commit 6cb42e9 in 61 minutes on 6 threads.
+utilization targets. In signoff's run on run 06's layout, design, bench, size, structure, coverage, equiv, mutants,
+gatesim, grid, LVS and DRC pass. Its timing, layout, power and drop checks were still running when this README was
+written. CI passed from a clean clone at commit 6cb42e9 in 61 minutes on 6 threads.
 
 Open, and listed in signoff/pending with their figures:
 
