@@ -134,11 +134,25 @@ this record was written:
    PASS  lvs          7 of 7 items passed, 3150 s
    PASS  drc          3 of 3 items passed, 4022 s
    FAIL  crossings    9 of 10 items passed, 4327 s
+   PASS  power        7 of 7 items passed, 4980 s
+   PASS  placement    4 of 4 items passed, 5111 s
+   PASS  parasitics   3 of 3 items passed, 5495 s
+   FAIL  electrical   0 of 19 items passed, 5496 s
+      fail slew/func/SS: 803 pins over; worst _101956_/A1 0.6303 ns (at most 0.32), _102174_/A1 0.6291 ns (at mos
+      fail capacitance/func/SS: 20 pins over; worst _104414_/Y 34.09 fF (at most 23.04), _104167_/Y 30.28 fF (at
+   PASS  macros       11 of 11 items passed, 5500 s
+   FAIL  slack        56 of 69 items passed, 5504 s
+      fail setup/func/SS: -0.20828 ns (at least 0), g_lane[2].u_in_port.request_bank[0]$_DFF_P_/QN to u_write_xba
+      fail removal/shift/SS: -0.15175 ns (at least 0), rst_rx_n to u_reset_sync_rx.second_stage$_DFF_PN0_/RESETN;
+   PASS  corners      14 of 14 items passed, 5504 s
 
 Every unpaired register belongs to an unpacked array, and the differing ones read them, so the check most likely
 pairs the bits of those arrays under names that synthesis gives otherwise. That has not been shown. The crossings
-check fails only on chain 9. The checks not listed above were still running when this record was written, and
-their results are not part of it.
+check fails only on chain 9. The slack check agrees with the project's timing report (setup -208.3 ps in func at
+SS, removal and hold up to -152 ps in shift on the reset pins and scan inputs). The electrical check fails on
+slew at 803 pins at SS (worst 0.63 ns against 0.32 ns) and on capacitance at 20 pins, because no design repair runs
+after the tree. The checks not listed above were still running when this record was written, and their results
+are not part of it.
 
 Routed ECO
 ----------

@@ -51,8 +51,9 @@ the synthesized and routed netlists), coverage and mutants (27 of 30 and 14 of 2
 Murphi models, the three mode SDCs, the whole flow from synthesis to GDS with its saved stages, the scan chains,
 the clock trees within their skew and insertion limits, func-mode hold at every corner, and the hold-cell, SLVT and
 utilization targets. In signoff's run on run 06's layout, design, bench, size, structure, coverage, equiv, mutants,
-gatesim, grid, LVS and DRC pass. Its timing, layout, power and drop checks were still running when this README was
-written. CI passed from a clean clone at commit 6cb42e9 in 61 minutes on 6 threads.
+gatesim, grid, LVS, DRC, power, placement, macros, parasitics and corners pass. Its slack check agrees with the
+project's timing report, its electrical check fails (below), and its clock, constraint, routing and drop checks
+were still running when this README was written. CI passed from a clean clone at commit 6cb42e9 in 61 minutes on 6 threads.
 
 Open, and listed in signoff/pending with their figures:
 
@@ -68,6 +69,8 @@ Open, and listed in signoff/pending with their figures:
   against final) and gatesim pass. The cause has not been found.
 - signoff's crossings check: chain 9 of run 06 ends on a synchronizer's first stage. The stitcher now finds those
   stages through the reset gate, which takes effect at the next placement.
+- signoff's electrical check: slew over 0.32 ns at 803 pins at SS (worst 0.63 ns) and capacitance over at 20
+  pins, because no design repair runs after the tree. The tree and global-route stages need repair_design.
 - Test-mode insertions differ by 58.2 ps after routing against the 20 ps target, because the branches are balanced
   on placement estimates.
 - The Murphi pipeline model still assumes the descriptor acknowledge of the port in the cycle of acceptance, which
