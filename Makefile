@@ -85,7 +85,7 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 # The sign-off command and the project's own checks all run, and the target fails if any of them failed.
 signoff: finish
 	@failed=""; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(NUM_THREADS) --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt \
 	    || failed="$$failed check_floorplan"; \

@@ -12,11 +12,12 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place cts grt route eco finish check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts test_hold grt route eco finish check-floorplan pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png
 cts: $(PNR_DIR)/cts.odb
+test_hold: $(PNR_DIR)/test_hold.odb
 grt: $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_congestion.png
 route: $(PNR_DIR)/route.odb
 eco: $(PNR_DIR)/eco.odb
@@ -39,7 +40,8 @@ $(eval $(call pnr_inputs,scan,$(PNR_COMMON) $(PNR_SCRIPTS)/scan.tcl $(PNR_DIR)/f
 $(eval $(call pnr_inputs,pdn,$(PNR_COMMON) $(PNR_SCRIPTS)/pdn.tcl $(PNR_DIR)/scan.odb))
 $(eval $(call pnr_inputs,place,$(PNR_COMMON) $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/chains.tcl $(PNR_DIR)/pdn.odb))
 $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/place.odb))
-$(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/cts.odb))
+$(eval $(call pnr_inputs,test_hold,$(PNR_COMMON) $(PNR_SCRIPTS)/test_hold.tcl constraints/shift.sdc $(PNR_DIR)/cts.odb))
+$(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/test_hold.odb))
 $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
 $(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
 $(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
@@ -67,6 +69,9 @@ $(PNR_DIR)/place.odb $(PNR_DIR)/place.def $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.inputs
 	$(call pnr_stage,cts)
+
+$(PNR_DIR)/test_hold.odb: $(PNR_DIR)/test_hold.inputs
+	$(call pnr_stage,test_hold)
 
 $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_segments.txt &: $(PNR_DIR)/grt.inputs
 	$(call pnr_stage,grt)

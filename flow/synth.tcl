@@ -46,6 +46,14 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $top {*}$rtl_
 setattr -unset init
 hierarchy -check -top $top
 
+# Map unpacked arrays to one register a word, as the RTL declares them
+# Left to synth, the memory passes merge the words that one process writes into a single wide word (owner[0]
+# became sixteen bits for two eight-bit words), so the netlist's registers no longer carry the RTL's names and
+# cannot be paired with the RTL register by register. Mapped here, each word keeps its index.
+yosys proc -norom
+yosys memory_collect
+yosys memory_map
+
 # Hold the clock muxes and reset synchronizers apart
 # Mapped on their own, their cells keep the instance name as a prefix after flattening, so the flow can find and
 # protect them.

@@ -210,6 +210,10 @@ unset_case_analysis [get_ports scan_enable]
 # at this size with three corners, and on run 03's placement the first 300 moves gained 130 ps, mostly by
 # sizing. Buffers are not removed, so the tree and the port buffers stay.
 estimate_parasitics -placement
+# Slew and capacitance first
+# Run 06 left slew over the 0.32 ns limit at 803 pins and capacitance over at 20 after routing, with no design
+# repair after the tree. The margins keep the routed wires, which read slower than the estimate, under the limits.
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 250 -skip_buffer_removal
 repair_hold_with_delay_cells 15
 detailed_placement
@@ -223,6 +227,7 @@ report_tns
 report_wns
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 hold_cell_share
 
 write_db $::env(PNR_DIR)/cts.odb

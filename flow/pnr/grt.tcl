@@ -1,7 +1,7 @@
 # Global routing
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage cts 1
+read_stage test_hold 1
 set block [ord::get_db_block]
 
 # Keep signals on M2 to M7
@@ -19,6 +19,7 @@ report_worst_slack -min
 # Setup gets a second pass of at most 150 moves on the worst endpoint, because the routed wires read slower than
 # the placement estimate.
 global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal
 repair_hold_with_delay_cells 10
 detailed_placement
