@@ -502,27 +502,49 @@ a broken variant's patch to a copy of each model and requires a counterexample.
 
 .. table:: Model results
 
-   ===========  ==============================================================  ============  ========  =============
-   model        size                                                            states        time      result
-   ===========  ==============================================================  ============  ========  =============
-   messages     2 ports, 2 slots, 3 events, 2 assemblers, 3 pages of 2 beats    6,102,334     112 s     no error
-   pipeline     2 ports on one descriptor memory, 2 slots, 3 events,            131,144       28 s      no error
-                2 assemblers, cycle by cycle
-   messages     broken: pages released when an event has been sent              below 300 k   4 s       error found
-   pipeline     broken: landing recheck without the dispatch freeze             below 3 k     0 s       error found
-   ===========  ==============================================================  ============  ========  =============
+   ========  ====================================================  ===========  ===========  ========  ===========
+   model     size                                                  states       rules fired  time      result
+   ========  ====================================================  ===========  ===========  ========  ===========
+   messages  2 ports, 2 slots, 3 events, 2 assemblers,             6,102,334    24,812,662   95 s      no error
+             3 pages of 2 beats
+   pipeline  2 ports on one descriptor memory, 2 slots, 3 events,  642,582      1,750,730    124 s     no error
+             2 assemblers, 2 fragments a port, cycle by cycle
+   messages  broken: pages released when an event has been sent    below 300 k  below 1.2 M  4 s       error found
+   pipeline  broken: landing recheck without the dispatch freeze   below 10 k   below 20 k   0 to 1 s  error found
+   ========  ====================================================  ===========  ===========  ========  ===========
 
-The times are for two threads on a shared machine and vary by about a third with its load. With two threads the
-first counterexample of a broken variant is not always the same one.
+The times are for two threads on a shared machine and vary by about a third with its load. The pipeline model
+spends about 25 s on the state search and the rest on its liveness check. With two threads the first
+counterexample of a broken variant is not always the same one, so its counts vary from run to run.
 
 The messages model follows every fragment from its lane to its pages, its descriptor, the assembler that reads it
 and the release of its pages. Every beat carries a tag of its fragment, and every read is checked against the
 descriptor's fragment. Freeing a page that holds a live fragment, reading another fragment's data, a descriptor
 outside the window, a second descriptor for one slot and source, and a page that is still held when traffic is over
-are errors. The pipeline model is one clk_core cycle per step. It holds the port's request register, the desc_store
-arbitration and landing stage, the memory with its reads, the arrived bits, ``head_ready`` in both its forms, and the
-overlapping dispatch and retire stages. A descriptor that lands after its event was read, a dispatch of a head that was not found ready, and a
-retire that differs from what was sent are errors, and every state must be able to reach the end of traffic.
+are errors.
+
+The pipeline model is one clk_core cycle per step, and it follows the RTL register for register along the
+descriptor path. Each port holds a queued fragment behind the one being judged, the judgement steps (check, run of
+marks, settle, issue and acknowledge), its copies of the head and the tail taken a cycle late, the compared event in
+a register of its own, the compare results registered from it, the first write event and the descriptor request.
+The descriptor store rechecks each request against the head at acceptance, lets only requests that are not late
+take part in the arbitration of the two ports, and answers from a register in the next cycle. It ignores the
+port's request in that cycle. The write lands in the memory and in its arrived bit a cycle after acceptance. The
+model also holds the absent marks, ``head_ready`` and the timeout flag formed from the registers' next values, the
+overlapping dispatch and retire stages on the one read port, and assemblers that offer themselves from a register.
+
+The pipeline model reports these as errors:
+
+- a descriptor that lands after its event was read, outside the window, in another event's slot, in the slot being
+  retired, or a second time for one slot and source
+- a dispatch of a head that was not found ready, and an event or a retire that differs from the acknowledged writes
+- an acknowledge without a request
+- a compared event that differs from the fragment being checked or the one queued
+- a run of marks that does not lie below the judged event inside the window
+- a write event or head event that steps in the cycle after it moved, because the RTL then adds the low byte to a
+  stale upper part
+- any use of a register that the RTL leaves stale, because such registers are undefined in the model
+- a state from which traffic cannot end
 
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
@@ -558,10 +580,12 @@ Each finding below is fixed in the rules above, and each counterexample is a cas
    ====  ===========================================================  ============================================
 
 The first four were found on the page rules as first written, and the last on the tracker's first timing. The
-broken variants show the checks at work. Releasing pages when an event has been sent lets a short event on one link
-free pages that an earlier event still names (the first design-review finding), which is reported as a page freed
-under a live fragment, or as the earlier event's own release walking past the port's write position. A landing
-recheck without the freeze lets a descriptor for the head land after the head slot was read.
+pipeline model of the registered acknowledge and the split window compares found no error. The broken variants show
+the checks at work. Releasing pages when an event has been sent lets a short event on one link free pages that an
+earlier event still names (the first design-review finding), which is reported as a page freed under a live
+fragment, or as the earlier event's own release walking past the port's write position. A landing recheck without
+the freeze lets a descriptor for the head land after the head slot was read. A store that takes a request again in
+the cycle of its answer lands a second descriptor for one slot and source.
 
 What was decided
 ~~~~~~~~~~~~~~~~
@@ -570,11 +594,12 @@ The models needed these choices, which the rules above state:
 
 - A dispatch and a retire may overlap on the one descriptor read port, one read a cycle, and a retire never starts
   in the cycle a dispatch starts.
-- ``head_ready`` may take either form of the dispatch table. The pipeline model lets each cycle take either one.
+- ``head_ready`` may take either form of the dispatch table. The RTL forms it from the registers' next values, and
+  the pipeline model checks that form only.
 - When two ports write different slots of one descriptor memory in a cycle, the winner alternates between them on
-  each such conflict.
-- In the cycle a held fragment's descriptor acknowledge reaches its port, a newly judged fragment of the port takes
-  its place.
+  each such conflict. A late request does not take part.
+- In the cycle the acknowledge of a fragment's own descriptor reaches its port, the queued fragment is handed to the
+  check step. It is compared against the expected event that the acknowledged fragment leaves behind.
 - A port's own descriptor that is acknowledged late still counts as its last good event.
 - A port takes no lane entry until it has its first page after a core reset, so every fragment's start names a
   page of the port's own chain.
@@ -583,6 +608,14 @@ The models needed these choices, which the rules above state:
 - The memory read that captures a slot and the landing of a write in that slot never fall in one cycle, so the
   memory's read-during-write behaviour does not matter.
 
+The pipeline model also needed these choices of its own. A judged fragment that finds the port's queue taken is
+dropped at once. The RTL holds it in the entry register for up to two cycles first, and a fragment held and then
+queued is the same as one judged later, which the model also tries. The first write event is computed every cycle
+in the RTL but is undefined in the model while the port holds no fragment, because it is used only from the cycle
+after a fragment is queued. Event numbers are compared whole, and the store's 8-bit compare rests on its assertion
+that every request lies within 128 events of the head. The registered upper parts of the head and write event
+steps are not modelled. The model checks instead that neither event moves in the cycle before it steps.
+
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -590,14 +623,15 @@ The messages model lets each lane send at most two fragments, in non-decreasing 
 with all sources expected. It leaves out resets, link cuts, event-number wrap, priority levels and bank conflicts. A
 free page is granted before anything else happens, to any port that lacks a next page, because a grant takes a few
 cycles and a port fills a page in no fewer than 32. The walker runs a whole release in one step, and an assembler
-reads a whole event in one step, which still sees any page freed between the dispatch and the last read. The
-pipeline model has no pages and no bank writes, gets its fragments already judged, lets each port judge at most two
-good fragments and uses one descriptor memory. Its timeout may fire in any cycle after the head's first arrival.
-The testbench covers resets, wrap, link cuts and the bank order.
+reads a whole event in one step, which still sees any page freed between the dispatch and the last read.
 
-The pipeline model describes a port that sees its descriptor acknowledge in the cycle the store accepts the write.
-The store now answers from a register a cycle later and ignores the port's request in that cycle. The model has not
-been changed to match or run again, so the acknowledge rules above rest on the testbench and its assertions.
+The pipeline model has no pages and no bank writes, gets its fragments already judged, lets each port judge at most
+two good fragments and uses one descriptor memory. Its check step never waits for the fragment's beats to be
+granted. With two slots a run holds at most one mark before the fragment's own descriptor, so runs of several marks
+streamed every two cycles are not covered, although the slow path does issue two marks one at a time. Its timeout
+may fire in any cycle after the head's first arrival, and an assembler may finish in any cycle after it starts.
+Neither model has the page manager's registered walk page. The testbench covers resets, wrap, link cuts and the
+bank order. The grant wait and the walk page rest on the testbench and the RTL's assertions.
 
 Testbench and mutants
 ---------------------

@@ -16,9 +16,12 @@ type
   assembler_t: 0..ASSEMBLERS-1;
   assembler_count_t: 0..ASSEMBLERS;
   fragment_count_t: 0..FRAGMENTS;
+  marks_t: 0..SLOTS-1;
 
   -- EVENTS stands for no fragment judged this cycle
   arrival_t: 0..EVENTS;
+
+  judge_t: enum { JUDGE_IDLE, JUDGE_CHECK, JUDGE_RUN, JUDGE_SETTLE, JUDGE_ISSUE, JUDGE_ACK };
 
   request_t: record
     valid: boolean;
@@ -27,16 +30,45 @@ type
     missing: boolean;
   end;
 
+  -- Registers of in_port that take part in the judgement. Registers the RTL
+  -- leaves stale are undefined here, so that any use of them is an error.
   in_port_t: record
     sent: fragment_count_t;
     previous: event_t;
-    held_valid: boolean;
-    held: event_t;
-    last_valid: boolean;
-    last: event_t;
+    good_fragment: boolean;
+
+    queued_valid: boolean;
+    queued_event: event_t;
+
+    judge_state: judge_t;
+    judged_event: event_t;
+    judged_waiting: boolean;
+    uses_write_event: boolean;
+    write_event: event_count_t;
     expected_valid: boolean;
-    expected: event_count_t;
-    request: request_t;
+    expected_event: event_count_t;
+    head_init_req: boolean;
+
+    window_valid: boolean;
+    head_seen: boolean;
+    window_head: event_count_t;
+    window_tail: event_count_t;
+    window_tail_slot: slot_t;
+
+    compare_event: event_t;
+    event_late: boolean;
+    event_duplicate: boolean;
+    window_beyond: boolean;
+    window_slot: slot_t;
+    expected_start: boolean;
+    following_start: boolean;
+
+    desc_req: boolean;
+    desc_final: boolean;
+    desc_slot: slot_t;
+    marks_left: marks_t;
+
+    write_moved: boolean;
   end;
 
   -- The event number is not stored by the design. It lets every read be
@@ -50,9 +82,11 @@ var
   port: array [port_t] of in_port_t;
 
   -- descriptor store
+  desc_ack: array [port_t] of boolean;
+  desc_late: array [port_t] of boolean;
   accepted: array [port_t] of request_t;
   memory: array [slot_t] of array [port_t] of entry_t;
-  second_first: boolean;
+  prefer_high: boolean;
 
   -- completion tracker
   head_valid: boolean;
@@ -64,6 +98,7 @@ var
   absent: array [port_t] of boolean;
   timed_out: boolean;
   head_ready: boolean;
+  head_by_timeout: boolean;
 
   -- out_scheduler: a dispatch and a retire may overlap, one read a cycle
   dispatch_read: boolean;
@@ -78,14 +113,16 @@ var
 
   -- assemblers
   busy: array [assembler_t] of boolean;
+  offered: array [assembler_t] of boolean;
   held_slot: array [assembler_t] of slot_t;
 
   -- checks only
-  acknowledged: array [port_t] of array [event_t] of boolean;
+  written: array [port_t] of array [event_t] of boolean;
   read_valid: boolean;
   read_event: event_t;
   ready_event: event_t;
   sent_present: array [slot_t] of array [port_t] of boolean;
+  head_moved: boolean;
 
 function slot_of(e: event_t): slot_t;
 begin
@@ -105,7 +142,7 @@ end;
 function first_available(): assembler_count_t;
 begin
   for j: assembler_t do
-    if !busy[j] then
+    if offered[j] & !busy[j] then
       return j;
     end;
   end;
@@ -128,18 +165,35 @@ begin
   return port[k].sent = 0 | a >= port[k].previous;
 end;
 
+function request_event(k: port_t): event_count_t;
+begin
+  if port[k].uses_write_event then
+    return port[k].write_event;
+  end;
+  return port[k].judged_event;
+end;
+
 startstate
 begin
   undefine port;
   for k: port_t do
     port[k].sent := 0;
-    port[k].held_valid := false;
-    port[k].last_valid := false;
+    port[k].good_fragment := false;
+    port[k].queued_valid := false;
+    port[k].judge_state := JUDGE_IDLE;
+    port[k].judged_waiting := false;
+    port[k].uses_write_event := false;
     port[k].expected_valid := false;
-    port[k].request.valid := false;
+    port[k].head_init_req := false;
+    port[k].window_valid := false;
+    port[k].head_seen := false;
+    port[k].desc_req := false;
+    port[k].write_moved := false;
+    desc_ack[k] := false;
+    desc_late[k] := false;
     absent[k] := false;
     for e: event_t do
-      acknowledged[k][e] := false;
+      written[k][e] := false;
     end;
   end;
   undefine accepted;
@@ -147,7 +201,7 @@ begin
     accepted[k].valid := false;
   end;
   undefine memory;
-  second_first := false;
+  prefer_high := false;
 
   head_valid := false;
   undefine head_event;
@@ -161,6 +215,7 @@ begin
   end;
   timed_out := false;
   head_ready := false;
+  head_by_timeout := false;
 
   dispatch_read := false;
   dispatch_hand := false;
@@ -173,6 +228,7 @@ begin
   undefine retire_data;
   for j: assembler_t do
     busy[j] := false;
+    offered[j] := true;
   end;
   undefine held_slot;
 
@@ -180,14 +236,12 @@ begin
   undefine read_event;
   undefine ready_event;
   undefine sent_present;
+  head_moved := false;
 end;
 
 -- One clk_core cycle. The parameters are what the lanes, the head timeout
--- counter and the assemblers do in it, and which of the two allowed forms
--- head_ready takes: formed from this cycle's registers and cleared when the
--- head advances, or formed from the registers' next values.
-ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boolean; done1: boolean;
-        bypass: boolean do
+-- counter and the assemblers do in it.
+ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boolean; done1: boolean do
   rule "clock"
     arrival_allowed(0, arrival0) & arrival_allowed(1, arrival1)
     & (!timeout | (head_valid & !timed_out & head_event < EVENTS & any_arrived(head_slot)))
@@ -196,36 +250,58 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
   var
     arrival: array [port_t] of arrival_t;
     done: array [assembler_t] of boolean;
+    was_busy: array [assembler_t] of boolean;
     freeze: boolean;
     start_dispatch: boolean;
     start_retire: boolean;
-    take: array [port_t] of boolean;
+    requesting: array [port_t] of boolean;
     late: array [port_t] of boolean;
-    init_valid: boolean;
-    init_event: event_t;
-    owed: event_count_t;
+    want: array [port_t] of boolean;
+    take: array [port_t] of boolean;
+    same_slot: boolean;
+    next_ack: array [port_t] of boolean;
+    next_late: array [port_t] of boolean;
     next_accepted: array [port_t] of request_t;
-    next_request: array [port_t] of request_t;
+    next_port: array [port_t] of in_port_t;
     next_arrived: array [slot_t] of array [port_t] of boolean;
     next_absent: array [port_t] of boolean;
-    next_head_ready: boolean;
-    ready_for: event_count_t;
     advance_head: boolean;
     advance_tail: boolean;
+    init_valid: boolean;
+    init_event: event_t;
+    complete: boolean;
+    next_head_ready: boolean;
+    checking: boolean;
+    passed: boolean;
+    check_init: boolean;
+    check_duplicate: boolean;
+    check_late: boolean;
+    check_marks: boolean;
+    check_run: boolean;
+    check_slow: boolean;
+    check_wait: boolean;
+    check_issue: boolean;
+    check_hold: boolean;
+    issue: boolean;
+    run_start: boolean;
+    run_step: boolean;
+    acknowledged: boolean;
+    tracking: boolean;
+    final_open: boolean;
+    transfer: boolean;
+    load: boolean;
+    queued_drop: boolean;
+    mark_count: event_count_t;
+    start_known: boolean;
+    start_basis: boolean;
+    basis: event_count_t;
+    compared: event_count_t;
   begin
     arrival[0] := arrival0;
     arrival[1] := arrival1;
     done[0] := done0;
     done[1] := done1;
-
-    -- tracker output register input, from this cycle's registers
-    next_head_ready := false;
-    undefine ready_for;
-    if head_valid & head_event < EVENTS then
-      next_head_ready := (head_complete() | timed_out) & any_arrived(head_slot)
-                         & head_event < tail_event + SLOTS;
-      ready_for := head_event;
-    end;
+    was_busy := busy;
 
     -- scheduler decisions, from registers
     start_dispatch := head_ready & first_available() < ASSEMBLERS & !dispatch_read & !dispatch_hand;
@@ -233,43 +309,38 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
                     & !(dispatch_hand & head_slot = tail_slot) & !retire_read & !retire_send;
     freeze := start_dispatch | dispatch_read | dispatch_hand;
 
-    -- store arbitration: one write a cycle, both ports when the slots match
+    -- Recheck each request against the head
+    -- The answer is registered, so the store ignores a request in the cycle of its answer.
     for k: port_t do
-      take[k] := port[k].request.valid;
-    end;
-    if take[0] & take[1] & port[0].request.slot != port[1].request.slot then
-      if second_first then
-        take[0] := false;
-      else
-        take[1] := false;
+      requesting[k] := port[k].desc_req & !desc_ack[k];
+      late[k] := false;
+      want[k] := false;
+      if requesting[k] then
+        assert head_valid "descriptor request before the head is set";
+        late[k] := request_event(k) < head_event | (request_event(k) = head_event & freeze);
+        want[k] := !late[k];
       end;
-      second_first := !second_first;
     end;
 
-    -- landing recheck at acceptance
+    -- Arbitrate the two ports of the memory
+    same_slot := want[0] & want[1] & port[0].desc_slot = port[1].desc_slot;
+    take[0] := want[0] & (!want[1] | same_slot | !prefer_high);
+    take[1] := want[1] & (!want[0] | same_slot | prefer_high);
+    if want[0] & want[1] & !same_slot then
+      prefer_high := !prefer_high;
+    end;
+
+    -- Register the answer and the write
     for k: port_t do
-      late[k] := false;
+      next_ack[k] := (requesting[k] & late[k]) | take[k];
+      next_late[k] := requesting[k] & late[k];
       undefine next_accepted[k];
       next_accepted[k].valid := false;
       if take[k] then
-        alias r: port[k].request do
-          late[k] := r.event < head_event | (r.event = head_event & freeze);
-          if !late[k] then
-            next_accepted[k] := r;
-          end;
-        end;
-      end;
-    end;
-
-    -- tracker: head init from the lowest port asking
-    init_valid := false;
-    undefine init_event;
-    if !head_valid then
-      for k: port_t do
-        if port[k].held_valid & !init_valid then
-          init_valid := true;
-          init_event := port[k].held;
-        end;
+        next_accepted[k].valid := true;
+        next_accepted[k].slot := port[k].desc_slot;
+        next_accepted[k].event := request_event(k);
+        next_accepted[k].missing := !port[k].desc_final;
       end;
     end;
 
@@ -281,15 +352,16 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     assert !(dispatch_read & retire_read) "two descriptor reads in one cycle";
 
     if dispatch_hand then
+      assert !head_moved "head stepped in the cycle after it moved";
       for k: port_t do
         if captured[k] then
           assert !isundefined(dispatch_data[k].event) & dispatch_data[k].event = head_event
             "descriptor read is not the head event's";
         end;
-        assert (captured[k] & !dispatch_data[k].missing) = acknowledged[k][head_event]
+        assert (captured[k] & !dispatch_data[k].missing) = written[k][head_event]
           "event differs from the acknowledged descriptor writes";
         sent_present[head_slot][k] := captured[k] & !dispatch_data[k].missing;
-        acknowledged[k][head_event] := false;
+        written[k][head_event] := false;
         if by_timeout & !captured[k] then
           next_absent[k] := true;
         end;
@@ -297,7 +369,6 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
       busy[chosen] := true;
       held_slot[chosen] := head_slot;
       advance_head := true;
-      undefine chosen;
       undefine by_timeout;
       undefine captured;
       undefine dispatch_data;
@@ -309,6 +380,7 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
         captured[k] := arrived[head_slot][k];
         dispatch_data[k] := memory[head_slot][k];
       end;
+      by_timeout := head_by_timeout;
       read_valid := true;
       read_event := head_event;
     end;
@@ -317,7 +389,8 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     if start_dispatch then
       assert ready_event = head_event "dispatch of a head that was not found ready";
       chosen := first_available();
-      by_timeout := timed_out;
+    elsif !dispatch_read & !dispatch_hand then
+      undefine chosen;
     end;
 
     if retire_send then
@@ -342,7 +415,7 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     end;
     retire_read := start_retire;
 
-    -- accepted last cycle: lands in the memory and the arrived bit now
+    -- Land last cycle's writes in the memory and the arrived bits
     for k: port_t do
       if accepted[k].valid then
         alias a: accepted[k] do
@@ -359,71 +432,301 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
         end;
       end;
     end;
-    accepted := next_accepted;
 
-    -- ports: acknowledgement, then the next request from this cycle's registers
+    -- Step each port from its registers and the registered answer
+    next_port := port;
     for k: port_t do
-      alias pt: port[k] do
-        next_request[k] := pt.request;
-        if take[k] then
-          next_request[k].valid := false;
-          if pt.request.missing then
-            pt.expected_valid := true;
-            pt.expected := pt.request.event + 1;
+      alias p: port[k]; n: next_port[k] do
+        assert !desc_ack[k] | p.desc_req "descriptor acknowledged without request";
+
+        -- check step
+        checking := p.judge_state = JUDGE_CHECK;
+        passed := p.judge_state != JUDGE_IDLE & !checking;
+        check_init := false;
+        check_duplicate := false;
+        check_late := false;
+        check_marks := false;
+        check_run := false;
+        check_slow := false;
+        check_wait := false;
+        check_issue := false;
+        if checking then
+          assert p.compare_event = p.judged_event "compared event differs from the checked one";
+          if !p.head_seen then
+            check_init := true;
+          elsif p.event_duplicate then
+            check_duplicate := true;
+          elsif p.event_late then
+            check_late := true;
           else
-            pt.last_valid := true;
-            pt.last := pt.request.event;
-            pt.expected_valid := true;
-            pt.expected := pt.request.event + 1;
-            pt.held_valid := false;
-            undefine pt.held;
-            if !late[k] then
-              acknowledged[k][pt.request.event] := true;
-            end;
+            check_marks := p.write_event != p.judged_event;
+            check_run := check_marks & !p.window_beyond;
+            check_slow := check_marks & p.window_beyond;
+            check_wait := !check_marks & p.window_beyond;
+            check_issue := !check_marks & !p.window_beyond;
+          end;
+        elsif p.queued_valid then
+          assert p.compare_event = p.queued_event "compared event differs from the queued one";
+        end;
+        check_hold := checking & !(check_duplicate | check_late | check_run | check_slow | check_issue);
+
+        -- descriptor handshake
+        issue := (checking & check_issue) | (p.judge_state = JUDGE_ISSUE & !p.window_beyond);
+        run_start := checking & check_run;
+        acknowledged := (p.judge_state = JUDGE_ACK | p.judge_state = JUDGE_RUN) & desc_ack[k];
+        run_step := p.judge_state = JUDGE_RUN & desc_ack[k] & !p.desc_final;
+
+        -- hand the queued fragment over when idle or on the final acknowledge
+        tracking := !checking & !p.uses_write_event;
+        final_open := (p.judge_state = JUDGE_ACK | p.judge_state = JUDGE_RUN) & p.desc_final
+                      & !p.uses_write_event;
+        transfer := p.queued_valid & tracking & (p.judge_state = JUDGE_IDLE | (final_open & desc_ack[k]));
+
+        -- judgement state
+        if p.judge_state = JUDGE_IDLE then
+          if transfer then
+            n.judge_state := JUDGE_CHECK;
+          end;
+        elsif checking then
+          if check_duplicate | check_late then
+            n.judge_state := JUDGE_IDLE;
+          elsif check_run then
+            n.judge_state := JUDGE_RUN;
+          elsif check_slow then
+            n.judge_state := JUDGE_SETTLE;
+          elsif check_issue then
+            n.judge_state := JUDGE_ACK;
+          end;
+        elsif p.judge_state = JUDGE_RUN then
+          if transfer then
+            n.judge_state := JUDGE_CHECK;
+          elsif desc_ack[k] & p.desc_final then
+            n.judge_state := JUDGE_IDLE;
+          end;
+        elsif p.judge_state = JUDGE_SETTLE then
+          n.judge_state := JUDGE_ISSUE;
+        elsif p.judge_state = JUDGE_ISSUE then
+          if !p.window_beyond then
+            n.judge_state := JUDGE_ACK;
+          end;
+        else
+          if transfer then
+            n.judge_state := JUDGE_CHECK;
+          elsif desc_ack[k] & p.desc_final then
+            n.judge_state := JUDGE_IDLE;
+          elsif desc_ack[k] then
+            n.judge_state := JUDGE_SETTLE;
           end;
         end;
 
-        if !next_request[k].valid & pt.held_valid & head_valid then
-          if pt.last_valid & pt.held <= pt.last then
-            pt.held_valid := false;
-            undefine pt.held;
-          elsif pt.held < head_event then
-            pt.held_valid := false;
-            undefine pt.held;
-          else
-            if pt.expected_valid & pt.expected > head_event then
-              owed := pt.expected;
-            else
-              owed := head_event;
-            end;
-            if owed < tail_event + SLOTS then
-              next_request[k].valid := true;
-              next_request[k].slot := slot_of(owed);
-              next_request[k].event := owed;
-              next_request[k].missing := owed < pt.held;
-            end;
-          end;
-        end;
-        if !next_request[k].valid then
-          undefine next_request[k];
-          next_request[k].valid := false;
+        n.judged_waiting := (checking & check_wait) | (p.judge_state = JUDGE_ISSUE & p.window_beyond);
+        n.head_init_req := checking & check_init;
+
+        if run_start | (checking & check_slow) then
+          n.uses_write_event := true;
+        elsif (run_step & p.marks_left = 0) | (issue & p.write_event = p.judged_event) then
+          n.uses_write_event := false;
+        elsif n.judge_state = JUDGE_IDLE then
+          n.uses_write_event := false;
         end;
 
-        -- fragment judged this cycle
+        -- descriptor request
+        if issue then
+          n.desc_req := true;
+          n.desc_final := p.write_event = p.judged_event;
+          n.desc_slot := p.window_slot;
+        elsif run_start then
+          assert p.write_event < p.judged_event & p.judged_event - p.write_event < SLOTS
+            "mark run outside the window";
+          mark_count := p.judged_event - p.write_event;
+          n.desc_req := true;
+          n.desc_final := false;
+          n.desc_slot := (p.window_slot + SLOTS - mark_count) % SLOTS;
+          n.marks_left := mark_count - 1;
+        elsif run_step then
+          n.desc_final := p.marks_left = 0;
+          n.desc_slot := (p.desc_slot + 1) % SLOTS;
+          if p.marks_left = 0 then
+            undefine n.marks_left;
+          else
+            n.marks_left := p.marks_left - 1;
+          end;
+        elsif desc_ack[k] then
+          n.desc_req := false;
+          undefine n.desc_final;
+          undefine n.desc_slot;
+          undefine n.marks_left;
+        end;
+
+        -- expected event, and the fragment's own write for the dispatch check
+        if acknowledged & p.desc_final then
+          n.expected_valid := true;
+          n.expected_event := p.judged_event + 1;
+          if !desc_late[k] then
+            written[k][p.judged_event] := true;
+          end;
+        end;
+
+        -- Choose between the basis and the head, a cycle late
+        if passed then
+          start_known := !isundefined(p.following_start);
+          if start_known then
+            start_basis := p.following_start;
+          end;
+          basis := p.judged_event + 1;
+        else
+          start_known := !isundefined(p.expected_start);
+          if start_known then
+            start_basis := p.expected_start;
+          end;
+          if p.expected_valid then
+            basis := p.expected_event;
+          end;
+        end;
+
+        -- Follow the first write event, or step through the marks
+        if tracking | (checking & !check_marks) then
+          if start_known & start_basis then
+            n.write_event := basis;
+          elsif start_known & !isundefined(p.window_head) then
+            n.write_event := p.window_head;
+          else
+            undefine n.write_event;
+          end;
+        elsif acknowledged & p.uses_write_event then
+          assert !p.write_moved "write event stepped in the cycle after it moved";
+          n.write_event := p.write_event + 1;
+        end;
+
+        -- Queue the judged fragment, or drop it behind a full queue
+        n.good_fragment := arrival[k] != EVENTS;
+        load := arrival[k] != EVENTS & !p.judged_waiting & !p.queued_valid;
+        queued_drop := p.queued_valid & p.judged_waiting;
         if arrival[k] != EVENTS then
-          next_absent[k] := false;
-          if !pt.held_valid then
-            pt.held_valid := true;
-            pt.held := arrival[k];
-          end;
-          pt.sent := pt.sent + 1;
-          if pt.sent < FRAGMENTS then
-            pt.previous := arrival[k];
+          n.sent := p.sent + 1;
+          if n.sent < FRAGMENTS then
+            n.previous := arrival[k];
           else
-            undefine pt.previous;
+            undefine n.previous;
           end;
         end;
-        pt.request := next_request[k];
+
+        if transfer then
+          n.judged_event := p.queued_event;
+        elsif n.judge_state = JUDGE_IDLE then
+          undefine n.judged_event;
+        end;
+
+        if load then
+          n.queued_valid := true;
+          n.queued_event := arrival[k];
+        else
+          n.queued_valid := p.queued_valid & !transfer & !queued_drop;
+          if !n.queued_valid then
+            undefine n.queued_event;
+          end;
+        end;
+
+        -- The first write event matters only from the cycle after a fragment is queued. It is dropped while
+        -- the port is empty to keep the state count down.
+        if n.judge_state = JUDGE_IDLE & !n.queued_valid then
+          undefine n.write_event;
+        end;
+        if isundefined(p.write_event) | isundefined(n.write_event) then
+          n.write_moved := isundefined(p.write_event) != isundefined(n.write_event);
+        else
+          n.write_moved := p.write_event != n.write_event;
+        end;
+
+        -- Follow the queued event, held while the check step waits
+        if !check_hold then
+          if load then
+            n.compare_event := arrival[k];
+          elsif isundefined(p.queued_event) then
+            undefine n.compare_event;
+          else
+            n.compare_event := p.queued_event;
+          end;
+        end;
+
+        -- window copies, a cycle late
+        n.window_valid := head_valid;
+        n.head_seen := p.window_valid;
+        if head_valid then
+          n.window_head := head_event;
+          n.window_tail := tail_event;
+          n.window_tail_slot := tail_slot;
+        else
+          undefine n.window_head;
+          undefine n.window_tail;
+          undefine n.window_tail_slot;
+        end;
+
+        -- registered compares, each from its own operands
+        if isundefined(p.compare_event) | isundefined(p.window_head) then
+          undefine n.event_late;
+        else
+          n.event_late := p.compare_event < p.window_head;
+        end;
+
+        if passed then
+          if isundefined(p.compare_event) then
+            undefine n.event_duplicate;
+          else
+            n.event_duplicate := p.compare_event < p.judged_event + 1;
+          end;
+        elsif !p.expected_valid then
+          n.event_duplicate := false;
+        elsif isundefined(p.compare_event) then
+          undefine n.event_duplicate;
+        else
+          n.event_duplicate := p.compare_event < p.expected_event;
+        end;
+
+        if acknowledged & p.desc_final then
+          n.expected_start := !(p.judged_event + 1 < p.window_head);
+        elsif p.expected_valid then
+          n.expected_start := !(p.expected_event < p.window_head);
+        else
+          n.expected_start := false;
+        end;
+
+        if isundefined(p.judged_event) | isundefined(p.window_head) then
+          undefine n.following_start;
+        else
+          n.following_start := !(p.judged_event + 1 < p.window_head);
+        end;
+
+        if p.uses_write_event then
+          if isundefined(p.write_event) then
+            undefine compared;
+          else
+            compared := p.write_event;
+          end;
+        elsif isundefined(p.compare_event) then
+          undefine compared;
+        else
+          compared := p.compare_event;
+        end;
+        if isundefined(compared) | isundefined(p.window_tail) then
+          undefine n.window_beyond;
+          undefine n.window_slot;
+        else
+          n.window_beyond := compared >= p.window_tail + SLOTS;
+          n.window_slot := (p.window_tail_slot + compared + SLOTS * EVENTS - p.window_tail) % SLOTS;
+        end;
+      end;
+    end;
+
+    -- Take the head from the lowest port asking
+    init_valid := false;
+    undefine init_event;
+    if !head_valid then
+      for k: port_t do
+        if port[k].head_init_req & !init_valid then
+          init_valid := true;
+          init_event := port[k].judged_event;
+        end;
       end;
     end;
 
@@ -434,7 +737,6 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
 
     -- tracker registers
     if advance_head then
-      next_head_ready := false;
       head_event := head_event + 1;
       head_slot := (head_slot + 1) % SLOTS;
       timed_out := false;
@@ -444,6 +746,11 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
       tail_slot := (tail_slot + 1) % SLOTS;
     end;
     arrived := next_arrived;
+    for k: port_t do
+      if port[k].good_fragment then
+        next_absent[k] := false;
+      end;
+    end;
     absent := next_absent;
     if init_valid then
       head_valid := true;
@@ -452,30 +759,36 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
       tail_event := init_event;
       tail_slot := 0;
     end;
+    head_moved := advance_head | init_valid;
 
-    -- head_ready formed from the next values instead
-    if bypass then
-      next_head_ready := false;
-      undefine ready_for;
-      if head_valid & head_event < EVENTS then
-        next_head_ready := (head_complete() | timed_out) & any_arrived(head_slot)
-                           & head_event < tail_event + SLOTS;
-        ready_for := head_event;
-      end;
+    -- head_ready and the timeout flag, formed from the registers' next values
+    next_head_ready := false;
+    head_by_timeout := false;
+    if head_valid & head_event < EVENTS then
+      complete := head_complete();
+      next_head_ready := (complete | timed_out) & any_arrived(head_slot) & head_event < tail_event + SLOTS;
+      head_by_timeout := next_head_ready & !complete;
     end;
     if next_head_ready then
-      ready_event := ready_for;
+      ready_event := head_event;
+    else
+      undefine ready_event;
     end;
+    head_ready := next_head_ready;
 
-    -- assemblers finish in any order
+    -- assemblers finish in any order, and offer themselves from a register
     for j: assembler_t do
+      offered[j] := !was_busy[j] & !busy[j];
       if done[j] then
         busy[j] := false;
         undefine held_slot[j];
       end;
     end;
 
-    head_ready := next_head_ready;
+    port := next_port;
+    desc_ack := next_ack;
+    desc_late := next_late;
+    accepted := next_accepted;
   end;
 end;
 
@@ -493,7 +806,8 @@ end;
 function quiescent(): boolean;
 begin
   if exists k: port_t do
-       port[k].sent < FRAGMENTS | port[k].held_valid | port[k].request.valid | accepted[k].valid
+       port[k].sent < FRAGMENTS | port[k].queued_valid | port[k].judge_state != JUDGE_IDLE
+       | port[k].desc_req | desc_ack[k] | accepted[k].valid
      end then
     return false;
   end;
