@@ -218,9 +218,12 @@ fragment for event e is then handled in this order:
 4. The descriptor of e is written.
 
 A port judges against copies of the head and the tail that it takes one core cycle late, because the tracker sits at
-the east end. The descriptor store checks every request against the current head again, so a descriptor whose event
-the head has just passed is dropped there and counted as late, and such a missing mark is dropped without a count.
-A tail one cycle old can only hold a fragment at the window's far edge a cycle longer.
+the east end. Each of its event-number compares then takes two core cycles, so a judgement sees the head and the
+tail of three cycles before. The descriptor store checks every request against the current head again, so a
+descriptor whose event the head has just passed is dropped there and counted as late, and such a missing mark is
+dropped without a count. The first missing mark is chosen from compares of the same age, so the marks can start an
+event or two before the head, and those are dropped the same way. An old tail can only hold a fragment at the
+window's far edge a few cycles longer.
 
 Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
 earlier one of the same port still waits is dropped and counted as a window drop. A port holds one judged fragment
@@ -273,6 +276,12 @@ on is dropped as late. No descriptor ever lands in the slot of an event that has
 The acknowledge and its late flag are registered in the descriptor store, so the port sees them in cycle a+1. The
 port's request is still up in that cycle and the store ignores it. A port therefore gets at most one acknowledge
 every two cycles, and judges a fragment every three.
+
+A port hands a fragment to its check step only once the compares describe that fragment. An end entry is compared
+from its fragment's event and an empty header from the entry register, both in the cycle they are queued, so a
+fragment queued while the check step is free is still checked two cycles after it is queued. The hand-over waits
+one cycle more after a check step that waited, and for an end entry queued in the cycle after a hand-over. A mark
+toward an event at or beyond the window's far edge is checked against the window on its own and takes five cycles.
 
 The tail retires when it differs from the head and neither assembler holds the tail slot. The scheduler reads the
 tail slot's descriptors (r to r+2, like a dispatch), sends the retire to the ports with the present mask and the
@@ -638,9 +647,10 @@ Testbench and mutants
 
 The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s sustained and 20.96 ns of latency
 without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
-mutants at commit 9370ac6, the benches catch 27 of 30 drawn over all modules and 14 of 20 in control logic. The
-survivors below were read against the RTL and this specification. None was proved equivalent by a tool, and each
-stays a known weakness of the testbench.
+mutants, the benches catch 27 of 30 drawn over all modules and 15 of 20 in control logic. The survivors below were
+read against the RTL and this specification. None was proved equivalent by a tool, and each stays a known weakness
+of the testbench. No run makes a port's hand-over wait for its compares either, which happens only after a check
+step that waited or for an end entry queued in the cycle after a hand-over.
 
 .. table:: Surviving mutants
 
@@ -656,8 +666,6 @@ stays a known weakness of the testbench.
                                                      traced to every reader.
    ``in_port`` fragment beats, bit 9 stuck at 0      Matters only for a truncated fragment of 512 stored beats,
                                                      and no fragment is longer, so none is cut.
-   ``in_port`` check step held                       The judgement waits in its check step a cycle longer. The
-                                                     specification bounds this wait, not its exact length.
    ``desc_store`` memory 3 prefers its even port     The odd port waits while its partner writes. The latency run
                                                      catches this on the memories that its jump reaches, but no
                                                      run makes the ports of memory 3 contend for long.

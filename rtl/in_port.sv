@@ -52,7 +52,8 @@ module in_port
     JUDGE_IDLE,
     JUDGE_CHECK,
     JUDGE_RUN,
-    JUDGE_SETTLE,
+    JUDGE_SETTLE_LOW,
+    JUDGE_SETTLE_HIGH,
     JUDGE_ISSUE,
     JUDGE_ACK
   } judge_state_t;
@@ -465,29 +466,21 @@ module in_port
   // The checked fragment is compared while it is in the check step, and the queued one at every other time. The
   // queued one is compared against the expected event that the checked one leaves behind.
   logic                 checking;
-  logic                 passed;
+  logic                 passing;
   logic                 check_hold;
   logic [31:0]          compare_event;
-  logic [31:0]          basis_event;
-  logic [31:0]          late_difference;
-  logic [31:0]          following_difference;
-  logic [31:0]          expected_difference;
-  logic [31:0]          expected_ahead;
-  logic [31:0]          following_ahead;
-  logic                 expected_start;
-  logic                 following_start;
+  logic [31:0]          arriving_event;
+  logic                 mark_from_expected;
   logic [31:0]          mark_start;
-  logic [31:0]          compare_offset;
-  logic [31:0]          write_offset;
-  logic                 compare_beyond;
-  logic                 write_beyond;
-  logic [SLOT_BITS-1:0] window_offset;
-  logic [SLOT_BITS:0]   slot_sum;
+  logic                 transfer_idle;
+  logic                 compare_arriving;
+  logic                 compare_queued;
+  logic                 compare_settled;
 
   // Hold the window at the port
   // The head and the tail come from the tracker at the east end, so every 32-bit compare starts from these local
-  // copies. A head seen a cycle late is safe, because the descriptor store checks each request against the head
-  // again, and a tail seen a cycle late only keeps a fragment at the window edge a cycle longer.
+  // copies. A head seen late is safe, because the descriptor store checks each request against the head again, and
+  // a tail seen late only keeps a fragment at the window edge longer.
   logic                 window_valid;
   logic [31:0]          window_head;
   logic [31:0]          window_tail;
@@ -508,45 +501,160 @@ module in_port
   end
 
   assign checking = (judge_state == JUDGE_CHECK);
-  assign passed = judged_busy & ~checking;
-  assign basis_event = passed ? judged_following : expected_event;
 
-  // Subtract from registers and select only the results
-  // Each candidate operand gets its own subtractor, so that the state multiplexers act on the sign and window bits.
-  assign late_difference = compare_event - window_head;
-  assign following_difference = compare_event - judged_following;
-  assign expected_difference = compare_event - expected_event;
-  assign expected_ahead = expected_event - window_head;
-  assign following_ahead = judged_following - window_head;
-
-  assign compare_offset = compare_event - window_tail;
-  assign write_offset = write_event - window_tail;
-  assign compare_beyond = ~compare_offset[31] & (compare_offset >= 32'(SLOTS));
-  assign write_beyond = ~write_offset[31] & (write_offset >= 32'(SLOTS));
-  assign window_offset = uses_write_event ? write_offset[SLOT_BITS-1:0] : compare_offset[SLOT_BITS-1:0];
-  assign slot_sum = {1'b0, window_tail_slot} + {1'b0, window_offset};
-
-  // The first write event is the later of the basis and the head. The choice is a cycle old, which is exact because
-  // the head moves by at most one event a cycle and the expected event only moves forward.
-  assign mark_start = (passed ? following_start : expected_start) ? basis_event : window_head;
+  // Keep the compared event in a register of its own
+  // It holds the checked event while the check step waits, the queued event while there is one, and otherwise the
+  // event of the entry register, so that an end entry is already compared in the cycle it is queued. Every select
+  // is a register, because the event feeds the carry chains.
+  assign arriving_event = entry_head ? entry_word[63:32] : fragment_event;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      head_seen <= 1'b0;
-    end else begin
-      head_seen <= window_valid;
+    if (!check_hold) begin
+      compare_event <= queued_valid ? queued_event : arriving_event;
     end
   end
 
+  // Split each event-number compare over two cycles
+  // A 32-bit difference is too long a carry chain for one core cycle. The first cycle forms the borrow of the lower
+  // halves and the upper difference, with the few values of the upper difference at which a borrow changes the
+  // result. The second cycle applies the borrow.
+  typedef struct packed {
+    logic borrow;
+    logic upper_sign;
+    logic upper_zero;
+    logic upper_lowest;
+  } sign_halves_t;
+
+  typedef struct packed {
+    logic borrow;
+    logic lower_reach;
+    logic upper_sign;
+    logic upper_zero;
+    logic upper_one;
+    logic upper_lowest;
+  } offset_halves_t;
+
+  // Compares of one event against the window and the expected event
+  typedef struct packed {
+    sign_halves_t         late;
+    sign_halves_t         duplicate;
+    offset_halves_t       offset;
+    logic [SLOT_BITS-1:0] slot;
+  } event_halves_t;
+
+  function automatic sign_halves_t split_sign(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [15:0] upper;
+    upper = minuend[31:16] - subtrahend[31:16];
+    split_sign.borrow = (minuend[15:0] < subtrahend[15:0]);
+    split_sign.upper_sign = upper[15];
+    split_sign.upper_zero = (upper == 16'h0000);
+    split_sign.upper_lowest = (upper == 16'h8000);
+  endfunction
+
+  function automatic offset_halves_t split_offset(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [16:0] lower;
+    logic [15:0] upper;
+    lower = {1'b0, minuend[15:0]} - {1'b0, subtrahend[15:0]};
+    upper = minuend[31:16] - subtrahend[31:16];
+    split_offset.borrow = lower[16];
+    split_offset.lower_reach = (lower[15:0] >= 16'(SLOTS));
+    split_offset.upper_sign = upper[15];
+    split_offset.upper_zero = (upper == 16'h0000);
+    split_offset.upper_one = (upper == 16'h0001);
+    split_offset.upper_lowest = (upper == 16'h8000);
+  endfunction
+
+  // The slot needs only the low bits of the offset, because it is used only for an event inside the window
+  function automatic logic [SLOT_BITS-1:0] window_slot_of(input logic [SLOT_BITS-1:0] number);
+    logic [SLOT_BITS:0] sum;
+    sum = {1'b0, window_tail_slot} + {1'b0, SLOT_BITS'(number - window_tail[SLOT_BITS-1:0])};
+    window_slot_of = (sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(sum - (SLOT_BITS + 1)'(SLOTS)) : sum[SLOT_BITS-1:0];
+  endfunction
+
+  function automatic event_halves_t split_event(input logic [31:0] number);
+    split_event.late = split_sign(number, window_head);
+    split_event.duplicate = split_sign(number, expected_event);
+    split_event.offset = split_offset(number, window_tail);
+    split_event.slot = window_slot_of(number[SLOT_BITS-1:0]);
+  endfunction
+
+  // A borrow moves the sign of the upper difference only at 0 and at 0x8000
+  function automatic logic joined_sign(input sign_halves_t halves);
+    joined_sign = halves.borrow ? (halves.upper_zero | (halves.upper_sign & ~halves.upper_lowest))
+                                : halves.upper_sign;
+  endfunction
+
+  // At or beyond the far edge means an offset of at least SLOTS and below 2^31
+  function automatic logic joined_beyond(input offset_halves_t halves);
+    logic sign;
+    logic zero;
+    sign = halves.borrow ? (halves.upper_zero | (halves.upper_sign & ~halves.upper_lowest)) : halves.upper_sign;
+    zero = halves.borrow ? halves.upper_one : halves.upper_zero;
+    joined_beyond = ~sign & (~zero | halves.lower_reach);
+  endfunction
+
+  // Form the halves
+  // An empty header is compared from the entry register as well, because its event reaches no other register
+  // before the cycle it is queued.
+  event_halves_t        compare_halves;
+  event_halves_t        header_halves;
+  sign_halves_t         expected_ahead_halves;
+  sign_halves_t         following_ahead_halves;
+  offset_halves_t       write_halves;
+  logic [SLOT_BITS-1:0] write_slot_halves;
+  logic                 header_compared;
+  logic                 passing_halves;
+  logic                 expected_valid_halves;
+  logic                 uses_write_event_halves;
+
   always_ff @(posedge clk) begin
-    expected_start <= (acknowledged && desc_final) ? ~following_ahead[31] : (expected_valid & ~expected_ahead[31]);
-    following_start <= ~following_ahead[31];
-    event_late <= late_difference[31];
-    event_duplicate <= passed ? following_difference[31] : (expected_valid & expected_difference[31]);
-    window_beyond <= uses_write_event ? write_beyond : compare_beyond;
-    window_slot <= (slot_sum >= (SLOT_BITS + 1)'(SLOTS)) ? SLOT_BITS'(slot_sum - (SLOT_BITS + 1)'(SLOTS))
-                                                         : slot_sum[SLOT_BITS-1:0];
+    compare_halves <= split_event(compare_event);
+    header_halves <= split_event(entry_word[63:32]);
+    expected_ahead_halves <= split_sign(expected_event, window_head);
+    following_ahead_halves <= split_sign(judged_following, window_head);
+    write_halves <= split_offset(write_event, window_tail);
+    write_slot_halves <= window_slot_of(write_event[SLOT_BITS-1:0]);
+    header_compared <= judge_load & take_head & ~check_hold;
+    passing_halves <= passing;
+    expected_valid_halves <= expected_valid;
+    uses_write_event_halves <= uses_write_event;
   end
+
+  // Join the halves
+  // Each result describes the operands of two cycles before. A header queued while no check step waits is the only
+  // fragment that can be checked two cycles later, so its own halves are used then. In the second cycle after a
+  // check step passes its fragment, the start of the marks is taken from the following event, because the halves
+  // of the expected event still describe the old one.
+  event_halves_t judged_halves;
+
+  assign judged_halves = header_compared ? header_halves : compare_halves;
+
+  always_ff @(posedge clk) begin
+    event_late <= joined_sign(judged_halves.late);
+    event_duplicate <= expected_valid_halves & joined_sign(judged_halves.duplicate);
+    window_beyond <= uses_write_event_halves ? joined_beyond(write_halves) : joined_beyond(judged_halves.offset);
+    window_slot <= uses_write_event_halves ? write_slot_halves : judged_halves.slot;
+    mark_from_expected <= passing_halves ? ~joined_sign(following_ahead_halves)
+                                         : (expected_valid_halves & ~joined_sign(expected_ahead_halves));
+  end
+
+  // See the head once its compares are formed
+  logic head_valid_halves;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_valid_halves <= 1'b0;
+      head_seen <= 1'b0;
+    end else begin
+      head_valid_halves <= window_valid;
+      head_seen <= head_valid_halves;
+    end
+  end
+
+  // The first write event is the later of the expected event and the head
+  // The choice is two cycles old. The head moves by at most one event a cycle, so a stale choice can only start the
+  // marks an event or two below the head, and the store drops those as late without counting them.
+  assign mark_start = mark_from_expected ? expected_event : window_head;
 
   // Step through the judgement
   logic                 check_init;
@@ -579,18 +687,8 @@ module in_port
   assign check_slow = check_marks & window_beyond;
   assign check_wait = check_pass & (write_event == judged_event) & window_beyond;
   assign check_issue = check_pass & (write_event == judged_event) & ~window_beyond;
-
-  // Keep the compared event in a register of its own
-  // It follows the queued event, and holds the checked one while the check step waits. The check step is only
-  // entered by a transfer, in which the queued event is the one handed over, so the register needs no multiplexer
-  // on the state that the acknowledge decides.
   assign check_hold = checking & ~(check_duplicate | check_late | check_run | check_slow | check_issue);
-
-  always_ff @(posedge clk) begin
-    if (!check_hold) begin
-      compare_event <= queued_event_next;
-    end
-  end
+  assign passing = checking & (check_run | check_slow | check_issue);
 
   // Marks below an event inside the window are inside it too, so they stream without window checks
   assign mark_count = judged_event[SLOT_BITS:0] - write_event[SLOT_BITS:0];
@@ -610,15 +708,32 @@ module in_port
   // beats may still be waiting for their grants, which the check step then waits for. The acknowledge comes last
   // in the cycle from the descriptor store, so everything else is reduced to two terms before it.
   logic final_open;
-  logic transfer_idle;
   logic transfer_on_ack;
 
   assign tracking = ~checking & ~uses_write_event;
   assign final_open = ((judge_state == JUDGE_ACK) | (judge_state == JUDGE_RUN)) & desc_final & ~uses_write_event;
-  assign transfer_idle = queued_valid & tracking & (judge_state == JUDGE_IDLE);
-  assign transfer_on_ack = queued_valid & tracking & final_open;
+  assign transfer_idle = queued_valid & compare_settled & tracking & (judge_state == JUDGE_IDLE);
+  assign transfer_on_ack = queued_valid & compare_settled & tracking & final_open;
   assign judged_free = (judge_state == JUDGE_IDLE) | (final_open & desc_ack);
   assign transfer = transfer_idle | (transfer_on_ack & desc_ack);
+
+  // Hand over only a fragment whose compares were formed in the cycle before
+  // The check step reads compares formed two cycles before it. They describe the queued fragment if it was an empty
+  // header queued then, or if the compared event then was already the queued event or that of an end entry being
+  // queued. Only after a check step that waited, or for an end entry queued in the cycle after a transfer, is
+  // neither the case, and the hand-over then waits a cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_arriving <= 1'b0;
+      compare_queued <= 1'b0;
+      compare_settled <= 1'b0;
+    end else begin
+      compare_arriving <= ~check_hold & ~queued_valid;
+      compare_queued <= ~check_hold & queued_valid;
+      compare_settled <= ((judge_load | queued_valid) & compare_arriving) | (judge_load & take_head & ~check_hold)
+                       | (queued_valid & compare_queued);
+    end
+  end
 
   always_comb begin
     judge_state_next = judge_state;
@@ -635,7 +750,7 @@ module in_port
         end else if (check_run) begin
           judge_state_next = JUDGE_RUN;
         end else if (check_slow) begin
-          judge_state_next = JUDGE_SETTLE;
+          judge_state_next = JUDGE_SETTLE_LOW;
         end else if (check_issue) begin
           judge_state_next = JUDGE_ACK;
         end
@@ -649,7 +764,12 @@ module in_port
         end
       end
 
-      JUDGE_SETTLE: begin
+      // Wait for both halves of the write event's window compare
+      JUDGE_SETTLE_LOW: begin
+        judge_state_next = JUDGE_SETTLE_HIGH;
+      end
+
+      JUDGE_SETTLE_HIGH: begin
         judge_state_next = JUDGE_ISSUE;
       end
 
@@ -665,7 +785,7 @@ module in_port
         end else if (desc_ack && desc_final) begin
           judge_state_next = JUDGE_IDLE;
         end else if (desc_ack) begin
-          judge_state_next = JUDGE_SETTLE;
+          judge_state_next = JUDGE_SETTLE_LOW;
         end
       end
     endcase
@@ -710,7 +830,7 @@ module in_port
         desc_req <= 1'b0;
       end
 
-      if (acknowledged && desc_final) begin
+      if (passing) begin
         expected_valid <= 1'b1;
       end
     end
@@ -742,7 +862,9 @@ module in_port
 
   always_ff @(posedge clk) begin
     write_event <= write_event_next;
-    if (acknowledged && desc_final) begin
+
+    // A fragment that passes its checks is the last good one, whether or not its write then lands
+    if (passing) begin
       expected_event <= judged_following;
     end
 
@@ -887,8 +1009,40 @@ module in_port
     end
   end
 
-  // Check the handshakes
+  // Check the handshakes and the split compares
+  // The check and issue steps read compares of the window two cycles old, so the window's history is kept to check
+  // each result against the whole difference. The expected event is the current one, because the results must
+  // already describe it.
+  function automatic logic earlier(input logic [31:0] number, input logic [31:0] reference);
+    logic [31:0] difference;
+    difference = number - reference;
+    earlier = difference[31];
+  endfunction
+
+  function automatic logic outside(input logic [31:0] number, input logic [31:0] tail);
+    logic [31:0] offset;
+    offset = number - tail;
+    outside = ~offset[31] & (offset >= 32'(SLOTS));
+  endfunction
+
+  function automatic logic [SLOT_BITS-1:0] slot_of(input logic [31:0] number, input logic [31:0] tail,
+                                                   input logic [SLOT_BITS-1:0] tail_slot);
+    slot_of = SLOT_BITS'((32'(tail_slot) + (number - tail)) % SLOTS);
+  endfunction
+
+  logic [1:0][31:0]          head_history;
+  logic [1:0][31:0]          tail_history;
+  logic [1:0][SLOT_BITS-1:0] tail_slot_history;
+  logic                      checked_inside;
+  logic                      written_inside;
+
+  assign checked_inside = ~outside(judged_event, tail_history[1]) & ~earlier(judged_event, tail_history[1]);
+  assign written_inside = ~outside(write_event, tail_history[1]) & ~earlier(write_event, tail_history[1]);
+
   always @(posedge clk) begin
+    head_history <= {head_history[0], window_head};
+    tail_history <= {tail_history[0], window_tail};
+    tail_slot_history <= {tail_slot_history[0], window_tail_slot};
     if (rst_n) begin
       assert (!(wr_grant && !wr_req)) else $error("in_port %0d: write grant without request", PORT);
       assert (!(alloc_grant && !alloc_req)) else $error("in_port %0d: page granted without request", PORT);
@@ -900,6 +1054,18 @@ module in_port
         else $error("in_port %0d: compared event differs from the checked one", PORT);
       assert (checking || !queued_valid || compare_event == queued_event)
         else $error("in_port %0d: compared event differs from the queued one", PORT);
+      assert (!(checking && head_seen)
+              || (event_late == earlier(judged_event, head_history[1])
+                  && event_duplicate == (expected_valid && earlier(judged_event, expected_event))
+                  && window_beyond == outside(judged_event, tail_history[1])
+                  && (!checked_inside || window_slot == slot_of(judged_event, tail_history[1], tail_slot_history[1]))))
+        else $error("in_port %0d: check step read compares of another event or window", PORT);
+      assert (judge_state != JUDGE_ISSUE
+              || (window_beyond == outside(write_event, tail_history[1])
+                  && (!written_inside || window_slot == slot_of(write_event, tail_history[1], tail_slot_history[1]))))
+        else $error("in_port %0d: issue step read compares of another write event or window", PORT);
+      assert (!(checking && check_marks && expected_valid) || !earlier(write_event, expected_event))
+        else $error("in_port %0d: missing marks start before the expected event", PORT);
       assert (request_valid == queue_valid[queue_read] && (!request_valid || request_bank == queue_bank[queue_read]))
         else $error("in_port %0d: write request out of step with its queue", PORT);
     end
