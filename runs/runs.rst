@@ -17,9 +17,12 @@ run's own report. Placement figures use parasitics estimated from placement and 
    05   e0c5959 (run 03 placed)     global route       -514.3 ps core   not recorded      +10.0 ps    0          n/a    120,548 instances
    06   91c1d89                     GDS, sign-off      -208.3 ps core   -343,898 ps       -149.0 ps   0          0      118,322 cells routed
    07   9370ac6                     placement          -159.7 ps core   -10,601 ps        -16.1 ps    9 GCells   n/a    102,258 cells
+   08   9370ac6 (flow aad0030)      GDS, no sign-off   -270.7 ps core   -80,900 ps        -5.8 ps     0          0      118,602 instances
+   09   be09eaf                     placement          -170.1 ps core   -5,919 ps         -16.2 ps    4 GCells   n/a    107,332 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
 repair with delay cells at the placement estimate, and its slack is at global route before repair. Run 07's hold is
 with ideal clocks, before the tree. Run 06's figures are extracted: setup in func, hold in shift and capture (func
-hold is +14.3 ps at TT), and DRC is the router's count.
+hold is +14.3 ps at TT), and DRC is the router's count. Run 08's slack and hold are at global route after repair,
+and its DRC is the router's count; its build was lost before sign-off.

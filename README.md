@@ -94,7 +94,7 @@ and, for `make model`, the Debian package rumur.
 | `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (61 minutes on 6 threads from a clean clone at commit 6cb42e9, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
-| `make cts grt route finish` | clock trees with setup and hold repair, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
+| `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml`, the project's checks and the floorplan check |
 | `make checks` | the project's own checks on the routed database: hold per mode and corner, clock trees, cell mix, scan shift and the four-state check |
 | `make model` | the Murphi models |
