@@ -649,8 +649,7 @@ The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s su
 without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
 mutants, the benches catch 27 of 30 drawn over all modules and 15 of 20 in control logic. The survivors below were
 read against the RTL and this specification. None was proved equivalent by a tool, and each stays a known weakness
-of the testbench. No run makes a port's hand-over wait for its compares either, which happens only after a check
-step that waited or for an end entry queued in the cycle after a hand-over.
+of the testbench.
 
 .. table:: Surviving mutants
 
@@ -675,3 +674,12 @@ step that waited or for an end entry queued in the cycle after a hand-over.
                                                      the clear does not change.
    ``page_manager`` walk always reaches its request  Not analyzed yet.
    ================================================  ============================================================
+
+The errors run also covers the hand-over that waits for its compares. Each lane sends a duplicate behind a run of
+marks, then a one-word fragment whose END entry comes one receive cycle closer to the hand-over on every try, until
+it waits past the stall limit and is dropped as a window drop. The try before that queues the END entry in the cycle
+after the hand-over. With the wait removed, that fragment is judged on the duplicate's compares and dropped as a
+duplicate, and the run fails on the port counters. After a check step that waited for grants and then passes, the
+next hand-over comes with the acknowledge two cycles later, when the compares already describe the queued fragment.
+The wait matters there only when the waiting step finds its fragment late because the head passed its event during
+the wait, and no run arranges that.

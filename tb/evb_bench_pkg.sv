@@ -41,6 +41,7 @@ package evb_bench_pkg;
   localparam int ATTR_WINDOW_DROP = 4;
   localparam int ATTR_LATE = 8;
   localparam int ATTR_MARKS = 16;
+  localparam int ATTR_HELD = 32;
 
   // Receive state of the lane model
   localparam int RX_HUNT = 0;
@@ -171,7 +172,7 @@ package evb_bench_pkg;
     bit truncated;
 
     function bit certain();
-      return !maybe && (attributes & (ATTR_RACY | ATTR_WINDOW_DROP | ATTR_LATE)) == 0;
+      return !maybe && (attributes & (ATTR_RACY | ATTR_WINDOW_DROP | ATTR_LATE | ATTR_HELD)) == 0;
     endfunction
   endclass
 
@@ -936,7 +937,8 @@ package evb_bench_pkg;
           end
         end else begin
           int index;
-          if ((fragment.attributes & ATTR_WINDOW_DROP) != 0) begin
+          // A held fragment that did not land can only have waited too long behind the queued one
+          if ((fragment.attributes & (ATTR_WINDOW_DROP | ATTR_HELD)) != 0) begin
             index = COUNT_WINDOW_DROP;
           end else if (fragment.duplicate || (last_valid && (fragment.number == last || earlier(fragment.number, last)))) begin
             index = COUNT_DUPLICATE;

@@ -392,7 +392,7 @@ module evb_slice_tb;
   // ------------------------------------------------------------------
   // Checks at the end of a run
 
-  task automatic check_port_counters(input bit [7:0] lanes);
+  task automatic check_port_counters(input bit [7:0] lanes, input bit [PORT_COUNTERS-1:0] selected = '1);
     int low[PORT_COUNTERS];
     int high[PORT_COUNTERS];
     bit [31:0] value;
@@ -406,6 +406,9 @@ module evb_slice_tb;
       board.port_expectation(k, low, high);
       for (int c = 0; c < PORT_COUNTERS; c++) begin
         bit [15:0] offset;
+        if (!selected[c]) begin
+          continue;
+        end
         ring_read(ADDR_PORT_COUNTERS + 9'(16 * k + c), value);
         offset = value[15:0] - 16'(low[c]);
         if (value[31:16] != 0 || int'(offset) > high[c] - low[c]) begin
@@ -1177,6 +1180,69 @@ module evb_slice_tb;
     check_port_counters(8'h11);
   endtask
 
+  // A duplicate handed over behind a run of marks, and a short fragment queued in the cycle after the hand-over
+  // The marks keep the check step busy while an empty duplicate of the jump waits. The END entry of the one-word
+  // fragment behind it comes one receive cycle closer to the hand-over on every try, until it waits past the stall
+  // limit and is dropped as a window drop. The try before that queues it in the cycle after the hand-over, while the
+  // latest compares are still the duplicate's, so it must land there and never be dropped as a duplicate.
+  task automatic handover_sweep();
+    bit [31:0] expected[LANES];
+    bit [31:0] short_events[LANES][$];
+    int landed[LANES];
+    int dropped[LANES];
+    bit [31:0] furthest;
+    $display("%0.3f ns: duplicates handed over behind marks from event %08h", $realtime, next_event);
+    stimulus.align_lanes(1);
+    for (int k = 0; k < LANES; k++) begin
+      expected[k] = next_event;
+    end
+
+    // Queue the tries, five to eight marks each depending on the lane
+    for (int gap = 5; gap >= 0; gap--) begin
+      for (int k = 0; k < LANES; k++) begin
+        bit [31:0] jump;
+        jump = expected[k] + 32'(5 + k % 4);
+        stimulus.fragment(k, jump, 1);
+        stimulus.fragment(k, jump, 0);
+        stimulus.control(k, gap);
+        stimulus.fragment(k, jump + 1, 1, ATTR_HELD);
+        stimulus.control(k, 30);
+        short_events[k].push_back(jump + 1);
+        expected[k] = jump + 2;
+      end
+    end
+    furthest = next_event;
+    for (int k = 0; k < LANES; k++) begin
+      if (earlier(furthest, expected[k])) begin
+        furthest = expected[k];
+      end
+    end
+    next_event = furthest;
+    put_final();
+    drain();
+
+    // Tell a window drop from a stale duplicate judgement
+    check_port_counters(8'hff, PORT_COUNTERS'((1 << COUNT_DUPLICATE) | (1 << COUNT_WINDOW_DROP)));
+
+    // Require both outcomes on every lane
+    for (int k = 0; k < LANES; k++) begin
+      foreach (short_events[k][i]) begin
+        bit [31:0] number;
+        number = short_events[k][i];
+        if (board.epoch.seen_present.exists(number) && board.epoch.seen_present[number][k]) begin
+          landed[k]++;
+        end else begin
+          dropped[k]++;
+        end
+      end
+      $display("%0.3f ns: lane %0d, short fragment behind a duplicate landed %0d times and was dropped %0d times",
+               $realtime, k, landed[k], dropped[k]);
+      if (landed[k] == 0 || dropped[k] == 0) begin
+        board.error($sformatf("the hand-over sweep on lane %0d did not reach both outcomes", k));
+      end
+    end
+  endtask
+
   // Bit errors, framing errors, duplicates, truncation, and lanes that never deliver
   task automatic test_errors();
     int counts[LANES];
@@ -1268,6 +1334,7 @@ module evb_slice_tb;
     wait_event(next_event - 1, 4000.0);
     put_final();
     drain();
+    handover_sweep();
 
     // Lane 2 fails every CRC for more than the buffer: one timeout, and its pages come back
     $display("%0.3f ns: lane 2 fails every CRC from event %08h", $realtime, next_event);
