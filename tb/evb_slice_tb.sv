@@ -1247,10 +1247,16 @@ module evb_slice_tb;
   task automatic test_errors();
     int counts[LANES];
     bit pending[LANES];
+    int lost[LANES];
     int faults;
     bit [31:0] first;
     int late_counts[12];
     start_traffic(32'(stimulus.random.next()));
+
+    // Let the first event set the head before the faults start
+    // Its fragments wait in the check step until the head they set reaches the ports' compares, so two empty
+    // fragments straight behind one of them may be dropped as window drops.
+    wait_all_sent(2000.0);
 
     // Single faults on random lanes
     faults = 0;
@@ -1294,6 +1300,16 @@ module evb_slice_tb;
           end
           default: stimulus.fragment(k, next_event, counts[k]);
         endcase
+
+        // Leave room behind the first good fragment after a loss
+        // Its missing marks are written one every two core cycles, so two empty fragments straight behind it may
+        // be dropped as window drops. A control block per lost event, and one more, keeps them clear of the marks.
+        if ((kind >= 0 && kind <= 9) || pending[k]) begin
+          lost[k]++;
+        end else if (lost[k] > 0) begin
+          stimulus.control(k, lost[k] + 1);
+          lost[k] = 0;
+        end
 
         // Resynchronise at once, or after losing one more fragment
         if (pending[k]) begin
