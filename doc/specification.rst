@@ -511,20 +511,23 @@ a broken variant's patch to a copy of each model and requires a counterexample.
 
 .. table:: Model results
 
-   ========  ====================================================  ===========  ===========  ========  ===========
-   model     size                                                  states       rules fired  time      result
-   ========  ====================================================  ===========  ===========  ========  ===========
-   messages  2 ports, 2 slots, 3 events, 2 assemblers,             6,102,334    24,812,662   95 s      no error
+   ========  ====================================================  ===========  ===========  =========  ===========
+   model     size                                                  states       rules fired  time       result
+   ========  ====================================================  ===========  ===========  =========  ===========
+   messages  2 ports, 2 slots, 3 events, 2 assemblers,             6,102,334    24,812,662   82 s       no error
              3 pages of 2 beats
-   pipeline  2 ports on one descriptor memory, 2 slots, 3 events,  642,582      1,750,730    124 s     no error
-             2 assemblers, 2 fragments a port, cycle by cycle
-   messages  broken: pages released when an event has been sent    below 300 k  below 1.2 M  4 s       error found
-   pipeline  broken: landing recheck without the dispatch freeze   below 10 k   below 20 k   0 to 1 s  error found
-   ========  ====================================================  ===========  ===========  ========  ===========
+   pipeline  2 ports on one descriptor memory, 2 slots, 3 events,  1,166,153    2,861,347    106 s      no error
+             2 assemblers, 2 fragments a port, cycle by cycle,
+             with the fix of P2
+   pipeline  the same without the fix of P2, as the RTL stands     below 100 k  below 250 k  1 to 2 s   P2 found
+   messages  broken: pages released when an event has been sent    below 700 k  below 2.5 M  2 to 11 s  error found
+   pipeline  broken: hand-over without ``compare_settled``         below 25 k   below 60 k   0 to 1 s   error found
+   ========  ====================================================  ===========  ===========  =========  ===========
 
-The times are for two threads on a shared machine and vary by about a third with its load. The pipeline model
-spends about 25 s on the state search and the rest on its liveness check. With two threads the first
-counterexample of a broken variant is not always the same one, so its counts vary from run to run.
+The times are for two threads on a shared machine and vary by about a third with its load. In the runs behind this
+table the messages model took 82 to 115 s and the pipeline model 106 to 136 s. The pipeline model spends 25 to 35 s
+on the state search and the rest on its liveness check, which runs on one thread. With two threads the first
+counterexample is not always the same one, so the counts of the failing runs vary from run to run.
 
 The messages model follows every fragment from its lane to its pages, its descriptor, the assembler that reads it
 and the release of its pages. Every beat carries a tag of its fragment, and every read is checked against the
@@ -532,15 +535,21 @@ descriptor's fragment. Freeing a page that holds a live fragment, reading anothe
 outside the window, a second descriptor for one slot and source, and a page that is still held when traffic is over
 are errors.
 
-The pipeline model is one clk_core cycle per step, and it follows the RTL register for register along the
-descriptor path. Each port holds a queued fragment behind the one being judged, the judgement steps (check, run of
-marks, settle, issue and acknowledge), its copies of the head and the tail taken a cycle late, the compared event in
-a register of its own, the compare results registered from it, the first write event and the descriptor request.
-The descriptor store rechecks each request against the head at acceptance, lets only requests that are not late
-take part in the arbitration of the two ports, and answers from a register in the next cycle. It ignores the
-port's request in that cycle. The write lands in the memory and in its arrived bit a cycle after acceptance. The
-model also holds the absent marks, ``head_ready`` and the timeout flag formed from the registers' next values, the
-overlapping dispatch and retire stages on the one read port, and assemblers that offer themselves from a register.
+The pipeline model is one clk_core cycle per step, and it follows the RTL of commit be09eaf register for register
+along the descriptor path. Each port holds a queued fragment behind the one being judged, the judgement steps
+(check, run of marks, two settle steps, issue and acknowledge), its copies of the head and the tail taken a cycle
+late, the head seen valid two cycles after its copy, the compared event in a register of its own, and each
+event-number compare in two register stages. The compared event holds the checked event while the check step waits,
+follows the queued event while there is one, and follows the lane's entry register otherwise. An empty header is
+compared from the entry register in the cycle it is queued. The port keeps the three flags from which
+``compare_settled`` is formed, and hands a fragment over only when it is set. The expected event moves to the
+following event when a fragment passes its check, and in the second cycle after a pass the start of the marks is
+compared from the following event. The port also holds the first write event and the descriptor request. The
+descriptor store rechecks each request against the head at acceptance, lets only requests that are not late take
+part in the arbitration of the two ports, and answers from a register in the next cycle. It ignores the port's
+request in that cycle. The write lands in the memory and in its arrived bit a cycle after acceptance. The model also
+holds the absent marks, ``head_ready`` and the timeout flag formed from the registers' next values, the overlapping
+dispatch and retire stages on the one read port, and assemblers that offer themselves from a register.
 
 The pipeline model reports these as errors:
 
@@ -549,7 +558,11 @@ The pipeline model reports these as errors:
 - a dispatch of a head that was not found ready, and an event or a retire that differs from the acknowledged writes
 - an acknowledge without a request
 - a compared event that differs from the fragment being checked or the one queued
-- a run of marks that does not lie below the judged event inside the window
+- a fragment handed over before its compares describe it, a check step that reads compares of another event, or
+  a duplicate compare of an expected event that has since moved, and an issue step that reads compares of another
+  write event
+- a run of marks that does not lie below the judged event inside the window, or that starts before the expected
+  event
 - a write event or head event that steps in the cycle after it moved, because the RTL then adds the low byte to a
   stale upper part
 - any use of a register that the RTL leaves stale, because such registers are undefined in the model
@@ -558,7 +571,8 @@ The pipeline model reports these as errors:
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each finding below is fixed in the rules above, and each counterexample is a case for the testbench.
+Each finding below except P2 is fixed in the rules above, and each counterexample is a case for the testbench.
+P2 is open in the RTL.
 
 .. table:: Counterexamples
 
@@ -586,15 +600,36 @@ Each finding below is fixed in the rules above, and each counterexample is a cas
          head advances it can still show the old head. The            ``head_ready`` is cleared or formed from
          scheduler dispatched the next event before it was            the new head's arrived bits.
          complete, or an event that did not exist.
+   P2    A lane loses its fragment of event 1, which is dispatched    Not fixed in the RTL. The model takes the
+         by timeout with the source marked absent. Event 2 is         first write event's head from a copy of
+         dispatched on the other port's fragment alone, and the       ``window_head`` a cycle older, which is the
+         tracker's head is 3 in the cycle the lane's end entry of     head that the late compare saw, and then
+         event 2 is taken, while the port's copy still shows 2.       finds no error. Counting a fragment whose
+         The late compare sees head 2, but the first write event is   first write event is past it as late would
+         taken a cycle later from head 3, so the check step finds     also do.
+         the fragment in time with a write event above it. In the
+         RTL ``mark_count`` wraps to 127, and the port marks events
+         3 to 129 missing for its source, far beyond the window.
+         The store takes them because none is late.
    ====  ===========================================================  ============================================
 
-The first four were found on the page rules as first written, and the last on the tracker's first timing. The
-pipeline model of the registered acknowledge and the split window compares found no error. The broken variants show
-the checks at work. Releasing pages when an event has been sent lets a short event on one link free pages that an
-earlier event still names (the first design-review finding), which is reported as a page freed under a live
-fragment, or as the earlier event's own release walking past the port's write position. A landing recheck without
-the freeze lets a descriptor for the head land after the head slot was read. A store that takes a request again in
-the cycle of its answer lands a second descriptor for one slot and source.
+The first four were found on the page rules as first written, and P1 on the tracker's first timing. The pipeline
+model of the registered acknowledge found no error. P2 was found on the two-cycle compares of commit be09eaf, where
+the model reports it as a run of marks that does not lie below the judged event. The model fails this way within two
+seconds when the first write event takes ``window_head``, as the RTL does. The RTL's own assertions do not see it,
+because the late compare does describe the head of two cycles before. A directed simulation of ``in_port`` alone in
+Verilator, which is not part of the repository, showed the same run of 127 marks when the tracker's head reaches 3
+in the cycle the end entry is taken, and none with the older head copy. Until the RTL is fixed, the rule in
+Completion, timeout and absent sources that the first missing mark is chosen from compares of the same age does not
+hold.
+
+The broken variants show the checks at work. Releasing pages when an event has been sent lets a short event on one
+link free pages that an earlier event still names (the first design-review finding), which is reported as a page
+freed under a live fragment, or as the earlier event's own release walking past the port's write position. Handing a
+fragment over without waiting for ``compare_settled`` is reported as a fragment handed over before its compares
+describe it. In one such counterexample a check step waits for the head to be seen, then drops its fragment as late,
+and in the next cycle hands over the fragment queued meanwhile, whose compares still describe the dropped one. A
+store that takes a request again in the cycle of its answer lands a second descriptor for one slot and source.
 
 What was decided
 ~~~~~~~~~~~~~~~~
@@ -608,8 +643,10 @@ The models needed these choices, which the rules above state:
 - When two ports write different slots of one descriptor memory in a cycle, the winner alternates between them on
   each such conflict. A late request does not take part.
 - In the cycle the acknowledge of a fragment's own descriptor reaches its port, the queued fragment is handed to the
-  check step. It is compared against the expected event that the acknowledged fragment leaves behind.
-- A port's own descriptor that is acknowledged late still counts as its last good event.
+  check step if its compares are settled. It is compared against the expected event that the acknowledged
+  fragment left behind when it passed its check.
+- A fragment that passes its check is its port's last good event, even when its own descriptor is then
+  acknowledged late.
 - A port takes no lane entry until it has its first page after a core reset, so every fragment's start names a
   page of the port's own chain.
 - The release with nothing outstanding targets the write position after the last closed fragment. Failed, late,
@@ -619,11 +656,21 @@ The models needed these choices, which the rules above state:
 
 The pipeline model also needed these choices of its own. A judged fragment that finds the port's queue taken is
 dropped at once. The RTL holds it in the entry register for up to two cycles first, and a fragment held and then
-queued is the same as one judged later, which the model also tries. The first write event is computed every cycle
-in the RTL but is undefined in the model while the port holds no fragment, because it is used only from the cycle
-after a fragment is queued. Event numbers are compared whole, and the store's 8-bit compare rests on its assertion
-that every request lies within 128 events of the head. The registered upper parts of the head and write event
-steps are not modelled. The model checks instead that neither event moves in the cycle before it steps.
+queued is the same as one judged later, which the model also tries. The first write event is computed every cycle in
+the RTL but is undefined in the model while the port holds no fragment, because it is used only from the cycle after
+a fragment is queued. Event numbers are compared whole, and the store's 8-bit compare rests on its assertion that
+every request lies within 128 events of the head. Each compare is formed in one cycle and copied in the next, where
+the RTL joins its halves, and the halves themselves rest on the RTL's assertions. The registered upper parts of the
+head and write event steps are not modelled. The model checks instead that neither event moves in the cycle before
+it steps.
+
+The model does not hold the lane's entries, so the compared event is undefined in the model while it follows the
+entry register. When an end entry is judged after such a cycle, the event compared in that cycle was its own
+fragment's, because the fragment's data entries came before it, and the model then takes that event. An end entry
+never comes in the cycle right after another judged entry. The model starts a cycle after a core reset ends, because
+a port takes no lane entry before it has its first page. The head timeout and the end of an assembler's event are
+rules of their own between two clocks, which keeps the rule instances of the clock to the lanes' entries. An
+assembler still finishes no earlier than the cycle after the one that gave it its event.
 
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -636,11 +683,13 @@ reads a whole event in one step, which still sees any page freed between the dis
 
 The pipeline model has no pages and no bank writes, gets its fragments already judged, lets each port judge at most
 two good fragments and uses one descriptor memory. Its check step never waits for the fragment's beats to be
-granted. With two slots a run holds at most one mark before the fragment's own descriptor, so runs of several marks
-streamed every two cycles are not covered, although the slow path does issue two marks one at a time. Its timeout
-may fire in any cycle after the head's first arrival, and an assembler may finish in any cycle after it starts.
-Neither model has the page manager's registered walk page. The testbench covers resets, wrap, link cuts and the
-bank order. The grant wait and the walk page rest on the testbench and the RTL's assertions.
+granted, although it does wait for the head and at the window's far edge. With two slots a run holds at most one
+mark before the fragment's own descriptor, so runs of several marks streamed every two cycles are not covered,
+although the slow path does issue two marks one at a time. Its timeout may fire from the cycle in which the head's
+first arrival lands, and an assembler may finish in any cycle after it starts. The pipeline model holds the fix of
+P2, which the RTL does not have yet. Neither model has the page manager's registered walk page. The testbench covers
+resets, wrap, link cuts and the bank order. The grant wait and the walk page rest on the testbench and the RTL's
+assertions.
 
 Testbench and mutants
 ---------------------
@@ -649,7 +698,7 @@ The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s su
 without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
 mutants, the benches catch 27 of 30 drawn over all modules and 15 of 20 in control logic. The survivors below were
 read against the RTL and this specification. None was proved equivalent by a tool, and each stays a known weakness
-of the testbench.
+of the testbench. No run reaches P2 yet.
 
 .. table:: Surviving mutants
 

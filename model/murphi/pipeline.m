@@ -21,13 +21,30 @@ type
   -- EVENTS stands for no fragment judged this cycle
   arrival_t: 0..EVENTS;
 
-  judge_t: enum { JUDGE_IDLE, JUDGE_CHECK, JUDGE_RUN, JUDGE_SETTLE, JUDGE_ISSUE, JUDGE_ACK };
+  -- A judged lane entry. The end entry of a fragment of event e is e, an empty
+  -- header of event e is EVENTS + e, and 2 * EVENTS stands for none.
+  lane_entry_t: 0..2*EVENTS;
+
+  judge_t: enum { JUDGE_IDLE, JUDGE_CHECK, JUDGE_RUN, JUDGE_SETTLE_LOW, JUDGE_SETTLE_HIGH, JUDGE_ISSUE, JUDGE_ACK };
 
   request_t: record
     valid: boolean;
     slot: slot_t;
     event: event_t;
     missing: boolean;
+  end;
+
+  -- One stage of the event-number compares. The model compares whole numbers,
+  -- so a stage holds results, which the RTL forms from halves in two cycles.
+  -- The events that a stage describes are kept for the checks only.
+  compares_t: record
+    event_late: boolean;
+    event_duplicate: boolean;
+    window_beyond: boolean;
+    window_slot: slot_t;
+    mark_from_expected: boolean;
+    event: event_count_t;
+    offset_event: event_count_t;
   end;
 
   -- Registers of in_port that take part in the judgement. Registers the RTL
@@ -50,18 +67,19 @@ type
     head_init_req: boolean;
 
     window_valid: boolean;
+    head_valid_halves: boolean;
     head_seen: boolean;
     window_head: event_count_t;
+    window_head_previous: event_count_t; -- not in the RTL at be09eaf
     window_tail: event_count_t;
     window_tail_slot: slot_t;
 
     compare_event: event_t;
-    event_late: boolean;
-    event_duplicate: boolean;
-    window_beyond: boolean;
-    window_slot: slot_t;
-    expected_start: boolean;
-    following_start: boolean;
+    compare_arriving: boolean;
+    compare_queued: boolean;
+    compare_settled: boolean;
+    halves: compares_t;
+    results: compares_t;
 
     desc_req: boolean;
     desc_final: boolean;
@@ -154,15 +172,17 @@ begin
   return exists j: assembler_t do busy[j] & held_slot[j] = s end;
 end;
 
-function arrival_allowed(k: port_t; a: arrival_t): boolean;
+-- An end entry never follows another judged entry directly, because its
+-- fragment's header and data come in between
+function entry_allowed(k: port_t; entry: lane_entry_t): boolean;
 begin
-  if a = EVENTS then
+  if entry = 2 * EVENTS then
     return true;
   end;
-  if port[k].sent = FRAGMENTS then
+  if port[k].sent = FRAGMENTS | (entry < EVENTS & port[k].good_fragment) then
     return false;
   end;
-  return port[k].sent = 0 | a >= port[k].previous;
+  return port[k].sent = 0 | entry % EVENTS >= port[k].previous;
 end;
 
 function request_event(k: port_t): event_count_t;
@@ -173,6 +193,9 @@ begin
   return port[k].judged_event;
 end;
 
+-- The model starts a cycle after a core reset ends. A port takes no lane entry
+-- before it has its first page, so its compared event has followed the idle
+-- entry register by then.
 startstate
 begin
   undefine port;
@@ -186,7 +209,11 @@ begin
     port[k].expected_valid := false;
     port[k].head_init_req := false;
     port[k].window_valid := false;
+    port[k].head_valid_halves := false;
     port[k].head_seen := false;
+    port[k].compare_arriving := true;
+    port[k].compare_queued := false;
+    port[k].compare_settled := false;
     port[k].desc_req := false;
     port[k].write_moved := false;
     desc_ack[k] := false;
@@ -239,17 +266,34 @@ begin
   head_moved := false;
 end;
 
--- One clk_core cycle. The parameters are what the lanes, the head timeout
--- counter and the assemblers do in it.
-ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boolean; done1: boolean do
+-- Form head_ready and the timeout flag from the registers' next values
+procedure form_head_ready();
+var
+  complete: boolean;
+begin
+  head_ready := false;
+  head_by_timeout := false;
+  if head_valid & head_event < EVENTS then
+    complete := head_complete();
+    head_ready := (complete | timed_out) & any_arrived(head_slot) & head_event < tail_event + SLOTS;
+    head_by_timeout := head_ready & !complete;
+  end;
+  if head_ready then
+    ready_event := head_event;
+  else
+    undefine ready_event;
+  end;
+end;
+
+-- One clk_core cycle. The parameters are what the lanes do in it.
+ruleset entry0: lane_entry_t; entry1: lane_entry_t do
   rule "clock"
-    arrival_allowed(0, arrival0) & arrival_allowed(1, arrival1)
-    & (!timeout | (head_valid & !timed_out & head_event < EVENTS & any_arrived(head_slot)))
-    & (!done0 | busy[0]) & (!done1 | busy[1])
+    entry_allowed(0, entry0) & entry_allowed(1, entry1)
   ==>
   var
+    entry: array [port_t] of lane_entry_t;
     arrival: array [port_t] of arrival_t;
-    done: array [assembler_t] of boolean;
+    header: array [port_t] of boolean;
     was_busy: array [assembler_t] of boolean;
     freeze: boolean;
     start_dispatch: boolean;
@@ -269,10 +313,9 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     advance_tail: boolean;
     init_valid: boolean;
     init_event: event_t;
-    complete: boolean;
-    next_head_ready: boolean;
+    judged: boolean;
     checking: boolean;
-    passed: boolean;
+    passing: boolean;
     check_init: boolean;
     check_duplicate: boolean;
     check_late: boolean;
@@ -292,15 +335,21 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     load: boolean;
     queued_drop: boolean;
     mark_count: event_count_t;
-    start_known: boolean;
-    start_basis: boolean;
-    basis: event_count_t;
+    header_compared: boolean;
+    compare_now: event_count_t;
     compared: event_count_t;
+    offset: event_count_t;
   begin
-    arrival[0] := arrival0;
-    arrival[1] := arrival1;
-    done[0] := done0;
-    done[1] := done1;
+    entry[0] := entry0;
+    entry[1] := entry1;
+    for k: port_t do
+      header[k] := entry[k] >= EVENTS & entry[k] < 2 * EVENTS;
+      if entry[k] = 2 * EVENTS then
+        arrival[k] := EVENTS;
+      else
+        arrival[k] := entry[k] % EVENTS;
+      end;
+    end;
     was_busy := busy;
 
     -- scheduler decisions, from registers
@@ -439,9 +488,23 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
       alias p: port[k]; n: next_port[k] do
         assert !desc_ack[k] | p.desc_req "descriptor acknowledged without request";
 
+        -- judged entry
+        judged := arrival[k] != EVENTS;
+        load := judged & !p.judged_waiting & !p.queued_valid;
+        queued_drop := p.queued_valid & p.judged_waiting;
+
+        -- The compared event followed the entry register in the last cycle, which then held the data of the
+        -- fragment that ends now. The model learns that event only from the end entry.
+        if judged & !header[k] & p.compare_arriving then
+          compare_now := arrival[k];
+        elsif isundefined(p.compare_event) then
+          undefine compare_now;
+        else
+          compare_now := p.compare_event;
+        end;
+
         -- check step
         checking := p.judge_state = JUDGE_CHECK;
-        passed := p.judge_state != JUDGE_IDLE & !checking;
         check_init := false;
         check_duplicate := false;
         check_late := false;
@@ -451,36 +514,59 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
         check_wait := false;
         check_issue := false;
         if checking then
-          assert p.compare_event = p.judged_event "compared event differs from the checked one";
+          assert !isundefined(compare_now) & compare_now = p.judged_event
+            "compared event differs from the checked one";
           if !p.head_seen then
             check_init := true;
-          elsif p.event_duplicate then
-            check_duplicate := true;
-          elsif p.event_late then
-            check_late := true;
           else
-            check_marks := p.write_event != p.judged_event;
-            check_run := check_marks & !p.window_beyond;
-            check_slow := check_marks & p.window_beyond;
-            check_wait := !check_marks & p.window_beyond;
-            check_issue := !check_marks & !p.window_beyond;
+            assert !isundefined(p.results.event) & p.results.event = p.judged_event
+                   & !isundefined(p.results.offset_event) & p.results.offset_event = p.judged_event
+              "check step read compares of another event";
+            assert p.results.event_duplicate = (p.expected_valid & p.judged_event < p.expected_event)
+              "check step read a duplicate compare of an old expected event";
+            if p.results.event_duplicate then
+              check_duplicate := true;
+            elsif p.results.event_late then
+              check_late := true;
+            else
+              check_marks := p.write_event != p.judged_event;
+              check_run := check_marks & !p.results.window_beyond;
+              check_slow := check_marks & p.results.window_beyond;
+              check_wait := !check_marks & p.results.window_beyond;
+              check_issue := !check_marks & !p.results.window_beyond;
+            end;
           end;
         elsif p.queued_valid then
-          assert p.compare_event = p.queued_event "compared event differs from the queued one";
+          assert !isundefined(compare_now) & compare_now = p.queued_event
+            "compared event differs from the queued one";
         end;
         check_hold := checking & !(check_duplicate | check_late | check_run | check_slow | check_issue);
+        passing := checking & (check_run | check_slow | check_issue);
+        if check_marks & p.expected_valid then
+          assert !(p.write_event < p.expected_event) "missing marks start before the expected event";
+        end;
 
         -- descriptor handshake
-        issue := (checking & check_issue) | (p.judge_state = JUDGE_ISSUE & !p.window_beyond);
+        if p.judge_state = JUDGE_ISSUE then
+          assert !isundefined(p.results.offset_event) & p.results.offset_event = p.write_event
+            "issue step read compares of another write event";
+        end;
+        issue := (checking & check_issue) | (p.judge_state = JUDGE_ISSUE & !p.results.window_beyond);
         run_start := checking & check_run;
         acknowledged := (p.judge_state = JUDGE_ACK | p.judge_state = JUDGE_RUN) & desc_ack[k];
         run_step := p.judge_state = JUDGE_RUN & desc_ack[k] & !p.desc_final;
 
-        -- hand the queued fragment over when idle or on the final acknowledge
+        -- Hand the queued fragment over once its compares are formed, when idle or on the final acknowledge
         tracking := !checking & !p.uses_write_event;
         final_open := (p.judge_state = JUDGE_ACK | p.judge_state = JUDGE_RUN) & p.desc_final
                       & !p.uses_write_event;
-        transfer := p.queued_valid & tracking & (p.judge_state = JUDGE_IDLE | (final_open & desc_ack[k]));
+        transfer := p.queued_valid & p.compare_settled & tracking
+                    & (p.judge_state = JUDGE_IDLE | (final_open & desc_ack[k]));
+        if transfer then
+          assert !isundefined(p.halves.event) & p.halves.event = p.queued_event
+                 & !isundefined(p.halves.offset_event) & p.halves.offset_event = p.queued_event
+            "fragment handed over before its compares describe it";
+        end;
 
         -- judgement state
         if p.judge_state = JUDGE_IDLE then
@@ -493,7 +579,7 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           elsif check_run then
             n.judge_state := JUDGE_RUN;
           elsif check_slow then
-            n.judge_state := JUDGE_SETTLE;
+            n.judge_state := JUDGE_SETTLE_LOW;
           elsif check_issue then
             n.judge_state := JUDGE_ACK;
           end;
@@ -503,10 +589,12 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           elsif desc_ack[k] & p.desc_final then
             n.judge_state := JUDGE_IDLE;
           end;
-        elsif p.judge_state = JUDGE_SETTLE then
+        elsif p.judge_state = JUDGE_SETTLE_LOW then
+          n.judge_state := JUDGE_SETTLE_HIGH;
+        elsif p.judge_state = JUDGE_SETTLE_HIGH then
           n.judge_state := JUDGE_ISSUE;
         elsif p.judge_state = JUDGE_ISSUE then
-          if !p.window_beyond then
+          if !p.results.window_beyond then
             n.judge_state := JUDGE_ACK;
           end;
         else
@@ -515,11 +603,11 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           elsif desc_ack[k] & p.desc_final then
             n.judge_state := JUDGE_IDLE;
           elsif desc_ack[k] then
-            n.judge_state := JUDGE_SETTLE;
+            n.judge_state := JUDGE_SETTLE_LOW;
           end;
         end;
 
-        n.judged_waiting := (checking & check_wait) | (p.judge_state = JUDGE_ISSUE & p.window_beyond);
+        n.judged_waiting := (checking & check_wait) | (p.judge_state = JUDGE_ISSUE & p.results.window_beyond);
         n.head_init_req := checking & check_init;
 
         if run_start | (checking & check_slow) then
@@ -534,14 +622,14 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
         if issue then
           n.desc_req := true;
           n.desc_final := p.write_event = p.judged_event;
-          n.desc_slot := p.window_slot;
+          n.desc_slot := p.results.window_slot;
         elsif run_start then
           assert p.write_event < p.judged_event & p.judged_event - p.write_event < SLOTS
             "mark run outside the window";
           mark_count := p.judged_event - p.write_event;
           n.desc_req := true;
           n.desc_final := false;
-          n.desc_slot := (p.window_slot + SLOTS - mark_count) % SLOTS;
+          n.desc_slot := (p.results.window_slot + SLOTS - mark_count) % SLOTS;
           n.marks_left := mark_count - 1;
         elsif run_step then
           n.desc_final := p.marks_left = 0;
@@ -558,40 +646,28 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           undefine n.marks_left;
         end;
 
-        -- expected event, and the fragment's own write for the dispatch check
-        if acknowledged & p.desc_final then
+        -- Move the expected event when the check passes, and record the fragment's own write for the dispatch check
+        if passing then
           n.expected_valid := true;
           n.expected_event := p.judged_event + 1;
-          if !desc_late[k] then
-            written[k][p.judged_event] := true;
-          end;
         end;
-
-        -- Choose between the basis and the head, a cycle late
-        if passed then
-          start_known := !isundefined(p.following_start);
-          if start_known then
-            start_basis := p.following_start;
-          end;
-          basis := p.judged_event + 1;
-        else
-          start_known := !isundefined(p.expected_start);
-          if start_known then
-            start_basis := p.expected_start;
-          end;
-          if p.expected_valid then
-            basis := p.expected_event;
-          end;
+        if acknowledged & p.desc_final & !desc_late[k] then
+          written[k][p.judged_event] := true;
         end;
 
         -- Follow the first write event, or step through the marks
+        -- Unlike the RTL at be09eaf, the head comes from the copy a cycle older, which the late compare saw. With
+        -- window_head, a fragment that the head passes as it is queued finds a write event above itself, and its
+        -- mark count wraps.
         if tracking | (checking & !check_marks) then
-          if start_known & start_basis then
-            n.write_event := basis;
-          elsif start_known & !isundefined(p.window_head) then
-            n.write_event := p.window_head;
-          else
+          if isundefined(p.results.mark_from_expected) then
             undefine n.write_event;
+          elsif p.results.mark_from_expected then
+            n.write_event := p.expected_event;
+          elsif isundefined(p.window_head_previous) then
+            undefine n.write_event;
+          else
+            n.write_event := p.window_head_previous;
           end;
         elsif acknowledged & p.uses_write_event then
           assert !p.write_moved "write event stepped in the cycle after it moved";
@@ -599,10 +675,8 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
         end;
 
         -- Queue the judged fragment, or drop it behind a full queue
-        n.good_fragment := arrival[k] != EVENTS;
-        load := arrival[k] != EVENTS & !p.judged_waiting & !p.queued_valid;
-        queued_drop := p.queued_valid & p.judged_waiting;
-        if arrival[k] != EVENTS then
+        n.good_fragment := judged;
+        if judged then
           n.sent := p.sent + 1;
           if n.sent < FRAGMENTS then
             n.previous := arrival[k];
@@ -638,20 +712,32 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           n.write_moved := p.write_event != n.write_event;
         end;
 
-        -- Follow the queued event, held while the check step waits
+        -- Hold the checked event while the check step waits, else follow the queued event or the entry register
         if !check_hold then
-          if load then
-            n.compare_event := arrival[k];
-          elsif isundefined(p.queued_event) then
-            undefine n.compare_event;
-          else
+          if p.queued_valid then
             n.compare_event := p.queued_event;
+          elsif judged then
+            n.compare_event := arrival[k];
+          else
+            undefine n.compare_event;
           end;
         end;
 
-        -- window copies, a cycle late
+        -- Note where the compared event came from, and whether the next compares describe the queued fragment
+        n.compare_arriving := !check_hold & !p.queued_valid;
+        n.compare_queued := !check_hold & p.queued_valid;
+        n.compare_settled := ((load | p.queued_valid) & p.compare_arriving) | (load & header[k] & !check_hold)
+                             | (p.queued_valid & p.compare_queued);
+
+        -- window copies, a cycle late, and the head seen once its compares are formed
         n.window_valid := head_valid;
-        n.head_seen := p.window_valid;
+        n.head_valid_halves := p.window_valid;
+        n.head_seen := p.head_valid_halves;
+        if isundefined(p.window_head) then
+          undefine n.window_head_previous;
+        else
+          n.window_head_previous := p.window_head;
+        end;
         if head_valid then
           n.window_head := head_event;
           n.window_tail := tail_event;
@@ -662,59 +748,64 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           undefine n.window_tail_slot;
         end;
 
-        -- registered compares, each from its own operands
-        if isundefined(p.compare_event) | isundefined(p.window_head) then
-          undefine n.event_late;
-        else
-          n.event_late := p.compare_event < p.window_head;
-        end;
-
-        if passed then
-          if isundefined(p.compare_event) then
-            undefine n.event_duplicate;
-          else
-            n.event_duplicate := p.compare_event < p.judged_event + 1;
-          end;
-        elsif !p.expected_valid then
-          n.event_duplicate := false;
-        elsif isundefined(p.compare_event) then
-          undefine n.event_duplicate;
-        else
-          n.event_duplicate := p.compare_event < p.expected_event;
-        end;
-
-        if acknowledged & p.desc_final then
-          n.expected_start := !(p.judged_event + 1 < p.window_head);
-        elsif p.expected_valid then
-          n.expected_start := !(p.expected_event < p.window_head);
-        else
-          n.expected_start := false;
-        end;
-
-        if isundefined(p.judged_event) | isundefined(p.window_head) then
-          undefine n.following_start;
-        else
-          n.following_start := !(p.judged_event + 1 < p.window_head);
-        end;
-
-        if p.uses_write_event then
-          if isundefined(p.write_event) then
-            undefine compared;
-          else
-            compared := p.write_event;
-          end;
-        elsif isundefined(p.compare_event) then
+        -- First compare cycle, from registers. An empty header queued while the check step does not wait is
+        -- compared from the entry register.
+        header_compared := load & header[k] & !check_hold;
+        if header_compared then
+          compared := arrival[k];
+        elsif isundefined(compare_now) then
           undefine compared;
         else
-          compared := p.compare_event;
+          compared := compare_now;
         end;
-        if isundefined(compared) | isundefined(p.window_tail) then
-          undefine n.window_beyond;
-          undefine n.window_slot;
+        if !p.uses_write_event then
+          if isundefined(compared) then
+            undefine offset;
+          else
+            offset := compared;
+          end;
+        elsif isundefined(p.write_event) then
+          undefine offset;
         else
-          n.window_beyond := compared >= p.window_tail + SLOTS;
-          n.window_slot := (p.window_tail_slot + compared + SLOTS * EVENTS - p.window_tail) % SLOTS;
+          offset := p.write_event;
         end;
+
+        undefine n.halves;
+        if !isundefined(compared) then
+          n.halves.event := compared;
+          if !isundefined(p.window_head) then
+            n.halves.event_late := compared < p.window_head;
+          end;
+        end;
+
+        if !p.expected_valid then
+          n.halves.event_duplicate := false;
+        elsif !isundefined(compared) then
+          n.halves.event_duplicate := compared < p.expected_event;
+        end;
+
+        if !isundefined(offset) then
+          n.halves.offset_event := offset;
+          if !isundefined(p.window_tail) then
+            n.halves.window_beyond := offset >= p.window_tail + SLOTS;
+            n.halves.window_slot := (p.window_tail_slot + offset + SLOTS * EVENTS - p.window_tail) % SLOTS;
+          end;
+        end;
+
+        -- In the second cycle after a pass the expected event's compare is still of the old one, so the
+        -- following event is compared instead.
+        if passing then
+          if !isundefined(p.window_head) then
+            n.halves.mark_from_expected := !(p.judged_event + 1 < p.window_head);
+          end;
+        elsif !p.expected_valid then
+          n.halves.mark_from_expected := false;
+        elsif !isundefined(p.window_head) then
+          n.halves.mark_from_expected := !(p.expected_event < p.window_head);
+        end;
+
+        -- second compare cycle
+        n.results := p.halves;
       end;
     end;
 
@@ -728,11 +819,6 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
           init_event := port[k].judged_event;
         end;
       end;
-    end;
-
-    -- head timeout runs while the head has something
-    if timeout then
-      timed_out := true;
     end;
 
     -- tracker registers
@@ -761,34 +847,42 @@ ruleset arrival0: arrival_t; arrival1: arrival_t; timeout: boolean; done0: boole
     end;
     head_moved := advance_head | init_valid;
 
-    -- head_ready and the timeout flag, formed from the registers' next values
-    next_head_ready := false;
-    head_by_timeout := false;
-    if head_valid & head_event < EVENTS then
-      complete := head_complete();
-      next_head_ready := (complete | timed_out) & any_arrived(head_slot) & head_event < tail_event + SLOTS;
-      head_by_timeout := next_head_ready & !complete;
-    end;
-    if next_head_ready then
-      ready_event := head_event;
-    else
-      undefine ready_event;
-    end;
-    head_ready := next_head_ready;
+    form_head_ready();
 
-    -- assemblers finish in any order, and offer themselves from a register
+    -- assemblers offer themselves from a register
     for j: assembler_t do
       offered[j] := !was_busy[j] & !busy[j];
-      if done[j] then
-        busy[j] := false;
-        undefine held_slot[j];
-      end;
     end;
 
     port := next_port;
     desc_ack := next_ack;
     desc_late := next_late;
     accepted := next_accepted;
+  end;
+end;
+
+-- The head times out in any cycle in which it has an arrival, and not in the
+-- cycle it advances. Between two clocks this is the same as timing out in the
+-- clock before, except that the arrival may be the one that just landed.
+rule "head times out"
+  head_valid & !timed_out & !head_moved & head_event < EVENTS & any_arrived(head_slot)
+==>
+begin
+  timed_out := true;
+  form_head_ready();
+end;
+
+-- An assembler finishes in any order, at the earliest at the end of the cycle
+-- after the one that gave it its event. Between two clocks this is the same as
+-- finishing in the clock before. The one given its event in the last clock
+-- holds the slot behind the head.
+ruleset j: assembler_t do
+  rule "assembler done"
+    busy[j] & !(head_moved & held_slot[j] = (head_slot + SLOTS - 1) % SLOTS)
+  ==>
+  begin
+    busy[j] := false;
+    undefine held_slot[j];
   end;
 end;
 

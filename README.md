@@ -73,8 +73,9 @@ Open, and listed in signoff/pending with their figures:
   pins, because no design repair runs after the tree. The tree and global-route stages need repair_design.
 - Test-mode insertions differ by 58.2 ps after routing against the 20 ps target, because the branches are balanced
   on placement estimates.
-- The Murphi pipeline model still assumes the descriptor acknowledge of the port in the cycle of acceptance, which
-  commit 9370ac6 changed. It has not been updated or run again.
+- The Murphi pipeline model follows the two-cycle compares of commit be09eaf and finds that an input port can start
+  a wrapped run of 127 missing marks above its own event when the head passes the event as it is queued (finding P2
+  in the specification). The RTL is not fixed yet, and `make model` passes with the model's proposed fix.
 
 ## RTL freeze
 
