@@ -519,7 +519,7 @@ a broken variant's patch to a copy of each model and requires a counterexample.
    pipeline  2 ports on one descriptor memory, 2 slots, 3 events,  1,166,153    2,861,347    106 s      no error
              2 assemblers, 2 fragments a port, cycle by cycle,
              with the fix of P2
-   pipeline  the same without the fix of P2, as the RTL stands     below 100 k  below 250 k  1 to 2 s   P2 found
+   pipeline  the same without the fix of P2, as at be09eaf         below 100 k  below 250 k  1 to 2 s   P2 found
    messages  broken: pages released when an event has been sent    below 700 k  below 2.5 M  2 to 11 s  error found
    pipeline  broken: hand-over without ``compare_settled``         below 25 k   below 60 k   0 to 1 s   error found
    ========  ====================================================  ===========  ===========  =========  ===========
@@ -535,21 +535,22 @@ descriptor's fragment. Freeing a page that holds a live fragment, reading anothe
 outside the window, a second descriptor for one slot and source, and a page that is still held when traffic is over
 are errors.
 
-The pipeline model is one clk_core cycle per step, and it follows the RTL of commit be09eaf register for register
-along the descriptor path. Each port holds a queued fragment behind the one being judged, the judgement steps
-(check, run of marks, two settle steps, issue and acknowledge), its copies of the head and the tail taken a cycle
-late, the head seen valid two cycles after its copy, the compared event in a register of its own, and each
-event-number compare in two register stages. The compared event holds the checked event while the check step waits,
-follows the queued event while there is one, and follows the lane's entry register otherwise. An empty header is
-compared from the entry register in the cycle it is queued. The port keeps the three flags from which
-``compare_settled`` is formed, and hands a fragment over only when it is set. The expected event moves to the
-following event when a fragment passes its check, and in the second cycle after a pass the start of the marks is
-compared from the following event. The port also holds the first write event and the descriptor request. The
-descriptor store rechecks each request against the head at acceptance, lets only requests that are not late take
-part in the arbitration of the two ports, and answers from a register in the next cycle. It ignores the port's
-request in that cycle. The write lands in the memory and in its arrived bit a cycle after acceptance. The model also
-holds the absent marks, ``head_ready`` and the timeout flag formed from the registers' next values, the overlapping
-dispatch and retire stages on the one read port, and assemblers that offer themselves from a register.
+The pipeline model is one clk_core cycle per step, and it follows the RTL register for register along the descriptor
+path, with the two-cycle compares of commit be09eaf and the fix of P2. Each port holds a queued fragment behind the
+one being judged, the judgement steps (check, run of marks, two settle steps, issue and acknowledge), its copies of
+the head and the tail taken a cycle late, a second copy of the head a cycle older, the head seen valid two cycles
+after its copy, the compared event in a register of its own, and each event-number compare in two register stages.
+The compared event holds the checked event while the check step waits, follows the queued event while there is one,
+and follows the lane's entry register otherwise. An empty header is compared from the entry register in the cycle it
+is queued. The port keeps the three flags from which ``compare_settled`` is formed, and hands a fragment over only
+when it is set. The expected event moves to the following event when a fragment passes its check, and in the second
+cycle after a pass the start of the marks is compared from the following event. The port also holds the first write
+event and the descriptor request. The descriptor store rechecks each request against the head at acceptance, lets
+only requests that are not late take part in the arbitration of the two ports, and answers from a register in the
+next cycle. It ignores the port's request in that cycle. The write lands in the memory and in its arrived bit a
+cycle after acceptance. The model also holds the absent marks, ``head_ready`` and the timeout flag formed from the
+registers' next values, the overlapping dispatch and retire stages on the one read port, and assemblers that offer
+themselves from a register.
 
 The pipeline model reports these as errors:
 
@@ -571,8 +572,7 @@ The pipeline model reports these as errors:
 What the models found
 ~~~~~~~~~~~~~~~~~~~~~
 
-Each finding below except P2 is fixed in the rules above, and each counterexample is a case for the testbench.
-P2 is open in the RTL.
+Each finding below is fixed in the rules above, and each counterexample is a case for the testbench.
 
 .. table:: Counterexamples
 
@@ -600,28 +600,28 @@ P2 is open in the RTL.
          head advances it can still show the old head. The            ``head_ready`` is cleared or formed from
          scheduler dispatched the next event before it was            the new head's arrived bits.
          complete, or an event that did not exist.
-   P2    A lane loses its fragment of event 1, which is dispatched    Not fixed in the RTL. The model takes the
-         by timeout with the source marked absent. Event 2 is         first write event's head from a copy of
+   P2    A lane loses its fragment of event 1, which is dispatched    The first write event's head is taken from
+         by timeout with the source marked absent. Event 2 is         ``window_head_previous``, a copy of
          dispatched on the other port's fragment alone, and the       ``window_head`` a cycle older, which is the
-         tracker's head is 3 in the cycle the lane's end entry of     head that the late compare saw, and then
-         event 2 is taken, while the port's copy still shows 2.       finds no error. Counting a fragment whose
-         The late compare sees head 2, but the first write event is   first write event is past it as late would
-         taken a cycle later from head 3, so the check step finds     also do.
-         the fragment in time with a write event above it. In the
-         RTL ``mark_count`` wraps to 127, and the port marks events
-         3 to 129 missing for its source, far beyond the window.
-         The store takes them because none is late.
+         tracker's head is 3 in the cycle the lane's end entry of     head that the late compare saw. The model
+         event 2 is taken, while the port's copy still shows 2.       then finds no error, and the RTL is fixed
+         The late compare sees head 2, but the first write event is   the same way. Counting a fragment whose
+         taken a cycle later from head 3, so the check step finds     first write event is past it as late would
+         the fragment in time with a write event above it. In the     also do.
+         RTL of be09eaf ``mark_count`` wraps to 127, and the port
+         marks events 3 to 129 missing for its source, far beyond
+         the window. The store takes them because none is late.
    ====  ===========================================================  ============================================
 
 The first four were found on the page rules as first written, and P1 on the tracker's first timing. The pipeline
 model of the registered acknowledge found no error. P2 was found on the two-cycle compares of commit be09eaf, where
 the model reports it as a run of marks that does not lie below the judged event. The model fails this way within two
-seconds when the first write event takes ``window_head``, as the RTL does. The RTL's own assertions do not see it,
-because the late compare does describe the head of two cycles before. A directed simulation of ``in_port`` alone in
-Verilator, which is not part of the repository, showed the same run of 127 marks when the tracker's head reaches 3
-in the cycle the end entry is taken, and none with the older head copy. Until the RTL is fixed, the rule in
-Completion, timeout and absent sources that the first missing mark is chosen from compares of the same age does not
-hold.
+seconds when the first write event takes ``window_head``, as the RTL of be09eaf did. That RTL's assertions do not
+see it, because the late compare does describe the head of two cycles before. A directed simulation of ``in_port``
+alone in Verilator, which is not part of the repository, showed the same run of 127 marks when the tracker's head
+reaches 3 in the cycle the end entry is taken, and none with the older head copy. The RTL now takes the head from
+the older copy, and ``in_port`` asserts that a check step that starts missing marks has its first write event below
+the checked event, and that a run of marks spans at most the window. No bench run reaches the case yet.
 
 The broken variants show the checks at work. Releasing pages when an event has been sent lets a short event on one
 link free pages that an earlier event still names (the first design-review finding), which is reported as a page
@@ -686,10 +686,9 @@ two good fragments and uses one descriptor memory. Its check step never waits fo
 granted, although it does wait for the head and at the window's far edge. With two slots a run holds at most one
 mark before the fragment's own descriptor, so runs of several marks streamed every two cycles are not covered,
 although the slow path does issue two marks one at a time. Its timeout may fire from the cycle in which the head's
-first arrival lands, and an assembler may finish in any cycle after it starts. The pipeline model holds the fix of
-P2, which the RTL does not have yet. Neither model has the page manager's registered walk page. The testbench covers
-resets, wrap, link cuts and the bank order. The grant wait and the walk page rest on the testbench and the RTL's
-assertions.
+first arrival lands, and an assembler may finish in any cycle after it starts. Neither model has the page manager's
+registered walk page. The testbench covers resets, wrap, link cuts and the bank order. The grant wait and the walk
+page rest on the testbench and the RTL's assertions.
 
 Testbench and mutants
 ---------------------

@@ -483,6 +483,7 @@ module in_port
   // a tail seen late only keeps a fragment at the window edge longer.
   logic                 window_valid;
   logic [31:0]          window_head;
+  logic [31:0]          window_head_previous;
   logic [31:0]          window_tail;
   logic [SLOT_BITS-1:0] window_tail_slot;
 
@@ -496,6 +497,7 @@ module in_port
 
   always_ff @(posedge clk) begin
     window_head <= head_event;
+    window_head_previous <= window_head;
     window_tail <= tail_event;
     window_tail_slot <= tail_slot;
   end
@@ -652,9 +654,12 @@ module in_port
   end
 
   // The first write event is the later of the expected event and the head
-  // The choice is two cycles old. The head moves by at most one event a cycle, so a stale choice can only start the
-  // marks an event or two below the head, and the store drops those as late without counting them.
-  assign mark_start = mark_from_expected ? expected_event : window_head;
+  // The head is taken from the copy a cycle older, which is the head that the check step's late compare saw. A head
+  // that moved in between could pass the fragment, and the first write event would then lie above the fragment's
+  // event with a wrapped mark count. The choice is a cycle older than the copy. The head moves by at most one event a
+  // cycle, so a stale choice can only start the marks an event or two below the head, and the store drops those as
+  // late without counting them.
+  assign mark_start = mark_from_expected ? expected_event : window_head_previous;
 
   // Step through the judgement
   logic                 check_init;
@@ -1066,6 +1071,10 @@ module in_port
         else $error("in_port %0d: issue step read compares of another write event or window", PORT);
       assert (!(checking && check_marks && expected_valid) || !earlier(write_event, expected_event))
         else $error("in_port %0d: missing marks start before the expected event", PORT);
+      assert (!(checking && check_marks) || earlier(write_event, judged_event))
+        else $error("in_port %0d: missing marks start at or above the checked event", PORT);
+      assert (!run_start || (judged_event - write_event) <= 32'(SLOTS))
+        else $error("in_port %0d: run of %0d missing marks exceeds the window", PORT, mark_count);
       assert (request_valid == queue_valid[queue_read] && (!request_valid || request_bank == queue_bank[queue_read]))
         else $error("in_port %0d: write request out of step with its queue", PORT);
     end

@@ -70,7 +70,7 @@ type
     head_valid_halves: boolean;
     head_seen: boolean;
     window_head: event_count_t;
-    window_head_previous: event_count_t; -- not in the RTL at be09eaf
+    window_head_previous: event_count_t;
     window_tail: event_count_t;
     window_tail_slot: slot_t;
 
@@ -656,9 +656,9 @@ ruleset entry0: lane_entry_t; entry1: lane_entry_t do
         end;
 
         -- Follow the first write event, or step through the marks
-        -- Unlike the RTL at be09eaf, the head comes from the copy a cycle older, which the late compare saw. With
-        -- window_head, a fragment that the head passes as it is queued finds a write event above itself, and its
-        -- mark count wraps.
+        -- The head comes from the copy a cycle older, which the late compare saw. With window_head, as in the RTL
+        -- at be09eaf, a fragment that the head passes as it is queued finds a write event above itself, and its
+        -- mark count wraps (finding P2).
         if tracking | (checking & !check_marks) then
           if isundefined(p.results.mark_from_expected) then
             undefine n.write_event;

@@ -73,14 +73,16 @@ Open, and listed in signoff/pending with their figures:
   pins, because no design repair runs after the tree. The tree and global-route stages need repair_design.
 - Test-mode insertions differ by 58.2 ps after routing against the 20 ps target, because the branches are balanced
   on placement estimates.
-- The Murphi pipeline model follows the two-cycle compares of commit be09eaf and finds that an input port can start
-  a wrapped run of 127 missing marks above its own event when the head passes the event as it is queued (finding P2
-  in the specification). The RTL is not fixed yet, and `make model` passes with the model's proposed fix.
+- No bench run yet reaches finding P2 of the Murphi pipeline model (specification), in which an input port of
+  commit be09eaf starts a wrapped run of 127 missing marks above its own event when the head passes the event as it
+  is queued. The RTL now takes the first write event's head from a copy a cycle older, as the model does, and
+  `in_port` asserts that no run of marks starts above its event or exceeds the window.
 
 ## RTL freeze
 
 The RTL was frozen at commit 91c1d89 for the first full pass (run 06). Every later RTL change names its reason in
-its commit message and in runs/. So far there is one: commit 9370ac6 (run 07), from run 06's timing report.
+its commit message, and in runs/ once it has been placed. So far there are three: commit 9370ac6 (run 07) and commit
+be09eaf (run 09), each from a placed timing report, and the fix of finding P2 of the Murphi pipeline model.
 
 ## Tools
 
