@@ -697,7 +697,7 @@ The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s su
 without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
 mutants, the benches catch 27 of 30 drawn over all modules and 15 of 20 in control logic. The survivors below were
 read against the RTL and this specification. None was proved equivalent by a tool, and each stays a known weakness
-of the testbench. No run reaches P2 yet.
+of the testbench.
 
 .. table:: Surviving mutants
 
@@ -731,3 +731,15 @@ duplicate, and the run fails on the port counters. After a check step that waite
 next hand-over comes with the acknowledge two cycles later, when the compares already describe the queued fragment.
 The wait matters there only when the waiting step finds its fragment late because the head passed its event during
 the wait, and no run arranges that.
+
+The window run reaches P2. On each lane in turn, the lane loses its fragment of an event, which times out with the
+source marked absent, and the next event goes out on the other lanes' empty fragments alone. The lane's one-word
+fragment of that event ends one receive cycle later on each of six tries, so that it lands in the first tries and is
+dropped as late in the last. Each lane's tries start 242 receive cycles after the previous lane's, which shifts them
+by 113 ps against the core clock, so that on some lanes the end entry is taken in the cycle the head moves. A copy of
+the RTL that reports each check step where the first write event of the fix and the RTL's own would differ found two
+to four such lanes with seeds 1 to 6. The event after every try must arrive whole, and every port's counters must
+match exactly at the end of the run. Without the fix of P2 the first such try marks 127 events missing for its lane,
+the next event goes out without its fragments, and the run fails on the scoreboard. With assertions off and the error
+limit raised, it also fails on the port counters (missing_marked 127 where 0 to 1 are expected). With the fix in
+``in_port``, all twelve runs pass.

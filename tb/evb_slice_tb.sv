@@ -113,6 +113,9 @@ module evb_slice_tb;
   real watchdog_ns = 60000.0;
   bit capture_clock = 1'b0;
 
+  // Tries of the absent sweep on each lane
+  localparam int ABSENT_TRIES = 6;
+
   initial begin
     test_mode = 1'b0;
     scan_enable = 1'b0;
@@ -620,6 +623,78 @@ module evb_slice_tb;
              marks_high ? "odd" : "even", latency);
   endtask
 
+  // Lanes back from absent, each ending its fragment of an event around that event's dispatch
+  // Each try loses the lane's fragment of one event, which times out with the source marked absent, so the next
+  // event goes out on the other lanes' empty fragments alone. The lane's one-word fragment of that event ends one
+  // receive cycle later on every try and so crosses the head's move. In one core cycle of that crossing the late
+  // compare still sees the old head while the first write event could take the new one (finding P2 in the
+  // specification). A receive cycle is nearly three core cycles, so each lane's tries start 242 receive cycles after
+  // the previous lane's. That moves the receive edges 113 ps against the core clock from lane to lane, so the eight
+  // lanes come within 113 ps of every phase of it.
+  task automatic absent_sweep();
+    int counts[LANES];
+    int landed[LANES];
+    int dropped[LANES];
+    bit [31:0] first;
+    $display("%0.3f ns: absent sweep from event %08h", $realtime, next_event);
+    ring_write(ADDR_TIMEOUT, 32'h1);
+    stimulus.align_lanes(1);
+    stimulus.same_counts(1, counts);
+    first = next_event;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int delay = 0; delay < ABSENT_TRIES; delay++) begin
+        bit [31:0] head;
+        int start;
+        head = next_event;
+        start = lane_queue[0].size();
+
+        // Lose the lane's fragment, then end its next one delay - 1 receive cycles after the other lanes' header
+        for (int k = 0; k < LANES; k++) begin
+          if (k == lane) begin
+            stimulus.control(k, 8 + delay);
+            stimulus.fragment(k, head + 1, 1, ATTR_RACY);
+          end else begin
+            stimulus.fragment(k, head, 0);
+            stimulus.control(k, 10);
+            stimulus.fragment(k, head + 1, 0);
+          end
+          stimulus.control(k, start + 20 - lane_queue[k].size());
+        end
+
+        // Send the following event from every lane
+        stimulus.event_fragments(head + 2, counts);
+        stimulus.align_lanes(17);
+        next_event = head + 3;
+        timeouts_low += 1;
+        timeouts_high += 2;
+      end
+      stimulus.align_lanes(2);
+    end
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+
+    // Require both outcomes on every lane, and the following event whole
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int delay = 0; delay < ABSENT_TRIES; delay++) begin
+        bit [31:0] head;
+        head = first + 32'(3 * (ABSENT_TRIES * lane + delay));
+        if (board.epoch.seen_present.exists(head + 1) && board.epoch.seen_present[head + 1][lane]) begin
+          landed[lane]++;
+        end else begin
+          dropped[lane]++;
+        end
+        if (!board.epoch.seen_present.exists(head + 2) || board.epoch.seen_present[head + 2] != 8'hff) begin
+          board.error($sformatf("event %08h after lane %0d came back from absent is not whole", head + 2, lane));
+        end
+      end
+      $display("%0.3f ns: lane %0d, fragment after a timeout landed %0d times and was dropped %0d times", $realtime,
+               lane, landed[lane], dropped[lane]);
+      if (landed[lane] == 0 || dropped[lane] == 0) begin
+        board.error($sformatf("the absent sweep on lane %0d did not reach both outcomes", lane));
+      end
+    end
+  endtask
+
   // A long event held on link 0 while short ones pass on link 1, then every page rewritten
   task automatic test_order();
     int counts[LANES];
@@ -669,7 +744,7 @@ module evb_slice_tb;
     check_port_counters(8'h81);
   endtask
 
-  // A lane at the far edge of the window, a fragment outliving the timeout, and a sweep of late arrivals
+  // A lane at the far edge of the window, a fragment outliving the timeout, and sweeps of late arrivals
   task automatic test_window();
     int counts[LANES];
     bit [31:0] base;
@@ -758,6 +833,7 @@ module evb_slice_tb;
       board.error("the timeout sweep did not reach both outcomes");
     end
     timeouts_high += 25;
+    absent_sweep();
 
     // The slots of the sweep come round again with lane 7 arriving last
     $display("%0.3f ns: slots of the sweep reused from event %08h", $realtime, next_event);
@@ -774,7 +850,7 @@ module evb_slice_tb;
     put_final();
     drain();
     check_registers();
-    check_port_counters(8'ha0);
+    check_port_counters(8'hff);
   endtask
 
   // Short fragments at full load, then events of 320 and 80 output beats in turn
