@@ -20,7 +20,10 @@ read_liberty $lib_dir/fakeregfile_64x64.lib
 read_db $::env(FINAL_ODB)
 
 # Extract parasitics
+# The timer sees extracted parasitics only once they are read back from a SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out_dir/$top.spef
+read_spef $out_dir/$top.spef
 
 # Read the functional constraints without port drivers
 # write_timing_model would fold the clock port's driver into every arc of the view.
@@ -33,7 +36,6 @@ write_timing_model -library_name ${top}_$corner -cell_name $top $out_dir/${top}_
 
 # Write the corner-free views once
 if {$corner eq "SS"} {
-    write_spef $out_dir/$top.spef
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $out_dir/$top.v
     write_abstract_lef -bloat_occupied_layers $out_dir/$top.lef
 }
