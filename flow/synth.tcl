@@ -60,7 +60,16 @@ yosys memory_map
 setattr -mod -set keep_hierarchy 1 clock_mux* reset_sync*
 
 # Elaborate, optimize and map to gates, one module at a time
-synth -top $top -noabc
+# The fine steps run with -keepdc, which keeps opt_merge off flops without an init value (all of them here). Left
+# to merge, it folds equal bits into one flop under one name (a FIFO pointer's Gray and binary top bits,
+# good_fragment and count_pulse[0]), and the RTL check then finds no partner for the other register.
+synth -top $top -noabc -run :fine
+opt -fast -full -keepdc
+memory_map
+opt -full -keepdc
+techmap
+opt -fast -keepdc
+synth -top $top -noabc -run check:
 chformal -remove
 delete t:\$print
 

@@ -92,10 +92,10 @@ reason = "test_mode bypasses every reset_sync, so the tester drives the resets a
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_lane_fifo.write_gray", "g_lane[*].u_lane_fifo.read_gray", "g_lane[*].u_lane_fifo.read_binary",
+from = ["g_lane[*].u_lane_fifo.write_gray", "g_lane[*].u_lane_fifo.read_gray",
         "g_link[*].u_link_fifo.write_gray", "g_link[*].u_link_fifo.read_gray",
         "u_ring_node.request_toggle", "u_reg_block.acknowledge_toggle"]
-reason = "Gray pointers of the lane and link FIFOs and the toggles of the register handshake, each bit through a two-flop sync_cell (the top bit of a Gray pointer equals that of its binary count, and synthesis keeps the one flop under either name)"
+reason = "Gray pointers of the lane and link FIFOs and the toggles of the register handshake, each bit through a two-flop sync_cell"
 
 [[crossing]]
 scheme = "qualified"
