@@ -4,7 +4,8 @@ evb_slice design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. The first review (R1 to R12) covered the plan before any
 design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. Every
-finding was fixed in the plan or answered. The bench results are those of commit 9370ac6 on the RTL. The runs on the netlists are those of run 06 (commit 91c1d89).
+finding was fixed in the plan or answered. The bench results are those of commit 3efd0d8 on the RTL. The runs on the netlists are those of run 10 (commit
+be09eaf).
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +78,8 @@ finding was fixed in the plan or answered. The bench results are those of commit
        The band is at least 40 um, for a core of about 320 x 160 um.
      - Congestion map of run 02: four GCells over by one track at placement, at the bank channel
        mouths and in the north band. Run 06: global routing with the clock trees has no overflow, with its peak
-       (86%) in the north band and at the channel mouths.
+       (86%) in the north band and at the channel mouths. Run 10: no overflow, peak 84% at the same places, and
+       detailed routing with no violation.
    * - R8
      - The unit totals, the flop count and the chain split were wrong: 56,200 instances and 19,630 flops, and 27
        chains against 24 channels with two bus stages.
@@ -85,8 +87,8 @@ finding was fixed in the plan or answered. The bench results are those of commit
      - A corrected table (about 52,000 instances, 18,500 flops), one cycle on each bus, two-beat port queues,
        four-word lane FIFOs and 5 rx, 17 core, 1 tx and 1 ring chains.
      - Run 01: 17,755 flops but 96,210 cells, twice the table, so the planned size is corrected
-       in the specification. Run 02: 24 chains of at most 783 flops, flushed intact by the scan check. Run 06: 19,392
-       flops in chains of at most 898.
+       in the specification. Run 02: 24 chains of at most 783 flops, flushed intact by the scan check. Run 10: 20,440
+       flops in chains of at most 910, flushed intact by the scan check on the routed netlist.
    * - R9
      - The latency table left out the write path. The plan's own stages make 29 to 31 ns, not the 25.6 ns claimed.
      - serious
@@ -105,15 +107,15 @@ finding was fixed in the plan or answered. The bench results are those of commit
      - minor
      - Not changed. The locked figure is a ceiling against synthesis settings, which alone move the count by half,
        and the planned size is held by the project's own count against 50,000 placed instances.
-     - Cell count of each synthesis in the run records (runs 01, 02, 06 and 07: 102,258 cells at commit 9370ac6).
+     - Cell count of each synthesis in the run records (runs 01, 02, 06, 07 and 10: 107,332 cells at commit be09eaf).
    * - R12
      - The platform's memory models OR each write into the old contents, and the register file's model has one
        address and one clock, so a netlist simulation corrupts every reused page.
      - serious
      - The memory wrappers come with simulation models of their own that match the Liberty views.
      - Bench test=order and test=workload rewrite every page on the RTL, passing. signoff's gate simulation ran
-       all twelve runs on run 06's synthesized netlist and on the netlist of its clock-tree database, from three
-       random starts and from all ones, and all 24 items passed.
+       all twelve runs on run 10's synthesized and routed netlists, from random starts and from all ones, and all 24
+       items passed.
    * - S1
      - A lane whose fragments all fail their CRC, or all arrive late, never has a descriptor to retire. Its release
        point never moves, its beats take every free page, and the good lanes truncate.
