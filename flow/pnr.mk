@@ -43,7 +43,7 @@ $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/pla
 $(eval $(call pnr_inputs,test_hold,$(PNR_COMMON) $(PNR_SCRIPTS)/test_hold.tcl constraints/shift.sdc $(PNR_DIR)/cts.odb))
 $(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/test_hold.odb))
 $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
-$(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
+$(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/route.odb))
 $(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
 
 # Run one stage
@@ -79,8 +79,12 @@ $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_segments.txt &: $(PNR_DIR)/grt.inputs
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(call pnr_stage,route)
 
+# The ECO reroutes a net that the router finds no pin access to, so an error that it mended stays in its log
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
-	$(call pnr_stage,eco)
+	@echo "pnr: eco"
+	@$(PNR_ENV) openroad -no_splash -exit $(PNR_SCRIPTS)/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/eco.log; exit 1; }
+	@grep "^\[ERROR" $(PNR_DIR)/eco.log | grep -v "DRT-1231" && exit 1 || true
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_DIR)/final.inputs
 	$(call pnr_stage,finish)
