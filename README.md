@@ -28,7 +28,7 @@ is an estimate.
 |---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns over 2,387 endpoints | open |
+| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns over 2,460 endpoints | open |
 | setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | open at TT |
 | setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | met |
 | hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | open |
@@ -52,12 +52,13 @@ corrected size. The design is flat, so flat timing across a hierarchy does not a
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing, with signoff's gate simulation passing on
-the synthesized and routed netlists), coverage (99.1% of lines, 99.3% of branches) and mutants (27 of 30 over all
-modules, 15 of 20 in control logic), the two Murphi models, the three mode SDCs, the whole flow from synthesis to
-GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring, func-mode hold at SS and
-TT, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size, structure, coverage, equiv, mutants, gatesim, grid,
-power, crossings (on its own items), LVS, DRC, placement, macros, parasitics and corners pass. CI passed from a clean clone at commit
-3efd0d8 in 61 minutes on 3 threads.
+the synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches at commit 68f5e23) and mutants
+(27 of 30 over all modules, 15 of 20 in control logic), the two Murphi models, the three mode SDCs, the whole flow
+from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
+func-mode hold at SS and TT, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout,
+design, bench, size, structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS,
+DRC, placement, macros, parasitics and corners pass. CI passed from a clean clone at commit 3efd0d8 in 61 minutes
+on 3 threads.
 
 Open, and listed in signoff/pending with their figures:
 
