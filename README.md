@@ -57,8 +57,8 @@ the synthesized and routed netlists), coverage (99.1% of lines and 99.3% of bran
 from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
 func-mode hold at SS and TT, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout,
 design, bench, size, structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS,
-DRC, placement, macros, parasitics and corners pass. CI passed from a clean clone at commit 3efd0d8 in 61 minutes
-on 3 threads.
+DRC, placement, macros, parasitics and corners pass. CI passed from a clean clone at commit 72f57c6 in 57 minutes
+on 10 threads, beside other runs.
 
 Open, and listed in signoff/pending with their figures:
 
@@ -115,7 +115,7 @@ and, for `make model`, the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (61 minutes on 3 threads from a clean clone at commit 3efd0d8, most of it placement) |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (57 minutes on 10 threads from a clean clone at commit 72f57c6, beside other runs, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
 | `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
