@@ -147,7 +147,7 @@ another name. opt_merge, in the fine steps of synth, merges flops with equal inp
 pointer's Gray count with that of its binary count, and the input port's good_fragment with count_pulse[0]. The
 check finds no partner for the folded register, treats it as free, and every register that reads it then differs:
 the FIFO write sides through their full flags, the lane entries through the read side, and the tracker's absent
-marks. Commit 4c5e8e7 runs the fine steps with -keepdc, which keeps those flops apart (108,319 cells at that
+marks. Commit 6d78f56 runs the fine steps with -keepdc, which keeps those flops apart (108,319 cells at that
 commit). It takes effect at the next synthesis.
 
 The IR check's worst nodes are the descriptor memories' M1 supply pins and the standard-cell rails in the channels

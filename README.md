@@ -77,7 +77,7 @@ Open, and listed in signoff/pending with their figures:
 - signoff's ir check: 8.1% of drop on VDD and 16.0% on VSS against 3%, at the descriptor memories, which draw their
   current through M1 rails. They need straps of their own in the power grid.
 - signoff's rtl check: 4,880 of 20,500 registers differ, because synthesis folded equal flops under one name (the
-  top bits of each FIFO pointer's Gray and binary counts, and good_fragment). Commit 4c5e8e7 keeps them apart,
+  top bits of each FIFO pointer's Gray and binary counts, and good_fragment). Commit 6d78f56 keeps them apart,
   from the next synthesis.
 
 Weaknesses found and not yet removed:
