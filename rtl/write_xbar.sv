@@ -47,6 +47,7 @@ module write_xbar
   // Which ports rank ahead of which is worked out from registers alone, so a request passes only its bank
   // decode and one AND-OR stage to become a grant. This keeps the grant loop back to the ports within one cycle.
   logic [LANES-1:0] bank_grant [BANKS];
+  logic [BANKS-1:0] write_now;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     logic [LANES-1:0] request;
@@ -60,7 +61,7 @@ module write_xbar
       end
     end
 
-    assign bank_write_request[b] = |request;
+    assign write_now[b] = |request;
 
     // Rank by level, then in turn from the port after the last winner
     always_comb begin
@@ -102,6 +103,32 @@ module write_xbar
     end
   end
 
+  // Hold the granted writes for one cycle
+  // The grants and each port's row and data are registered here, and the bank selects work from these registers
+  // in the next cycle. The grant then drives the 136 select gates of its bank from a register instead of from
+  // the end of the arbitration, which is what made the bank input registers the slowest endpoints of clk_core.
+  // A write reaches its bank one cycle later, and the bank is reserved for it in that cycle.
+  logic [LANES-1:0]     stage_grant [BANKS];
+  logic [LANES*8-1:0]   stage_row;
+  logic [LANES*128-1:0] stage_data;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        stage_grant[b] <= '0;
+        bank_write_request[b] <= 1'b0;
+      end else begin
+        stage_grant[b] <= bank_grant[b];
+        bank_write_request[b] <= write_now[b];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_row <= wr_row;
+    stage_data <= wr_data;
+  end
+
   // Load the bank input registers
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic         read_taken;
@@ -109,7 +136,7 @@ module write_xbar
     logic [7:0]   next_addr;
     logic [127:0] next_wdata;
 
-    // A read is taken only in a cycle without a write request, because writes cannot wait.
+    // A read is taken only in a cycle in which the bank holds no staged write, because writes cannot wait.
     assign read_taken = bank_read_enable[b] & ~bank_write_request[b];
     assign read_row = bank_read_row[8*b +: 8];
 
@@ -117,8 +144,8 @@ module write_xbar
       next_addr = {8{read_taken}} & read_row;
       next_wdata = '0;
       for (int k = 0; k < LANES; k++) begin
-        next_addr = next_addr | ({8{bank_grant[b][k]}} & wr_row[8*k +: 8]);
-        next_wdata = next_wdata | ({128{bank_grant[b][k]}} & wr_data[128*k +: 128]);
+        next_addr = next_addr | ({8{stage_grant[b][k]}} & stage_row[8*k +: 8]);
+        next_wdata = next_wdata | ({128{stage_grant[b][k]}} & stage_data[128*k +: 128]);
       end
     end
 
@@ -139,11 +166,17 @@ module write_xbar
   end
 
   // Check that reads never meet writes
+  // A read is offered only to a bank without a staged write, and it never reads the row that the bank is about to
+  // be written, since that row's data would not be there yet.
   always @(posedge clk) begin
     if (rst_n) begin
       for (int b = 0; b < BANKS; b++) begin
         assert (!(bank_read_enable[b] && bank_write_request[b]))
           else $error("write_xbar: read and write requested for bank %0d in one cycle", b);
+        for (int k = 0; k < LANES; k++) begin
+          assert (!(bank_read_enable[b] && bank_grant[b][k] && bank_read_row[8*b +: 8] == wr_row[8*k +: 8]))
+            else $error("write_xbar: bank %0d row %0d read in the cycle its write is granted", b, wr_row[8*k +: 8]);
+        end
       end
     end
   end
