@@ -558,6 +558,8 @@ module evb_slice_tb;
       board.error("the latency run did not end events on every lane and every bank");
     end
     $display("FIGURE latency_ns %0.3f", board.latency_max);
+    // Report the same figure under the name of the specification's latency goal
+    $display("FIGURE max_latency_ns %0.3f", board.latency_max);
     board.measure_latency = 1'b0;
 
     // Check descriptor writes beside runs of missing marks, each side of every memory in turn
