@@ -164,10 +164,12 @@ Where requests meet
                                         Its lane FIFO then fills, and the lane drops entries and hunts for a control
                                         block, which shows as cut fragments. With equal levels this does not happen at
                                         full load.
-   a write and a read on one bank       The write wins and the read waits. A read is never issued to a bank in a cycle
-                                        where a write to it is requested. Every beat of a fragment has been granted
-                                        before its descriptor is written, so no read can reach a bank before a write it
-                                        depends on.
+   a write and a read on one bank       The write wins and the read waits. A granted write is held in the crossbar's
+                                        stage register for one cycle and reserves its bank in the next cycle, in which
+                                        no read is issued to that bank. Every beat of a fragment has been granted at
+                                        least seven cycles before the first read of its event, so no read can reach a
+                                        bank before a write it depends on. An assertion in the crossbar checks that no
+                                        read meets the row whose write is granted in the same cycle.
    both assemblers read one free bank   The two assemblers take turns. Each read returns its data exactly three cycles
                                         after its grant.
    two ports write one descriptor       Ports 2j and 2j+1 share memory j. When they write the same slot, both are

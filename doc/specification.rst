@@ -105,7 +105,7 @@ Units and data flow
    ==================  =========  =====  ==============================================================================
    rx_lane             clk_rx     8      block framing, header check, CRC-32, lane FIFO write side
    in_port             clk_core   8      lane FIFO read side, beat packing, page position, judgement, window and slot
-   write_xbar          clk_core   1      per-bank arbiter with priority levels, bank input registers
+   write_xbar          clk_core   1      per-bank arbiter with priority levels, stage register, bank input registers
    read_path           clk_core   1      assembler reads in free bank cycles, read buses to the east edge
    page_manager        clk_core   1      free list of 64 pages, page links, release walker
    completion_tracker  clk_core   1      head and tail, arrived and absent bits, head timeout
@@ -423,9 +423,12 @@ synchronizers.
 
 This leaves 3.7 ns of margin. The bank grant goes to the port and not back through the tracker, and the arrival
 needs no read of the written beats. Write data goes from each port's queue register to the bank input registers
-in one cycle, and read data from the memory outputs to the register at the east end in one cycle. A mid-row stage on
-either bus (1,088 or 256 flops) is allowed if placement needs it, because neither bus is on this path. Any stage
-added on the path must come out of the margin, count against the scan limit and be shown in the latency run.
+in two cycles, through the write crossbar's stage register, and read data from the memory outputs to the register at
+the east end in one cycle. The stage register holds each bank's grant and write request and each port's row and data
+(1,160 flops). It was added after run 10, whose slowest clk_core endpoints were the bank input registers, fed from
+the end of the arbitration through the grant's fan-out to 136 select gates. Neither bus is on this path, so the
+latency run is unchanged. Any stage added on the path must come out of the margin, count against the scan limit and
+be shown in the latency run.
 
 Sizes and margins
 -----------------

@@ -213,7 +213,9 @@ estimate_parasitics -placement
 # Slew and capacitance first
 # Run 06 left slew over the 0.32 ns limit at 803 pins and capacitance over at 20 after routing, with no design
 # repair after the tree. The margins keep the routed wires, which read slower than the estimate, under the limits.
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 250 -skip_buffer_removal
 repair_hold_with_delay_cells 15
 detailed_placement

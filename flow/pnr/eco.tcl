@@ -26,7 +26,9 @@ foreach inst [$block getInsts] {
 # Setup is repaired by sizing and Vt swaps alone, on the worst endpoint. On the extracted wires, rebuffering fails
 # on every net (RSZ-0075), and a repair of all 2,387 failing endpoints made no progress in 35 minutes.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
 repair_hold_with_delay_cells 10

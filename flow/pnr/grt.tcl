@@ -19,9 +19,11 @@ report_worst_slack -min
 # Setup gets a second pass of at most 150 moves on the worst endpoint, because the routed wires read slower than
 # the placement estimate.
 global_route -start_incremental
+unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal
-repair_hold_with_delay_cells 10
+repair_hold_with_delay_cells 20
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/grt_congestion_repair.rpt
 

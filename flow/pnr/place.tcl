@@ -21,9 +21,33 @@ write_db $::env(PNR_DIR)/global_place.odb
 # Stitch the scan chains by location
 source $::env(FLOW_DIR)/chains.tcl
 
+# Buffer the ports
+# buffer_ports leaves out clock ports and ports under case analysis, so any other input that still meets logic
+# (clk_test, test_mode, scan_in) gets its buffer by insert_buffer. The functional clock ports keep their direct
+# connection to the clock muxes, which are the roots of their trees.
+set vt [primary_vt]
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_$vt
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || $name in {clk_core clk_rx clk_tx clk_ring}} { continue }
+    set bare 0
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![string match BUFx* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_$vt -net [[$bterm getNet] getName] \
+            -buffer_name "port_buffer_[string map {[ _ ] {}} $name]"
+        puts "port buffer on $name"
+    }
+}
+
 # Repair slew, capacitance and long wires
+# test_mode is freed for this repair, because repair_design passes over a net held constant by case analysis, and
+# its one net runs from the north pins to every clock mux and reset synchronizer (run 10: 0.58 ns of slew).
 estimate_parasitics -placement
+unset_case_analysis [get_ports test_mode]
 repair_design
+set_case_analysis 0 [get_ports test_mode]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_[primary_vt]/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_[primary_vt]/H] 0]
 

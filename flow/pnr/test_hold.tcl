@@ -22,7 +22,9 @@ puts "shift mode before repair"
 report_worst_slack -min
 report_worst_slack -max
 
-repair_hold_with_delay_cells 15
+# Repair to a margin of 50 ps, because routing took up to 42 ps from the placement estimate of these paths in
+# run 10 (-27.0 ps at FF after routing, from a 15 ps margin here).
+repair_hold_with_delay_cells 50
 detailed_placement
 check_placement -verbose
 
