@@ -480,29 +480,70 @@ corner.
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-These figures are estimates until the workload run gives the activity. The macros are counted at their budgets,
-2.0 mW for each bank and 0.4 mW for each descriptor memory, 17.6 mW in all, on top of their typical-only Liberty.
-The standard cells add about 45 mW at 0.7 V: 24 mW of clock (about 18,500 flops at 3 fF each, mostly at 1.125 GHz),
-11 mW for the two buses, 5 mW of other logic and 5 mW of leakage. The total of about 63 mW draws 90 mA. The static
-drop may be 3% of 0.7 V, 21 mV per rail, and is shared out as follows. The resistances are those of the platform's
-RC settings.
+The grid is sized for the power that sign-off measured on run 10's routed layout at TT with the workload activity,
+123 mW, which draws 175 mA per rail at 0.7 V. The memory figures are estimates, because each memory has only a
+typical Liberty view and counts at that view plus its budget (2.0 mW for each bank, 0.4 mW for each descriptor
+memory).
 
-.. table:: IR budget per rail
+.. table:: Power at TT with the workload activity
 
-   ==============  ========================  ============  ============  ==============
-   level           layer, width              pitch         drop budget   estimated drop
-   ==============  ========================  ============  ============  ==============
-   rails           M1 and M2, 18 nm          0.54 um       4 mV          1.1 mV
-   straps          M5, 0.12 um               10.8 um       3 mV          0.8 mV
-   straps          M6, 0.288 um              10.8 um       3 mV          2.1 mV
-   layer           M7, 0.5 um                21.6 um       4 mV          2.5 mV
-   mesh and vias   M8 and M9, to the bumps   chip's        5 mV          not yet run
-   reserve                                                 2 mV
-   ==============  ========================  ============  ============  ==============
+   ========================  ==========  ========
+   load                      each        total
+   ========================  ==========  ========
+   standard cells                        55 mW
+   banks (8)                 5.2 mW      42 mW
+   descriptor memories (4)   6.6 mW      26 mW
+   ========================  ==========  ========
 
-The rail estimate assumes four times the average current density of 1.26 uA/um^2 in the arbiter and select rows,
-with each rail fed from both ends. Each macro gets M5 straps across its M4 supply pins. The feed points of the
-analysis stand for the chip's bumps on M9.
+The static drop may be 3% of 0.7 V, 21 mV per rail, and the grid is designed for 2.5%. The worst load is the row
+of descriptor memories at the south edge, 38 mA per rail within 55 x 28 um, about eight times a bank's current per
+unit area. Straps of width w at pitch p act as a sheet of 0.4 p / w ohm, and a bump that carries a current I drops
+about I 0.4 p ln(R / r) / (2 pi w) out to R = 25 um from its r = 1.6 um feed. With 20 mA at each of the two bumps
+of a rail beside the row, 1.6 um straps drop 47 mV at a 21.6 um pitch and 24 mV at 10.8 um, before M6 and M7 share
+the current. M8 and M9 therefore take the M7 pitch of 10.8 um, their densest, with 1.6 um straps, the widest whose
+V8 arrays are known to pass. They carry no signals, so the mesh costs no tracks.
+
+.. table:: Power grid, per rail
+
+   ==================  ==========  ==========  ====================
+   layer               width       pitch       signal tracks taken
+   ==================  ==========  ==========  ====================
+   M1 and M2 rails     18 nm       0.54 um
+   M5                  0.12 um     5.4 um      5%
+   M6                  0.288 um    5.4 um      14%
+   M7                  0.544 um    10.8 um     12%
+   M8 and M9           1.6 um      10.8 um     power only
+   ==================  ==========  ==========  ====================
+
+Each bank gets M5 straps at 2.7 um across its M4 supply pins, joined to the core's M6 straps. Each descriptor
+memory gets M5 and M6 straps at 1.35 um and M7 straps at 2.7 um, and its M7 straps land on the M8 mesh. These take
+about half of the M6 and M7 tracks above the four descriptor memories, which cover 1.5% of the die. On the test bed
+below they lower the worst drop by 4 mV, whereas halving the core's M6 or M7 pitch gains under 1 mV for 14% or 12%
+more of that layer's tracks.
+
+Each rail has one bump per 50 x 50 um. The rows stand 50 um apart and 14 um in from the north and south edges, and
+each row alternates VDD and VSS every 25 um, so both rails reach every edge and both have a row over the descriptor
+memories. A bump sits on the crossing of its own rail's M8 and M9 straps nearest its place in that pattern. A bump
+between two M8 straps sends its whole current along one M9 strap to the next crossing, which cost 9 mV at the
+descriptor memories. The sign-off configuration lists every bump.
+
+The drop was measured on run 10's routed layout with its grid rebuilt, the per-instance power of that run, the
+sheet and via resistances of the extraction rules, and each rail fed only at its bumps (1.6 x 1.6 um boxes on M9),
+as sign-off does. The figures are estimates for the reason given above. The new grid has not yet been through
+placement, routing or DRC.
+
+.. table:: Static drop on run 10's routed layout
+
+   ==================================================  ==========  =========  ==========  =========
+   grid and bumps                                      VDD worst   VDD mean   VSS worst   VSS mean
+   ==================================================  ==========  =========  ==========  =========
+   run 10: M8 and M9 at 21.6 um, VSS rows from 50 um   56.9 mV     23.4 mV    112 mV      39.3 mV
+   this grid                                           15.9 mV     4.7 mV     17.5 mV     4.4 mV
+   ==================================================  ==========  =========  ==========  =========
+
+The worst VDD node is in the third descriptor memory and the worst VSS node in a memory clock buffer between the
+third and fourth, so the row of descriptor memories sets the grid. The drop check after placement spreads the cell
+figure by area and feeds the grid from the analysis tool's own 50 um bump array, so it only catches gross faults.
 
 Protocol models
 ---------------

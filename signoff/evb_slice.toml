@@ -111,24 +111,29 @@ reason = "handshake data, held from its toggle until the other side acknowledges
 workload = "test=workload"
 
 # Bumps
-# Each rail has a bump every 50 um on a grid that starts 25 um in from the die corner, and the two grids are
-# staggered by 25 um. A bump feeds the M9 strap of its own rail nearest its centre. M9 straps are 1.6 um wide
-# at a 21.6 um pitch, with VDD centred 7.36 um and VSS 4.16 um from the die's west edge.
+# Each rail has a bump every 50 um. The rows stand 50 um apart, 14 um in from the north and south edges, and
+# each row alternates VDD and VSS every 25 um from 12.5 um in, starting with the other rail on the next row.
+# A bump then moves to the nearest crossing of its own rail's M8 and M9 straps, at most 5.4 um away and with its
+# 16 um body inside the die. Both layers carry 1.6 um straps at a 10.8 um pitch, with VSS centred 4.16 um and
+# VDD 7.36 um from the die's west and south edges.
 [power.sources]
 VDD = [
-    ["M9", 28.96, 25.0], ["M9", 72.16, 25.0], ["M9", 115.36, 25.0], ["M9", 180.16, 25.0],
-    ["M9", 223.36, 25.0], ["M9", 266.56, 25.0], ["M9", 331.36, 25.0], ["M9", 28.96, 75.0],
-    ["M9", 72.16, 75.0], ["M9", 115.36, 75.0], ["M9", 180.16, 75.0], ["M9", 223.36, 75.0],
-    ["M9", 266.56, 75.0], ["M9", 331.36, 75.0], ["M9", 28.96, 125.0], ["M9", 72.16, 125.0],
-    ["M9", 115.36, 125.0], ["M9", 180.16, 125.0], ["M9", 223.36, 125.0], ["M9", 266.56, 125.0],
-    ["M9", 331.36, 125.0],
+    ["M9", 18.16, 18.16], ["M9", 61.36, 18.16], ["M9", 115.36, 18.16], ["M9", 158.56, 18.16],
+    ["M9", 212.56, 18.16], ["M9", 266.56, 18.16], ["M9", 309.76, 18.16], ["M9", 39.76, 61.36],
+    ["M9", 82.96, 61.36], ["M9", 136.96, 61.36], ["M9", 190.96, 61.36], ["M9", 234.16, 61.36],
+    ["M9", 288.16, 61.36], ["M9", 342.16, 61.36], ["M9", 18.16, 115.36], ["M9", 61.36, 115.36],
+    ["M9", 115.36, 115.36], ["M9", 158.56, 115.36], ["M9", 212.56, 115.36], ["M9", 266.56, 115.36],
+    ["M9", 309.76, 115.36], ["M9", 39.76, 169.36], ["M9", 82.96, 169.36], ["M9", 136.96, 169.36],
+    ["M9", 190.96, 169.36], ["M9", 234.16, 169.36], ["M9", 288.16, 169.36], ["M9", 342.16, 169.36],
 ]
 VSS = [
-    ["M9", 47.36, 50.0], ["M9", 90.56, 50.0], ["M9", 155.36, 50.0], ["M9", 198.56, 50.0],
-    ["M9", 241.76, 50.0], ["M9", 306.56, 50.0], ["M9", 47.36, 100.0], ["M9", 90.56, 100.0],
-    ["M9", 155.36, 100.0], ["M9", 198.56, 100.0], ["M9", 241.76, 100.0], ["M9", 306.56, 100.0],
-    ["M9", 47.36, 150.0], ["M9", 90.56, 150.0], ["M9", 155.36, 150.0], ["M9", 198.56, 150.0],
-    ["M9", 241.76, 150.0], ["M9", 306.56, 150.0],
+    ["M9", 36.56, 14.96], ["M9", 90.56, 14.96], ["M9", 133.76, 14.96], ["M9", 187.76, 14.96],
+    ["M9", 241.76, 14.96], ["M9", 284.96, 14.96], ["M9", 338.96, 14.96], ["M9", 14.96, 68.96],
+    ["M9", 58.16, 68.96], ["M9", 112.16, 68.96], ["M9", 166.16, 68.96], ["M9", 209.36, 68.96],
+    ["M9", 263.36, 68.96], ["M9", 317.36, 68.96], ["M9", 36.56, 112.16], ["M9", 90.56, 112.16],
+    ["M9", 133.76, 112.16], ["M9", 187.76, 112.16], ["M9", 241.76, 112.16], ["M9", 284.96, 112.16],
+    ["M9", 338.96, 112.16], ["M9", 14.96, 166.16], ["M9", 58.16, 166.16], ["M9", 112.16, 166.16],
+    ["M9", 166.16, 166.16], ["M9", 209.36, 166.16], ["M9", 263.36, 166.16], ["M9", 317.36, 166.16],
 ]
 
 [routing]

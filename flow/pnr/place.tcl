@@ -76,13 +76,14 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 
 # Check static drop at the bumps
-# The cells share the power grid's estimate in proportion to their area, because vectorless activity grows
-# without bound through the CRC logic. Each memory counts at its budget (2.0 mW a bank, 0.4 mW a descriptor
-# memory). M8 and M9 carry no resistance in the platform's RC, which stops the analysis, so they get the
-# extraction rules' figures.
+# The cells share the power grid's cell figure in proportion to their area, because vectorless activity grows
+# without bound through the CRC logic. Each memory counts at the grid's figure, its budget included. M8 and M9
+# carry no resistance in the platform's RC, which stops the analysis, so they get the extraction rules' figures.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 set cell_power [[odb::dbDoubleProperty_find $block cell_power_estimate] getValue]
+set bank_power [[odb::dbDoubleProperty_find $block bank_power_estimate] getValue]
+set descriptor_power [[odb::dbDoubleProperty_find $block descriptor_power_estimate] getValue]
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -93,8 +94,8 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     switch [$master getName] {
-        fakeram_256x128   { set power 2.0e-3 }
-        fakeregfile_64x64 { set power 0.4e-3 }
+        fakeram_256x128   { set power $bank_power }
+        fakeregfile_64x64 { set power $descriptor_power }
         default           { set power [expr {$cell_power * [$master getWidth] * [$master getHeight] / $cell_area}] }
     }
     set_pdnsim_inst_power -inst [$inst getName] -power $power
@@ -104,4 +105,3 @@ set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner tt -source_type BUMPS
 }
-
