@@ -130,11 +130,11 @@ proc mean_arrival {pins corner} {
     return [expr {$sum / $count * 1e12}]
 }
 
-# Find the mux input that clk_test reaches, through at most a few gates
+# Find the mux input that clk_test reaches, through at most a few gates and buffers
 proc test_input {mux} {
     foreach iterm [signal_inputs $mux] {
         set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets] > 0} {incr depth} {
+        for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
             set next {}
             foreach net $nets {
                 foreach bterm [$net getBTerms] {
