@@ -565,6 +565,8 @@ module evb_slice_tb;
     // Check descriptor writes beside runs of missing marks, each side of every memory in turn
     storm_latency(1'b0);
     storm_latency(1'b1);
+    storm_turns(1'b0);
+    storm_turns(1'b1);
     board.set_final(next_event - 1);
     drain();
     check_registers();
@@ -623,6 +625,39 @@ module evb_slice_tb;
     end
     $display("%0.3f ns: event %08h beside marks on the %s ports, header %0.3f ns after its last word", $realtime, head,
              marks_high ? "odd" : "even", latency);
+  endtask
+
+  // One port of each descriptor memory writes a run of marks while the other judges a stream of empty fragments
+  // The two take turns on every conflict, so the streaming port judges a fragment about every 3.5 core cycles for as
+  // long as the run lasts. Empty fragments in groups of four, each group followed by a control block, arrive every
+  // 3.6 core cycles on average, so all of them land. A port that lost every conflict would need four cycles for each,
+  // and its lane would fall behind until fragments were dropped as window drops.
+  task automatic storm_turns(input bit marks_high);
+    bit [31:0] head;
+    int jump;
+    wait_lanes();
+    wait_all_sent(2000.0);
+    #100ns;
+    head = next_event;
+    jump = SLOTS - 8;
+    stimulus.align_lanes(1);
+    for (int k = 0; k < LANES; k++) begin
+      if (k % 2 == int'(marks_high)) begin
+        stimulus.fragment(k, head + jump, 0, ATTR_MARKS);
+      end else begin
+        for (int i = 0; i <= jump; i++) begin
+          stimulus.fragment(k, head + i, 0);
+          if (i % 4 == 3) begin
+            stimulus.control(k);
+          end
+        end
+      end
+    end
+    next_event = head + jump + 1;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    $display("%0.3f ns: events %08h to %08h sent with marks on the %s ports beside empty fragments", $realtime, head,
+             next_event - 1, marks_high ? "odd" : "even");
   endtask
 
   // Lanes back from absent, each ending its fragment of an event around that event's dispatch
@@ -697,7 +732,7 @@ module evb_slice_tb;
     end
   endtask
 
-  // A long event held on link 0 while short ones pass on link 1, then every page rewritten
+  // A long event held on link 0 while short ones pass on link 1, every page rewritten, and releases met by the walker
   task automatic test_order();
     int counts[LANES];
     bit [31:0] long_event;
@@ -742,8 +777,44 @@ module evb_slice_tb;
     drain(8000.0);
     g_link[0].u_monitor.ready_percent = 100;
     g_link[1].u_monitor.ready_percent = 100;
+    for (int k = 0; k < LANES; k++) begin
+      release_while_walking(k);
+    end
+    board.set_final(next_event - 1);
+    drain();
     check_registers();
     check_port_counters(8'h81);
+  endtask
+
+  // A port's last release request arrives while the walker frees its pages
+  // The lane's long fragment of one event spans four pages, and an event of empty fragments follows it. The short
+  // event leaves first on the other link and retires three core cycles after the long one. The port's retire
+  // request and its release with nothing outstanding then come while the walker still frees the long fragment's
+  // pages, one on every other cycle, and the last of them replaces the target in a cycle that frees a page. With
+  // every page behind the write position freed, STATUS must read the free-page count at rest after each try.
+  task automatic release_while_walking(input int lane);
+    int counts[LANES];
+    bit [31:0] value;
+    wait_lanes();
+    wait_all_sent(2000.0);
+    stimulus.align_lanes(1);
+    stimulus.same_counts(0, counts);
+    counts[lane] = 200;
+    stimulus.event_fragments(next_event, counts);
+    stimulus.align_lanes(1);
+    stimulus.same_counts(0, counts);
+    stimulus.event_fragments(next_event + 1, counts);
+    next_event += 2;
+    wait_lanes();
+    wait_event(next_event - 1, 3000.0);
+    #200ns;
+    ring_read(ADDR_STATUS, value);
+    $display("%0.3f ns: lane %0d released its pages while they were walked, %0d pages free", $realtime, lane,
+             value[22:16]);
+    if (value[22:16] != 7'(IDLE_FREE_PAGES)) begin
+      board.error($sformatf("%0d pages free after lane %0d released its pages while they were walked, expected %0d",
+                            value[22:16], lane, IDLE_FREE_PAGES));
+    end
   endtask
 
   // A lane at the far edge of the window, a fragment outliving the timeout, and sweeps of late arrivals
