@@ -738,33 +738,99 @@ Testbench and mutants
 ---------------------
 
 The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s sustained and 20.96 ns of latency
-without contention. They cover 90% of the RTL's lines and branches by signoff's coverage check. Of signoff's
-mutants, the benches catch 27 of 30 drawn over all modules and 15 of 20 in control logic. The survivors below were
-read against the RTL and this specification. None was proved equivalent by a tool, and each stays a known weakness
-of the testbench.
+without contention. They cover 99.1% of the RTL's lines and 99.3% of its branches by signoff's coverage check.
+Of signoff's mutants, the benches catch 27 of 30 drawn over all modules and 17 of 20 in control logic. The
+testbench sees only the pins, as signoff requires, and signoff simulates each mutant without the RTL's assertions,
+so a mutant is caught only by what it changes at the pins. The table gives the outcome for each mutant that
+survived the runs before the latency run's turns step and the order run's walker tries were added. Both new steps
+fail on a copy of the RTL with the fault made by hand, and pass on the RTL. Of the rest, five change no output and
+the read path's mutant shows only in idle cycles inside events. None was proved equivalent by a tool. The twelve
+runs take about 8 s of simulation together.
 
-.. table:: Surviving mutants
+.. table:: Mutants that survived the earlier runs
 
    ================================================  ============================================================
-   mutant                                            effect, and why no run sees it
+   mutant                                            outcome
    ================================================  ============================================================
-   ``in_port`` queue empty ignores slot 0            The release with nothing outstanding can start while a beat
-                                                     of the open fragment is queued. It frees only pages behind
-                                                     the last closed fragment, which hold no queued beat.
-   ``reset_sync`` lane-side first stage stuck at 1   The lane side leaves reset a cycle early. The specification
-                                                     allows two or three cycles, and the crossing's phase is free.
-   ``rx_lane`` constant bit 13 of a FIFO entry       A bit of an entry kind that the port does not decode. Not
-                                                     traced to every reader.
-   ``in_port`` fragment beats, bit 9 stuck at 0      Matters only for a truncated fragment of 512 stored beats,
-                                                     and no fragment is longer, so none is cut.
-   ``desc_store`` memory 3 prefers its even port     The odd port waits while its partner writes. The latency run
-                                                     catches this on the memories that its jump reaches, but no
-                                                     run makes the ports of memory 3 contend for long.
-   ``read_path`` second link never favoured          Link 0 wins every shared bank. Each link needs about 0.69
-                                                     reads a cycle, so the queues absorb the lost turns.
-   ``out_assembler`` clear without the core reset    The link reset is asserted whenever the core reset is, so
-                                                     the clear does not change.
-   ``page_manager`` walk always reaches its request  Not analyzed yet.
+   ``desc_store`` memory 3 prefers its even port     Caught by the latency run. Its last step streams empty
+                                                     fragments on one port of every memory while the other port
+                                                     writes a run of 40 marks, first with the marks on the even
+                                                     ports and then on the odd ones. A port gets an acknowledge
+                                                     at most every two cycles, so a port that takes turns with a
+                                                     run of marks judges a fragment about every 3.5 cycles, and
+                                                     one that loses every conflict only every four. The fragments
+                                                     come four at a time between control blocks, one every 3.6
+                                                     cycles on average. With the mutant, port 7 falls behind,
+                                                     three of its fragments are dropped as window drops, and
+                                                     their events go out without source 7. The storms before this
+                                                     step pass with the same fault on all four memories.
+   ``read_path`` second link never favoured          Survives. Link 0 wins every shared bank. Which link reads a
+                                                     shared bank first changes neither the content nor the order
+                                                     of any link's beats, only the cycle in which a beat of link
+                                                     1 enters its link FIFO. An assembler asks for one bank in
+                                                     two cycles running only at a fragment boundary, so a lost
+                                                     turn costs link 1 a cycle or two, and at 0.69 reads a cycle
+                                                     the eight-entry link FIFO absorbs it. At the pins this shows
+                                                     only as idle cycles inside an event, which the specification
+                                                     does not bound. A copy of the testbench that counts them
+                                                     found 31 and 39 such cycles on links 0 and 1 in the workload
+                                                     run, and 23 and 60 with the mutant, of about 5,100 busy
+                                                     cycles on each link.
+   ``page_manager`` walk always reaches its request  Caught by the order run. A request that replaces port 5's
+                                                     target in a cycle in which the walker frees one of the
+                                                     port's pages is taken as reached, so the walk stops short
+                                                     and the pages up to the new target stay held until the
+                                                     port's next request. The run ends with one try per lane: a
+                                                     200-word fragment of the lane, which spans four pages, and
+                                                     an event of empty fragments behind it. The short event
+                                                     leaves first on link 1 and retires three cycles after the
+                                                     long one, so the port's last request, its release with
+                                                     nothing outstanding, replaces the target while the walker
+                                                     frees the long fragment's pages. STATUS must then read 48
+                                                     free pages. With the mutant it reads 46 after the try of
+                                                     lane 5. The same fault on any other single port is caught as
+                                                     well.
+   ``in_port`` queue empty ignores slot 0            Survives, and changes no output. The release with nothing
+                                                     outstanding can start while the last beat of the last closed
+                                                     fragment still waits in write slot 0. That fragment failed
+                                                     its check or was dropped, because one that lands stays
+                                                     outstanding until its event retires, so no event reads the
+                                                     beat. The release frees the page that holds the beat only
+                                                     when it is beat 31 and the write position has moved to the
+                                                     next page, and then only a few cycles early, as the same
+                                                     release follows once the beat is granted. The beat is
+                                                     granted within a few core cycles, because each other port
+                                                     asks for one bank at most once every eight beats. The page
+                                                     must first pass the walker and the free list, and its next
+                                                     port writes 31 beats into it, at least 159 ns, before it
+                                                     writes beat 31, so the waiting beat never overwrites live
+                                                     data.
+   ``rx_lane`` constant bit 13 of a FIFO entry       Survives, and is equivalent. It is bit 13 of the ERROR entry
+                                                     for a bad header, whose code is in bits 1:0. The port reads
+                                                     the rest of an entry only for HEAD, DATA and END entries
+                                                     (header fields, payload words and the CRC result), so
+                                                     nothing reads the bit. Signoff's proof did not decide it
+                                                     within its time limit.
+   ``in_port`` fragment beats, bit 9 stuck at 0      Survives, and is equivalent. The count of stored beats is
+                                                     read only to form the stored word count of a truncated
+                                                     fragment. Bit 9 is set only at 512 stored beats, which are
+                                                     all the beats of a fragment of 1,023 payload words. A
+                                                     truncated fragment has lost a beat and stores at most 511,
+                                                     so its count is the same.
+   ``reset_sync`` lane-side first stage stuck at 1   Survives, and changes no output. The core side of the lane
+                                                     FIFOs and the ports' lane state leave reset one or two
+                                                     clk_core cycles after their pins rise, a cycle earlier than
+                                                     stated under Resets. The same pins hold the lane FIFO's
+                                                     write side in reset for two or three receive cycles, and the
+                                                     lane then hunts for a control block, so the FIFO is still
+                                                     empty in that cycle. After a core reset, the port is still
+                                                     held in that cycle by the core reset's own synchronizer.
+   ``out_assembler`` clear without the core reset    Survives, and is equivalent. The assemblers' link reset
+                                                     comes from ``rst_core_n`` and ``rst_tx_n`` together, through
+                                                     a synchronizer on clk_core like the core reset's own, or
+                                                     straight through in test mode. It is asserted whenever the
+                                                     core reset is and released no earlier, so the clear does not
+                                                     change.
    ================================================  ============================================================
 
 The errors run also covers the hand-over that waits for its compares. Each lane sends a duplicate behind a run of
