@@ -230,7 +230,9 @@ earlier one of the same port still waits is dropped and counted as a window drop
 behind the one it is writing, and a finished fragment waits in the port's entry register for at most two core
 cycles behind that. A fragment judged after a long run of missing marks can therefore also be dropped as a window drop although
 the window is not full, because the lane FIFO cannot wait longer without overflowing. Lanes that skip many events
-at once should expect this.
+at once should expect this. The two ports of one descriptor memory take turns on conflicts, so a run of marks on
+one port also slows its partner. In the bench, a port whose partner wrote a run of 40 marks dropped empty fragments
+as window drops once they arrived less than about 3.4 core cycles apart.
 
 The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
 runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when
