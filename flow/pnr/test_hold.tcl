@@ -22,9 +22,10 @@ puts "shift mode before repair"
 report_worst_slack -min
 report_worst_slack -max
 
-# Repair to a margin of 50 ps, because routing took up to 42 ps from the placement estimate of these paths in
-# run 10 (-27.0 ps at FF after routing, from a 15 ps margin here).
-repair_hold_with_delay_cells 50
+# Repair to a margin of 20 ps. Routing took up to 42 ps from the placement estimate of these paths in run 10
+# (-27.0 ps at FF after routing, from 15 ps here), but a margin of 50 ps put 33,387 endpoints under repair in
+# run 11 and stopped at the delay cell limit (RSZ-0060).
+repair_hold_with_delay_cells 20
 detailed_placement
 check_placement -verbose
 
