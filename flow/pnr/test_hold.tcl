@@ -22,10 +22,11 @@ puts "shift mode before repair"
 report_worst_slack -min
 report_worst_slack -max
 
-# Repair to a margin of 20 ps. Routing took up to 42 ps from the placement estimate of these paths in run 10
-# (-27.0 ps at FF after routing, from 15 ps here), but a margin of 50 ps put 33,387 endpoints under repair in
-# run 11 and stopped at the delay cell limit (RSZ-0060).
-repair_hold_with_delay_cells 20
+# Repair to a margin of 15 ps, as the tree stage does in func mode. Routing took up to 42 ps from the placement
+# estimate of some of these paths in run 10, but most endpoints sit at the tree stage's 15 ps, so a wider margin
+# is no cure: 50 ps put 33,387 endpoints under repair and stopped at the delay cell limit (RSZ-0060), and 20 ps
+# put 9,083 under repair.
+repair_hold_with_delay_cells 15
 detailed_placement
 check_placement -verbose
 
