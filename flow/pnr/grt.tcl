@@ -23,7 +23,9 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal
-repair_hold_with_delay_cells 20
+# Repair hold to 10 ps. The tree stage leaves most endpoints at 15 ps, so a margin of 20 ps here put 7,799
+# endpoints under repair, which ran for more than an hour on the global-route parasitics.
+repair_hold_with_delay_cells 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(PNR_DIR)/grt_congestion_repair.rpt
 
