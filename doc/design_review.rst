@@ -4,8 +4,8 @@ evb_slice design review
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. The first review (R1 to R12) covered the plan before any
 design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. Every
-finding was fixed in the plan or answered. The bench results are those of commit 3efd0d8 on the RTL. The runs on the netlists are those of run 10 (commit
-be09eaf).
+finding was fixed in the plan or answered. The bench results are those of commit 07cdd4a on the RTL. The runs on
+the netlists are those of run 10 (commit be09eaf), the last to reach sign-off, and run 11 where it is named.
 
 .. list-table::
    :header-rows: 1
@@ -79,7 +79,8 @@ be09eaf).
      - Congestion map of run 02: four GCells over by one track at placement, at the bank channel
        mouths and in the north band. Run 06: global routing with the clock trees has no overflow, with its peak
        (86%) in the north band and at the channel mouths. Run 10: no overflow, peak 84% at the same places, and
-       detailed routing with no violation.
+       detailed routing with no violation. Run 11, with the write crossbar's stage register: no overflow at global
+       route.
    * - R8
      - The unit totals, the flop count and the chain split were wrong: 56,200 instances and 19,630 flops, and 27
        chains against 24 channels with two bus stages.
@@ -96,7 +97,9 @@ be09eaf).
        port's lane entry register, leaving 3.7 ns of margin. An assertion checks that no read reaches a bank before
        the write it depends on.
      - Bench test=latency: 20.96 ns against the bound of 32 ns, over every lane and bank. The
-       read-after-write assertion holds in every run.
+       read-after-write assertion holds in every run, and so does the write crossbar's assertion that no read meets
+       the row whose write is granted in the same cycle, added with the crossbar's stage register (commit e6075b8).
+       The stage register is off the latency path, and the latency is unchanged.
    * - R10
      - More than 64 slots cannot fit the descriptor memories, which have 64 words.
      - minor

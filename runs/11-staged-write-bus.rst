@@ -1,0 +1,94 @@
+Run 11: staged write bus, buffered ports, new power grid
+========================================================
+
+One ``make signoff NUM_THREADS=12`` ran in a fresh clone with an empty build folder. Synthesis ran at commit e6075b8
+and the physical stages at the flow of commit 6b29dde, pulled into the clone before the first stage that reads each
+change. It is the first layout of the fix of finding P2 (commit 8553501), of the synthesis with ``-keepdc`` (commit
+6d78f56) and of the write crossbar's stage register. The run had not reached sign-off when this record was written.
+
+.. image:: 11-place.png
+   :width: 600
+
+What changed against run 10, and why:
+
+.. table::
+
+   ==========================================  ================================================================
+   change                                      reason in run 10
+   ==========================================  ================================================================
+   write crossbar stage register (e6075b8)     worst clk_core endpoints were the bank input registers (-197.3 ps)
+   grid sized for 123 mW, M8 and M9 at         static drop 8.1% (VDD) and 16.0% (VSS) against 3%
+   10.8 um, descriptor memory straps, bump
+   rows reaching every edge (6bf3933)
+   every port buffered (29b85c9)               port_buffers named clk_test, rst_rx_n and both tx_ready inputs
+   test_mode freed for repair_design           91 pins over the slew limit, on the test_mode net that
+   (29b85c9)                                   repair_design passed over as a constant
+   ==========================================  ================================================================
+
+The grid was judged before the run on run 10's routed layout, with its grid rebuilt and the per-instance power of
+run 10's sign-off: the worst drop fell from 56.9 to 15.9 mV on VDD and from 112 to 17.5 mV on VSS, against 21 mV.
+These are estimates on the typical-only memory views. The test_mode repair was judged on run 10's placement: under
+case analysis repair_design left its 17 loads at up to 0.62 ns of slew, and with test_mode free it buffered the net.
+
+Three stages stopped before the run went through, and each was rerun from the database before it. With test_mode
+free, placement buffers each clock mux's test branch, and the tree stage's search for clk_test behind the mux gave
+up after four levels (fdb2d0f searches eight). Then a shift-mode hold margin of 50 ps at the test_hold stage, meant
+to cover the 42 ps that routing took from some shift paths in run 10, put 33,387 endpoints under repair and stopped
+at the delay cell limit (RSZ-0060). At 20 ps, 9,083 endpoints fell under the margin, because the tree stage's repair
+leaves most endpoints at 15 ps, so the margin went back to 15 ps (7a62c05). The same effect hit the global-route
+stage, whose func hold margin had been raised from 10 to 20 ps for this run: 7,799 endpoints fell under it, and that
+repair on the global-route parasitics ran for 70 minutes without finishing. It was stopped, the margin went back to
+10 ps (6b29dde), and the stage ran again from the test_hold database.
+
+Stages
+------
+
+.. table::
+
+   ==================  ============  ============  ==========  ============================================
+   stage               clk_core WNS  clk_core TNS  hold        notes
+   ==================  ============  ============  ==========  ============================================
+   synthesis           n/a           n/a           n/a         108,678 cells, 21,902 flops, 27,400 um2
+   placement           -76.6 ps      -22.2 ns      -16.3 ps    ideal clocks, 125,483 instances, 52.8%,
+                                                               560 input and 303 output port buffers
+   clock trees         not logged    not logged    not logged  1,003 buffers in the core tree
+   after repair        +0.6 ps       0             +13.0 ps    515 endpoints repaired (408 resized, 21
+                                                               buffers), 2,426 delay cells,
+                                                               SLVT 2.7% of 129,116 cells
+   test_hold           n/a           n/a           -93.2 ps    shift constraints, before repair
+   after repair        n/a           n/a           +13.7 ps    564 delay cells
+   global route        -187.1 ps     not logged    -46.1 ps    global-route estimate, before repair
+   after setup repair  -43.5 ps      -8.5 ns       n/a         the repair's own figure: 595 slew buffers,
+                                                               718 resized, 598 endpoints left
+   after repair        -73.2 ps      -11.5 ns      +0.6 ps     after hold repair (141 delay cells), detailed
+                                                               placement and rerouting, 0 overflow,
+                                                               SLVT 3.2% of 130,432 cells
+   ==================  ============  ============  ==========  ============================================
+
+Against run 10, the placed slack went from -170.1 to -76.6 ps, and the repair after the tree now closes setup at the
+placement estimate (+0.6 ps, where run 10 stopped at -2.7 ps). At global route the slack before repair went from
+-452.1 to -187.1 ps, and after repair and rerouting from -149.6 ps and -52.1 ns to -73.2 ps and -11.5 ns. The worst
+endpoints after repair are still the bank input registers (``u_write_xbar.sram_wdata``, -73.2 ps), now reached
+from the stage register, and then the read data register at the east end (``u_read_path.rd_data``, -59.3 ps).
+Both buses cross the bank row in one cycle, so each path carries the row's length of wire. The repair's own figure
+before rerouting was -43.5 ps. The repair at global route left 14 pins over the slew limit, by at most 22 ps.
+
+.. code-block:: text
+
+   u_write_xbar.sram_wdata[825]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1158.42 1231.62  -73.20 (VIOLATED)
+   u_write_xbar.sram_wdata[973]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1163.28 1231.63  -68.35 (VIOLATED)
+   u_read_path.rd_data[78]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1190.72 1250.01  -59.29 (VIOLATED)
+
+At placement the worst path runs from one port's request register to the next port's, through the page
+allocation, with the request register's weak scan flop (SDFHx1, 164 ps at 22.5 fF) at its start. The placement
+stage repairs only slew and capacitance, so the clk_core slack of -76.6 ps there misses the target of -44 ps
+before any setup repair. The tree stage's setup repair, on the same placement estimate, meets it.
+
+Global routing with the trees has no overflow. Its busiest tiles (82%) are in the north band above the banks and at
+the channel mouths, as in run 10:
+
+.. image:: 11-congestion.png
+   :width: 600
+
+Detailed routing started at 23:00 UTC from this database, and its result, the views and the sign-off run are not
+part of this record.

@@ -7,103 +7,105 @@ order on two 100 Gb/s links on its east edge. Configuration and counters sit on 
 asynchronous clocks (core 1.125 GHz, receive 390.625 MHz, transmit 781.25 MHz, ring 100 MHz, test 200 MHz) and three
 modes (func, shift, capture), and is implemented flat on ASAP7.
 
-<img src="runs/10-final.png" width="480" alt="Routed evb_slice (run 10): the bank row across the middle, the descriptor memories at the south-east, lanes on the west, links on the east">
+<img src="runs/11-place.png" width="480" alt="evb_slice placed in run 11: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
-The slice is **not signed off**. Run 10, one `make signoff` from a clean clone of commit be09eaf, placed, clock-tree
-built, routed with no router violation, filled and streamed it to GDS, wrote its views, and ran `signoff run` in all
-three modes at every corner and the project's checks on that layout. The core clock misses setup at the slow
-corner by 197 ps on the write bus into the banks, the test modes miss hold by up to 27 ps at the fast corner, and
-the IR drop at the descriptor memories, the clk_core tree's skew and insertion, and the slew on the north-port
-nets are over their limits. The routing, clock and constraint checks of that sign-off run were still running when
-this README was written, and their results are not part of it.
+The slice is **not signed off**. The last sign-off run is run 10 (commit be09eaf): one `make signoff` from a clean
+clone that routed the slice with no router violation, streamed the GDS, wrote the views and ran `signoff run` in
+all three modes at every corner. It missed clk_core setup at SS by 197 ps on the write bus into the banks, hold in
+the test modes by up to 27 ps at FF, the static IR drop at the descriptor memories, the clk_core tree's skew and
+insertion, the slew on the test_mode net and four port buffers. Run 11 (synthesis at commit e6075b8, flow at commit
+6b29dde) carries the fixes of those misses except the tree's and the test-mode hold. It is the picture above, and it
+had passed global routing, with no overflow, but not detailed routing or sign-off, when this README was written.
 
 ## Targets
 
-Figures come from run 10 (runs/10-clean-signoff.rst, commit be09eaf). Timing, clock and cell figures are from the
-project's checks on the routed database with parasitics extracted by the platform's rules, and the bench figures from
-`signoff run` in the same run. Every figure that includes the memories rests on their typical-only Liberty views and
-is an estimate.
+The run 10 column is from that run's routed database with parasitics extracted by the platform's rules (project
+checks) and from its `signoff run` (runs/10-clean-signoff.rst). The run 11 column is from the stage named, on the
+flow's own estimate (runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
+typical-only Liberty views and is an estimate.
 
-| target | limit | measured (run 10) | state |
-|---|---|---|---|
-| sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | met |
-| latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns over 2,460 endpoints | open |
-| setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | open at TT |
-| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | met |
-| hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | open |
-| hold in shift and capture at SS, TT, FF | 0 ps | +2.4, -13.5, -27.0 ps (158 endpoints at TT, 593 at FF) | open |
-| skew within each functional domain, memory pins included | 80 ps | 89.5 ps core, 39.5 ps rx, 17.1 ps tx, 10.2 ps ring at SS | open (core) |
-| clock insertion | 350 ps | 390.7 ps core, 237.9 ps rx at SS | open (core) |
-| test-mode insertions at FF | within 20 ps | within 59.5 ps | open |
-| hold buffers and delay cells | under 10% of cell area | 5.01% (9,369 delay cells) | met |
-| SLVT share | at most 32% | 5.72% of 128,019 cells | met |
-| utilization | 48% at the start | 49.8% placed, 52.32% routed (cells, taps and macros) | met |
-| static IR drop | 3% per rail | 8.1% on VDD, 16.0% on VSS at the descriptor memories (signoff ir) | open |
-| scan chains | 24, at most 1,000 flops each | 24 (18 core, 4 rx, 1 tx, 1 ring), longest 910, all flushed intact | met |
-| placed instances | about 50,000 | 128,019 cells and 9,663 taps | over plan, see below |
-| signal layers | M1 to M7 | routed on M2 to M7, 0 router violations | met |
+| target | limit | run 10, routed (be09eaf) | run 11, latest stage | state |
+|---|---|---|---|---|
+| sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | 199.94 Gb/s (bench at commit 07cdd4a) | met |
+| latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | 20.96 ns (bench at commit 07cdd4a) | met |
+| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns, 2,460 endpoints | -73.2 ps, TNS -11.5 ns (global route, after repair; run 10 there: -149.6 ps) | open |
+| setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | not yet measured | open at TT |
+| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | not yet measured | met in run 10 |
+| hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | not yet measured | open |
+| hold in shift and capture | 0 ps | +2.4, -13.5, -27.0 ps at SS, TT, FF | +13.7 ps after test_hold (placement estimate) | open |
+| skew within each functional domain | 80 ps | 89.5 ps core, 39.5 rx, 17.1 tx, 10.2 ring at SS | not yet measured | open (core) |
+| clock insertion | 350 ps | 390.7 ps core at SS | not yet measured | open (core) |
+| test-mode insertions at FF | within 20 ps | within 59.5 ps | balanced to 10 ps at the tree stage | open |
+| hold buffers and delay cells | under 10% of cell area | 5.01% | 5.1% after test_hold | met in run 10 |
+| SLVT share | at most 32% | 5.72% of 128,019 cells | 3.2% of 130,432 cells at global route | met |
+| utilization | 48% at the start | 52.32% routed | 52.8% placed | met |
+| static IR drop | 3% per rail | 8.1% VDD, 16.0% VSS (signoff ir) | grid of run 11 on run 10's layout: 2.27% VDD, 2.50% VSS (estimate) | open |
+| scan chains | 24, at most 1,000 flops each | 24, longest 910, all flushed intact | 24 chains stitched | met in run 10 |
+| placed instances | about 50,000 | 128,019 cells and 9,663 taps | 125,483 instances placed | over plan, see below |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations | global route on M2 to M7, no overflow | met in run 10 |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
-48. Run 10's RTL synthesizes to 107,332 cells with 20,470 flops, against signoff's ceiling of 150,000 synthesized
-cells, and the fix of finding P2 at commit 8553501 adds 256 flops (107,583 cells). The specification states the
-corrected size. The design is flat, so flat timing across a hierarchy does not apply.
+48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops, against signoff's ceiling of 150,000 synthesized
+cells. The specification states the corrected size. The design is flat, so flat timing across a hierarchy does not
+apply.
 
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing, with signoff's gate simulation passing on
-the synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches at commit 68f5e23) and mutants
-(27 of 30 over all modules, 15 of 20 in control logic), the two Murphi models, the three mode SDCs, the whole flow
-from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
-func-mode hold at SS and TT, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout,
-design, bench, size, structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS,
-DRC, placement, macros, parasitics and corners pass. CI passed from a clean clone at commit 72f57c6 in 57 minutes
-on 10 threads, beside other runs.
+run 10's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30 over
+all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi models, the three mode SDCs, the whole
+flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
+and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size,
+structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS, DRC, placement, macros,
+parasitics and corners pass. CI passed from a clean clone at commit 07cdd4a in 65 minutes on 3 threads, beside a
+12-thread layout run.
 
-Open, and listed in signoff/pending with their figures:
+Open, and listed in signoff/pending with run 10's figures and what has changed since:
 
-- clk_core setup at SS: -197.3 ps on 2,460 endpoints (TNS -97.4 ns), and -3.8 ps at TT, all on the write bus from
-  the input ports into the banks (`u_write_xbar.sram_wdata`), which spans the west half of the die in one cycle.
-  The split window compares (commit be09eaf) moved the worst paths off the input ports. The write bus needs a
-  register stage or a floorplan that brings the ports' data nearer the bank row.
-- Hold in shift and capture: -27.0 ps at FF (335 register endpoints and 259 tx_data outputs) and -13.5 ps at TT.
-  The test_hold stage repairs these paths to 15 ps at the placement estimate, and routing took more than that.
-  Func hold misses by 1.7 ps at one endpoint at FF.
-- clk_core tree: 89.5 ps of skew and 390.7 ps of insertion at SS, over the limits of 80 and 350 ps, and the
-  test-mode insertions differ by 59.5 ps after routing against the 20 ps target.
-- signoff's electrical check: slew over 0.32 ns at 91 pins at SS (worst 0.585 ns), on the reset and clock nets
-  from the north ports, which no stage buffers. Its port_buffers item names clk_test, rst_rx_n and both tx_ready
-  inputs.
-- signoff's ir check: 8.1% of drop on VDD and 16.0% on VSS against 3%, at the descriptor memories, which draw their
-  current through M1 rails. They need straps of their own in the power grid.
-- signoff's rtl check: 4,880 of 20,500 registers differ, because synthesis folded equal flops under one name (the
-  top bits of each FIFO pointer's Gray and binary counts, and good_fragment). Commit 6d78f56 keeps them apart,
-  from the next synthesis.
+- clk_core setup at SS. Run 10 missed by 197.3 ps on the write bus into the banks. The write crossbar now registers
+  the grants and the ports' data before the bank selects (commit e6075b8), and run 11 misses by 73.2 ps at global
+  route after repair (149.6 ps in run 10 at the same point). Its worst endpoints are still the bank input registers,
+  now reached from the stage register, then the read data register at the east end: both buses cross the bank row
+  in one cycle. Its routed and extracted figure is not yet measured.
+- Hold in shift and capture: -27.0 ps at FF in run 10. The test_hold stage repairs to 15 ps at the placement
+  estimate, and routing takes more than that from a few hundred paths. A wider margin at that stage is no cure,
+  because the tree stage leaves most endpoints at 15 ps (runs/11-staged-write-bus.rst): these paths need a repair on
+  routed parasitics. Func hold missed by 1.7 ps at one endpoint at FF in run 10.
+- clk_core tree: 89.5 ps of skew and 390.7 ps of insertion at SS in run 10, over the limits of 80 and 350 ps, and the
+  test-mode insertions differ by 59.5 ps after routing against the 20 ps target. Unchanged in run 11's flow.
+- signoff's electrical check in run 10: slew at 91 pins, on the test_mode net, and four ports without a buffer.
+  Run 11 buffers every port and repairs the test_mode net (commit 29b85c9), not yet signed off.
+- signoff's ir check in run 10: 8.1% on VDD and 16.0% on VSS. Run 11's grid (commit 6bf3933) gave 2.27% and 2.50% on
+  run 10's layout with its grid rebuilt, an estimate, not yet signed off.
+- signoff's rtl check in run 10: 4,880 registers differ, from flops that synthesis merged. Run 11's synthesis keeps
+  them apart (commit 6d78f56), not yet signed off.
 
 Weaknesses found and not yet removed:
 
-- The size: 128,019 routed cells against the plan's 50,000 placed instances (see above). signoff's size check,
-  against its ceiling of synthesized cells, passes.
+- The size: about 129,000 cells against the plan's 50,000 placed instances (see above).
 - After a core reset, and after lost events, an input port can drop an empty fragment that arrives right behind a
-  slow check step, as a window drop. The specification allows it, and the errors run's random section now leaves
-  room behind those fragments, so it no longer meets this case by chance.
+  slow check step, as a window drop. The specification allows it.
+- A run of marks on one port slows its partner on the same descriptor memory: beside a run of 40 marks, the
+  partner dropped empty fragments as window drops once they arrived less than about 3.4 core cycles apart.
 - In the errors run's hand-over sweep, a check step that waited and then finds its fragment late is not reached,
   so the hand-over wait after a waiting check rests on the Murphi pipeline model and the RTL's assertions.
-- Run 10's layout holds neither the fix of finding P2 nor the bench cases that landed after it started. The fix is
-  on the synthesized netlist only (107,583 cells, no worse at the synthesis estimate), and has not been placed.
-- The timing views of runs 06 to 10 were written without the extracted wires (commit aefe142 reads them back from
-  a SPEF). signoff does not read these views, so no sign-off figure rests on them.
-- The routed ECO stage (flow/pnr/eco.tcl, `make eco`) is not yet in the chain to the GDS. Tried on run 10's
-  routed database, its setup repair by sizing and Vt swaps took the extracted clk_core slack from -194.2 to
-  -137.8 ps (870 cells resized, 73 delay cells for hold), and its incremental detailed route had not finished when
-  this README was written. A repair that also rebuffered made no progress in 35 minutes.
+- Six mutants survive the benches, each explained in the specification (section "Testbench and mutants"): four
+  change no output or are equivalent, and the read path's link fairness and the descriptor queue's early release
+  are not observable against a stated figure.
+- The routed ECO stage (flow/pnr/eco.tcl, `make eco`) is not in the chain to the GDS. On run 10's routed database
+  its setup repair by sizing and Vt swaps took the extracted clk_core slack from -194.2 to -137.8 ps, and its
+  incremental detailed route did not finish.
+- The placement stage's own drop estimate feeds the grid from the analysis tool's bump array, not from the bump
+  table that signoff reads, and reports drops that do not match signoff's (34% at run 11's placement). It is not a
+  gate.
 
 ## RTL freeze
 
 The RTL was frozen at commit 91c1d89 for the first full pass (run 06). Every later RTL change names its reason in
-its commit message and in runs/. There are three: commit 9370ac6 (run 07), from run 06's timing report; commit
-be09eaf (runs 09 and 10), from run 07's placed timing report; and commit 8553501, the fix of finding P2 of the Murphi
-pipeline model, with a bench case that fails without it. The last is not yet placed.
+its commit message and in runs/. There are four: commit 9370ac6 (run 07), from run 06's timing report; commit
+be09eaf (runs 09 and 10), from run 07's placed timing report; commit 8553501, the fix of finding P2 of the Murphi
+pipeline model, with a bench case that fails without it; and commit e6075b8 (run 11), the write crossbar's stage
+register, from run 10's setup report.
 
 ## Tools
 
@@ -115,7 +117,7 @@ and, for `make model`, the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (57 minutes on 10 threads from a clean clone at commit 72f57c6, beside other runs, most of it placement) |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (65 minutes on 3 threads from a clean clone at commit 07cdd4a, beside a 12-thread layout run, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
 | `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
