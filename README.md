@@ -57,7 +57,7 @@ all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi model
 flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
 and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size,
 structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS, DRC, placement, macros,
-parasitics and corners pass. CI passed from a clean clone at commit 07cdd4a in 65 minutes on 3 threads, beside a
+parasitics and corners pass. CI passed from a clean clone at commit 6b29dde (the flow of run 11) in 61 minutes on 3 threads, beside a
 12-thread layout run.
 
 Open, and listed in signoff/pending with run 10's figures and what has changed since:
@@ -117,7 +117,7 @@ and, for `make model`, the Debian package rumur.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (65 minutes on 3 threads from a clean clone at commit 07cdd4a, beside a 12-thread layout run, most of it placement) |
+| `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (61 minutes on 3 threads from a clean clone at commit 6b29dde, beside a 12-thread layout run, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
 | `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
