@@ -52,13 +52,13 @@ apply.
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing, with signoff's gate simulation passing on
-run 10's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30 over
-all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi models, the three mode SDCs, the whole
-flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and clk_ring,
-and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size,
-structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS, DRC, placement, macros,
-parasitics and corners pass. CI passed from a clean clone at commit 6b29dde (the flow of run 11) in 61 minutes on 3 threads, beside a
-12-thread layout run.
+run 10's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30
+over all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi models, the three mode SDCs, the
+whole flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and
+clk_ring, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size,
+structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS, DRC, placement,
+macros, parasitics and corners pass. CI passed from a clean clone at commit 6b29dde (the flow of run 11) in 61
+minutes on 3 threads, beside a 12-thread layout run.
 
 Open, and listed in signoff/pending with run 10's figures and what has changed since:
 
