@@ -4,9 +4,10 @@ Run 11: staged write bus, buffered ports, new power grid
 One ``make signoff NUM_THREADS=12`` ran in a fresh clone with an empty build folder. Synthesis ran at commit e6075b8
 and the physical stages at the flow of commit 6b29dde, pulled into the clone before the first stage that reads each
 change. It is the first layout of the fix of finding P2 (commit 8553501), of the synthesis with ``-keepdc`` (commit
-6d78f56) and of the write crossbar's stage register. The run had not reached sign-off when this record was written.
+6d78f56) and of the write crossbar's stage register. It was routed with no violation and streamed to GDS. The views
+and a full sign-off run did not fit in the session; a sign-off run of four groups followed (see below).
 
-.. image:: 11-place.png
+.. image:: 11-final.png
    :width: 600
 
 What changed against run 10, and why:
@@ -90,5 +91,10 @@ the channel mouths, as in run 10:
 .. image:: 11-congestion.png
    :width: 600
 
-Detailed routing started at 23:00 UTC from this database, and its result, the views and the sign-off run are not
-part of this record.
+Routing and GDS
+---------------
+
+Detailed routing took 67 minutes on 12 threads (27.5 GB at its peak) and ended with no violation (47,272 after the
+first iteration, then 6,415, 4,159, 122, 17, 10, 6, 6 and 0). check_antennas found nothing. The fill and the GDS
+followed. The make was stopped when it reached the views, to leave the machine to the sign-off groups below, so
+run 11 has no hand-off views and no full ``signoff run``.

@@ -7,15 +7,15 @@ order on two 100 Gb/s links on its east edge. Configuration and counters sit on 
 asynchronous clocks (core 1.125 GHz, receive 390.625 MHz, transmit 781.25 MHz, ring 100 MHz, test 200 MHz) and three
 modes (func, shift, capture), and is implemented flat on ASAP7.
 
-<img src="runs/11-place.png" width="480" alt="evb_slice placed in run 11: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
+<img src="runs/11-final.png" width="480" alt="evb_slice routed in run 11: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
 The slice is **not signed off**. The last sign-off run is run 10 (commit be09eaf): one `make signoff` from a clean
 clone that routed the slice with no router violation, streamed the GDS, wrote the views and ran `signoff run` in
 all three modes at every corner. It missed clk_core setup at SS by 197 ps on the write bus into the banks, hold in
 the test modes by up to 27 ps at FF, the static IR drop at the descriptor memories, the clk_core tree's skew and
 insertion, the slew on the test_mode net and four port buffers. Run 11 (synthesis at commit e6075b8, flow at commit
-6b29dde) carries the fixes of those misses except the tree's and the test-mode hold. It is the picture above, and it
-had passed global routing, with no overflow, but not detailed routing or sign-off, when this README was written.
+6b29dde) carries the fixes of those misses except the tree's and the test-mode hold. It is the picture above: routed
+with no router violation and streamed to GDS, without its views or a full sign-off run.
 
 ## Targets
 
@@ -42,7 +42,7 @@ typical-only Liberty views and is an estimate.
 | static IR drop | 3% per rail | 8.1% VDD, 16.0% VSS (signoff ir) | grid of run 11 on run 10's layout: 2.27% VDD, 2.50% VSS (estimate) | open |
 | scan chains | 24, at most 1,000 flops each | 24, longest 910, all flushed intact | 24 chains stitched | met in run 10 |
 | placed instances | about 50,000 | 128,019 cells and 9,663 taps | 125,483 instances placed | over plan, see below |
-| signal layers | M1 to M7 | M2 to M7, 0 router violations | global route on M2 to M7, no overflow | met in run 10 |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
 48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops, against signoff's ceiling of 150,000 synthesized
