@@ -5,7 +5,7 @@ One ``make signoff NUM_THREADS=12`` ran in a fresh clone with an empty build fol
 and the physical stages at the flow of commit 6b29dde, pulled into the clone before the first stage that reads each
 change. It is the first layout of the fix of finding P2 (commit 8553501), of the synthesis with ``-keepdc`` (commit
 6d78f56) and of the write crossbar's stage register. It was routed with no violation and streamed to GDS. The views
-and a full sign-off run did not fit in the session; a sign-off run of four groups followed (see below).
+and a full sign-off run did not fit in the session. A sign-off run of four groups was started on the layout.
 
 .. image:: 11-final.png
    :width: 600
