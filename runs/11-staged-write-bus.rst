@@ -5,7 +5,8 @@ One ``make signoff NUM_THREADS=12`` ran in a fresh clone with an empty build fol
 and the physical stages at the flow of commit 6b29dde, pulled into the clone before the first stage that reads each
 change. It is the first layout of the fix of finding P2 (commit 8553501), of the synthesis with ``-keepdc`` (commit
 6d78f56) and of the write crossbar's stage register. It was routed with no violation and streamed to GDS. The views
-and a full sign-off run did not fit in the session. A sign-off run of four groups was started on the layout.
+and a full sign-off run did not fit in the session. A sign-off run of four groups on the layout gave the partial
+results below.
 
 .. image:: 11-final.png
    :width: 600
@@ -98,3 +99,35 @@ Detailed routing took 67 minutes on 12 threads (27.5 GB at its peak) and ended w
 first iteration, then 6,415, 4,159, 122, 17, 10, 6, 6 and 0). check_antennas found nothing. The fill and the GDS
 followed. The make was stopped when it reached the views, to leave the machine to the sign-off groups below, so
 run 11 has no hand-off views and no full ``signoff run``.
+
+Partial sign-off
+----------------
+
+``signoff run signoff/evb_slice.toml --only power,ir,slack,electrical -j 12`` ran in the clone on the routed layout,
+with parasitics extracted by signoff, from 00:20 UTC. It timed one mode and corner at a time, about seven minutes
+each, and had not finished when this record was written: the power and IR groups had not started, and func at SS
+(the corner that decides clk_core setup), capture at TT and shift at SS and TT had no result yet. From the timing
+reports it had written:
+
+.. code-block:: text
+
+   mode     corner   worst setup   failing   worst hold   failing
+   func     TT       -10.2 ps      2         +11.3 ps     0
+   func     FF       +15.6 ps      0         -2.1 ps      9
+   shift    FF       +2,119 ps     0         -69.6 ps     876
+   capture  SS       +4,450 ps     0         -50.2 ps     375
+   capture  FF       +4,969 ps     0         -69.6 ps     876
+
+The two TT setup misses are read data into ``u_read_path.rd_data`` from bank 1. The func hold misses at FF are a
+few picoseconds, at the write crossbar's stage and bank input registers and the bank data pins. Every test-mode
+hold miss crosses from one domain's tree to another's: lane FIFO words into the port entry registers (345 of the
+375 at capture SS, worst -50.2 ps) and FIFO Gray pointers into their synchronizers. Run 10 missed these by 27.0 ps
+at FF and met them at SS. In test mode all four trees run on clk_test, and the tree stage balances their
+insertions to 10 ps at the placement estimate. In this run the test branch of each clock mux also carries the port
+buffer of clk_test and the buffers that placement put on the branch once test_mode was free, and the routed trees
+differ by more than the test_hold stage's 15 ps margin. These crossings need their hold repaired on routed
+parasitics, or the test-mode insertions balanced on the routed trees.
+
+The slew reports show no pin of the test_mode net or of the clock muxes among the misses. The worst are on the write
+and read buses (0.379 ns at ``u_write_xbar.sram_wdata[501]`` at capture SS, against 0.32 ns), down from 0.585 ns
+in run 10.

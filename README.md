@@ -21,7 +21,8 @@ with no router violation and streamed to GDS, without its views or a full sign-o
 
 The run 10 column is from that run's routed database with parasitics extracted by the platform's rules (project
 checks) and from its `signoff run` (runs/10-clean-signoff.rst). The run 11 column is from the stage named, on the
-flow's own estimate (runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
+flow's own estimate, or from a sign-off run of four groups on its routed layout that had timed five of the nine
+modes and corners when this README was written (runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
 typical-only Liberty views and is an estimate.
 
 | target | limit | run 10, routed (be09eaf) | run 11, latest stage | state |
@@ -29,10 +30,10 @@ typical-only Liberty views and is an estimate.
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | 199.94 Gb/s (bench at commit 07cdd4a) | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | 20.96 ns (bench at commit 07cdd4a) | met |
 | clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns, 2,460 endpoints | -73.2 ps, TNS -11.5 ns (global route, after repair; run 10 there: -149.6 ps) | open |
-| setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | not yet measured | open at TT |
+| setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | -10.2 ps at TT (2 endpoints), +15.6 ps at FF (partial sign-off) | open at TT |
 | setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | not yet measured | met in run 10 |
-| hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | not yet measured | open |
-| hold in shift and capture | 0 ps | +2.4, -13.5, -27.0 ps at SS, TT, FF | +13.7 ps after test_hold (placement estimate) | open |
+| hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | TT +11.3 ps, FF -2.1 ps (9 endpoints) (partial sign-off) | open |
+| hold in shift and capture | 0 ps | +2.4, -13.5, -27.0 ps at SS, TT, FF | -50.2 ps at SS (capture), -69.6 ps at FF (partial sign-off) | open |
 | skew within each functional domain | 80 ps | 89.5 ps core, 39.5 rx, 17.1 tx, 10.2 ring at SS | not yet measured | open (core) |
 | clock insertion | 350 ps | 390.7 ps core at SS | not yet measured | open (core) |
 | test-mode insertions at FF | within 20 ps | within 59.5 ps | balanced to 10 ps at the tree stage | open |
@@ -67,14 +68,19 @@ Open, and listed in signoff/pending with run 10's figures and what has changed s
   route after repair (149.6 ps in run 10 at the same point). Its worst endpoints are still the bank input registers,
   now reached from the stage register, then the read data register at the east end: both buses cross the bank row
   in one cycle. Its routed and extracted figure is not yet measured.
-- Hold in shift and capture: -27.0 ps at FF in run 10. The test_hold stage repairs to 15 ps at the placement
-  estimate, and routing takes more than that from a few hundred paths. A wider margin at that stage is no cure,
-  because the tree stage leaves most endpoints at 15 ps (runs/11-staged-write-bus.rst): these paths need a repair on
-  routed parasitics. Func hold missed by 1.7 ps at one endpoint at FF in run 10.
+- Hold in shift and capture: -27.0 ps at FF in run 10, and -69.6 ps at FF and -50.2 ps at SS on run 11's routed
+  layout. Every miss crosses from one domain's tree to another's (lane FIFO words into the port entry registers,
+  FIFO Gray pointers into their synchronizers). The test_hold stage repairs them to 15 ps at the placement estimate,
+  and the routed test-mode insertions differ by more. A wider margin at that stage is no cure, because the tree
+  stage leaves most endpoints at 15 ps (runs/11-staged-write-bus.rst): these crossings need a repair on routed
+  parasitics, or the test-mode insertions balanced on the routed trees. Func hold misses by 2.1 ps at 9 endpoints
+  at FF in run 11 (1.7 ps at one in run 10).
 - clk_core tree: 89.5 ps of skew and 390.7 ps of insertion at SS in run 10, over the limits of 80 and 350 ps, and the
   test-mode insertions differ by 59.5 ps after routing against the 20 ps target. Unchanged in run 11's flow.
 - signoff's electrical check in run 10: slew at 91 pins, on the test_mode net, and four ports without a buffer.
-  Run 11 buffers every port and repairs the test_mode net (commit 29b85c9), not yet signed off.
+  Run 11 buffers every port and repairs the test_mode net (commit 29b85c9). Its timing reports show no test_mode or
+  clock mux pin over the slew limit, and the worst misses on the write and read buses (0.379 ns at capture SS
+  against 0.32 ns, 0.585 ns in run 10). The electrical group itself had not reported.
 - signoff's ir check in run 10: 8.1% on VDD and 16.0% on VSS. Run 11's grid (commit 6bf3933) gave 2.27% and 2.50% on
   run 10's layout with its grid rebuilt, an estimate, not yet signed off.
 - signoff's rtl check in run 10: 4,880 registers differ, from flops that synthesis merged. Run 11's synthesis keeps
