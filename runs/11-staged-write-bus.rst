@@ -105,20 +105,22 @@ Partial sign-off
 
 ``signoff run signoff/evb_slice.toml --only power,ir,slack,electrical -j 12`` ran in the clone on the routed layout,
 with parasitics extracted by signoff, from 00:20 UTC. It timed one mode and corner at a time, about seven minutes
-each, and had not finished when this record was written: the power and IR groups had not started, and func at SS
-(the corner that decides clk_core setup), capture at TT and shift at SS and TT had no result yet. From the timing
-reports it had written:
+each, and had not finished when this record was written: the power and IR groups had not started. From the timing
+reports it had written (shift at SS, TT and capture at TT repeat the capture hold misses):
 
 .. code-block:: text
 
    mode     corner   worst setup   failing   worst hold   failing
+   func     SS       -144.6 ps     1,098     +26.7 ps     0
    func     TT       -10.2 ps      2         +11.3 ps     0
    func     FF       +15.6 ps      0         -2.1 ps      9
    shift    FF       +2,119 ps     0         -69.6 ps     876
    capture  SS       +4,450 ps     0         -50.2 ps     375
    capture  FF       +4,969 ps     0         -69.6 ps     876
 
-The two TT setup misses are read data into ``u_read_path.rd_data`` from bank 1. The func hold misses at FF are a
+At SS, clk_core misses setup by 144.6 ps on 1,098 endpoints (TNS -32.1 ns), worst at the bank input register
+``u_write_xbar.sram_wdata[825]`` behind the stage register, against -197.3 ps, 2,460 endpoints and -97.4 ns in
+run 10. The two TT setup misses are read data into ``u_read_path.rd_data`` from bank 1. The func hold misses at FF are a
 few picoseconds, at the write crossbar's stage and bank input registers and the bank data pins. Every test-mode
 hold miss crosses from one domain's tree to another's: lane FIFO words into the port entry registers (345 of the
 375 at capture SS, worst -50.2 ps) and FIFO Gray pointers into their synchronizers. Run 10 missed these by 27.0 ps

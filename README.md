@@ -22,14 +22,15 @@ with no router violation and streamed to GDS, without its views or a full sign-o
 The run 10 column is from that run's routed database with parasitics extracted by the platform's rules (project
 checks) and from its `signoff run` (runs/10-clean-signoff.rst). The run 11 column is from the stage named, on the
 flow's own estimate, or from a sign-off run of four groups on its routed layout that had timed five of the nine
-modes and corners when this README was written (runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
+modes and corners when this README was written, its power and IR groups not yet started
+(runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
 typical-only Liberty views and is an estimate.
 
 | target | limit | run 10, routed (be09eaf) | run 11, latest stage | state |
 |---|---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | 199.94 Gb/s (bench at commit 07cdd4a) | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | 20.96 ns (bench at commit 07cdd4a) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns, 2,460 endpoints | -73.2 ps, TNS -11.5 ns (global route, after repair; run 10 there: -149.6 ps) | open |
+| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns, 2,460 endpoints | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints (partial sign-off) | open |
 | setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | -10.2 ps at TT (2 endpoints), +15.6 ps at FF (partial sign-off) | open at TT |
 | setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | not yet measured | met in run 10 |
 | hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | TT +11.3 ps, FF -2.1 ps (9 endpoints) (partial sign-off) | open |
@@ -64,10 +65,9 @@ minutes on 3 threads, beside a 12-thread layout run.
 Open, and listed in signoff/pending with run 10's figures and what has changed since:
 
 - clk_core setup at SS. Run 10 missed by 197.3 ps on the write bus into the banks. The write crossbar now registers
-  the grants and the ports' data before the bank selects (commit e6075b8), and run 11 misses by 73.2 ps at global
-  route after repair (149.6 ps in run 10 at the same point). Its worst endpoints are still the bank input registers,
-  now reached from the stage register, then the read data register at the east end: both buses cross the bank row
-  in one cycle. Its routed and extracted figure is not yet measured.
+  the grants and the ports' data before the bank selects (commit e6075b8), and run 11 misses by 144.6 ps on 1,098
+  endpoints (TNS -32.1 ns) on its routed layout. Its worst endpoints are still the bank input registers, now reached
+  from the stage register, then the read data register at the east end: both buses cross the bank row in one cycle.
 - Hold in shift and capture: -27.0 ps at FF in run 10, and -69.6 ps at FF and -50.2 ps at SS on run 11's routed
   layout. Every miss crosses from one domain's tree to another's (lane FIFO words into the port entry registers,
   FIFO Gray pointers into their synchronizers). The test_hold stage repairs them to 15 ps at the placement estimate,
