@@ -20,7 +20,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    08   9370ac6 (flow aad0030)      GDS, no sign-off   -270.7 ps core   -80,900 ps        -5.8 ps     0          0      118,602 instances
    09   be09eaf                     placement          -170.1 ps core   -5,919 ps         -16.2 ps    4 GCells   n/a    107,332 cells
    10   be09eaf                     GDS, sign-off      -197.3 ps core   -97,420 ps        -13.5 ps    0          0      128,019 cells routed
-   11   e6075b8 (flow 6b29dde)      GDS, part sign-off -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
+   11   e6075b8 (flow 6b29dde)      GDS, slack only    -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
