@@ -398,7 +398,18 @@ side. The targets are 60 ps of skew (limit 80 ps) with the memory clock pins inc
 (limit 350 ps). The memory clock pins join the core register tree. ``clk_test`` reaches the four multiplexers on four
 branches, and a delay on each branch is sized after the trees are built so that the four test-mode insertions match
 within 20 ps at the fast corner. This keeps capture-mode crossings and shift paths between domains free of hold
-buffers.
+buffers at the placement estimate. The routed trees differ from their estimate (by up to 100 ps between the core
+and receive trees in test mode on run 11's layout), so the routed ECO measures the insertions again on the
+extracted wires and pads the branches once more. There it orders the trees instead of matching them: in test mode
+the read side of each FIFO crossing is clocked 25 ps before its write side (``clk_tx``, then ``clk_core``, then
+``clk_rx`` and ``clk_ring``). The FIFO storage then needs no hold cell on the read register's D pin, which also ends
+a func path of the read side, and the crossings the other way, which end on synchronizer first stages, take the
+hold cells.
+
+The design has no clock gate: no ``clock_gate`` wrapper was written, although a gated clock is the usual way to save
+clock power in the wide registers that load only on some cycles. Every register is clocked on every cycle, and the
+power figures include no gating. Gating would add gated branches to the core tree, whose skew is already over its
+limit, so it waits for the tree's skew to be closed.
 
 Latency
 -------

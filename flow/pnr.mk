@@ -12,7 +12,7 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place cts test_hold grt route eco finish check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts test_hold grt route eco_test eco finish check-floorplan pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png
@@ -20,6 +20,7 @@ cts: $(PNR_DIR)/cts.odb
 test_hold: $(PNR_DIR)/test_hold.odb
 grt: $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_congestion.png
 route: $(PNR_DIR)/route.odb
+eco_test: $(PNR_DIR)/eco_test.odb
 eco: $(PNR_DIR)/eco.odb
 finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png
 
@@ -43,8 +44,10 @@ $(eval $(call pnr_inputs,cts,$(PNR_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PNR_DIR)/pla
 $(eval $(call pnr_inputs,test_hold,$(PNR_COMMON) $(PNR_SCRIPTS)/test_hold.tcl constraints/shift.sdc $(PNR_DIR)/cts.odb))
 $(eval $(call pnr_inputs,grt,$(PNR_COMMON) $(PNR_SCRIPTS)/grt.tcl $(PNR_DIR)/test_hold.odb))
 $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)/grt.odb))
-$(eval $(call pnr_inputs,eco,$(PNR_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/route.odb))
-$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/route.odb))
+ECO_COMMON := $(PNR_COMMON) $(PNR_SCRIPTS)/eco_common.tcl
+$(eval $(call pnr_inputs,eco_test,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_test.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
+$(eval $(call pnr_inputs,eco,$(ECO_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/eco_test.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco.odb))
 
 # Run one stage
 # The log keeps the whole run, and its tail is shown when the stage fails.
@@ -78,6 +81,9 @@ $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_segments.txt &: $(PNR_DIR)/grt.inputs
 
 $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 	$(call pnr_stage,route)
+
+$(PNR_DIR)/eco_test.odb: $(PNR_DIR)/eco_test.inputs
+	$(call pnr_stage,eco_test)
 
 # The ECO reroutes a net that the router finds no pin access to, so an error that it mended stays in its log
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs

@@ -35,7 +35,6 @@ dict for {port mux} $muxes {
 # With LVT buffers and clusters of ten sinks the core tree reached 390 ps at the slow corner, against the
 # insertion limit of 350 ps. SLVT buffers and clusters of up to twenty sinks within 60 um brought it to 300 ps
 # with 38 ps of skew. The buffers are under 2% of the cells, so the SLVT share barely moves.
-set vt [primary_vt]
 clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx16f_ASAP7_75t_SL \
     -buf_list [lmap drive {4 6f 8 12 16f} {format BUFx%s_ASAP7_75t_SL $drive}] \
     -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
@@ -109,62 +108,10 @@ report_clock_latency
 # 20 ps at the fast corner, or capture crossings and shift paths between domains need hold buffers. Each
 # branch is padded with buffers, about 10 ps each at the fast corner, until it is within 10 ps of the latest
 # domain.
-proc mean_arrival {pins corner} {
-    set sum 0.0
-    set count 0
-    foreach pin $pins {
-        set vertex [lindex [$pin vertices] 0]
-        foreach side {min max} {
-            set paths [$vertex path_iterator rise $side]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {[lindex [$path tag] 1] eq $corner && [string match "*clk_test*" [$path tag]]} {
-                    set sum [expr {$sum + [$path arrival]}]
-                    incr count
-                }
-            }
-            $paths finish
-        }
-    }
-    if {$count == 0} { error "no clk_test arrival at the $corner corner" }
-    return [expr {$sum / $count * 1e12}]
-}
-
-# Find the mux input that clk_test reaches, through at most a few gates and buffers
-proc test_input {mux} {
-    foreach iterm [signal_inputs $mux] {
-        set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach bterm [$net getBTerms] {
-                    if {[$bterm getName] eq "clk_test"} { return $iterm }
-                }
-                foreach driver [$net getITerms] {
-                    if {[$driver isOutputSignal]} {
-                        foreach input [signal_inputs [$driver getInst]] { lappend next [$input getNet] }
-                    }
-                }
-            }
-            set nets $next
-        }
-    }
-    error "clk_test does not reach [$mux getName]"
-}
 if {[get_clocks -quiet clk_test] eq ""} {
     create_clock -name clk_test -period 5000 [get_ports clk_test]
 }
-set sinks {}
-foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
-    set source [clock_source [$clock getNet]]
-    dict for {port mux} $muxes {
-        if {$source eq "inst [$mux getName]"} {
-            dict lappend sinks $port [sta::find_pin "[$inst getName]/CLK"]
-        }
-    }
-}
+set sinks [test_clock_sinks $muxes]
 set test_pins {}
 dict for {port mux} $muxes {
     dict set test_pins $port [test_input $mux]
@@ -173,15 +120,7 @@ unset_case_analysis [get_ports test_mode]
 set_case_analysis 1 [get_ports test_mode]
 for {set round 0} {$round < 8} {incr round} {
     report_worst_slack -max
-    set latency {}
-    dict for {port pins} $sinks {
-        set step [expr {max(1, [llength $pins] / 400)}]
-        set sample {}
-        for {set i 0} {$i < [llength $pins]} {incr i $step} {
-            lappend sample [lindex $pins $i]
-        }
-        dict set latency $port [mean_arrival $sample ff]
-    }
+    set latency [test_insertions $sinks ff]
     set latest [tcl::mathfunc::max {*}[dict values $latency]]
     puts "test clock insertion at ff: $latency"
     set padded 0
@@ -189,12 +128,7 @@ for {set round 0} {$round < 8} {incr round} {
         set short [expr {$latest - [dict get $latency $port]}]
         if {$short <= 10.0} { continue }
         set pin [dict get $test_pins $port]
-        set count [expr {max(1, int($short / 10.0))}]
-        for {set i 0} {$i < $count} {incr i} {
-            insert_buffer -buffer_cell BUFx2_ASAP7_75t_$vt \
-                -load_pins [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] \
-                -buffer_name "[string map {clk_ test_branch_} $port]_$round\_$i"
-        }
+        pad_test_branch $pin [expr {max(1, int($short / 10.0))}] "[string map {clk_ test_branch_} $port]_$round"
         incr padded
     }
     if {$padded == 0} { break }

@@ -153,3 +153,92 @@ proc hold_cell_share {} {
     puts [format "SLVT %.1f%% of %d cells, hold cells %.1f%% of cell area" \
         [expr {100.0 * $slvt / $total}] $total [expr {100.0 * $hold_area / $cell_area}]]
 }
+
+# Test clock branches
+# In test mode every domain runs on clk_test through its mux. The tree stage balances the four insertions at the
+# placement estimate, and the routed ECO balances them again on the extracted wires.
+
+# Mean arrival of clk_test at a list of clock pins at one corner, in ps
+proc mean_arrival {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set vertex [lindex [$pin vertices] 0]
+        foreach side {min max} {
+            set paths [$vertex path_iterator rise $side]
+            while {[$paths has_next]} {
+                set path [$paths next]
+                if {[lindex [$path tag] 1] eq $corner && [string match "*clk_test*" [$path tag]]} {
+                    set sum [expr {$sum + [$path arrival]}]
+                    incr count
+                }
+            }
+            $paths finish
+        }
+    }
+    if {$count == 0} { error "no clk_test arrival at the $corner corner" }
+    return [expr {$sum / $count * 1e12}]
+}
+
+# Find the mux input that clk_test reaches, through gates and the buffers that padded the branch
+proc test_input {mux} {
+    foreach iterm [signal_inputs $mux] {
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 40 && [llength $nets] > 0} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach bterm [$net getBTerms] {
+                    if {[$bterm getName] eq "clk_test"} { return $iterm }
+                }
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        foreach input [signal_inputs [$driver getInst]] { lappend next [$input getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+    }
+    error "clk_test does not reach [$mux getName]"
+}
+
+# Sample the clock pins of each functional tree
+# About 400 pins a tree, spread over its sinks, give the mean insertion within a picosecond.
+proc test_clock_sinks {muxes} {
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set clock [$inst findITerm CLK]
+        if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
+        set source [clock_source [$clock getNet]]
+        dict for {port mux} $muxes {
+            if {$source eq "inst [$mux getName]"} {
+                dict lappend sinks $port [sta::find_pin "[$inst getName]/CLK"]
+            }
+        }
+    }
+    set sampled {}
+    dict for {port pins} $sinks {
+        set step [expr {max(1, [llength $pins] / 400)}]
+        for {set i 0} {$i < [llength $pins]} {incr i $step} {
+            dict lappend sampled $port [lindex $pins $i]
+        }
+    }
+    return $sampled
+}
+
+# Mean test-mode insertion of each tree at one corner, in ps
+proc test_insertions {sinks corner} {
+    set latency {}
+    dict for {port pins} $sinks {
+        dict set latency $port [mean_arrival $pins $corner]
+    }
+    return $latency
+}
+
+# Pad a test clock branch with buffers in front of its mux input, about 10 ps each at the fast corner
+proc pad_test_branch {pin count name} {
+    set load "[[$pin getInst] getName]/[[$pin getMTerm] getName]"
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_[primary_vt] -load_pins [list $load] -buffer_name "${name}_$i"
+    }
+}

@@ -126,8 +126,8 @@ and, for `make model`, the Debian package rumur.
 | `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (61 minutes on 3 threads from a clean clone at commit 6b29dde, beside a 12-thread layout run, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
-| `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, fill, GDS and hand-off views |
-| `make eco` | the routed ECO on the detailed-routing database: slew, setup and hold repair, and an incremental route (outside the chain to the GDS) |
+| `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, the routed ECO, fill, GDS and hand-off views |
+| `make eco_test eco` | the routed ECO on the detailed-routing database, timed on its extracted wires: the test-mode insertions ordered again and hold repaired under the shift constraints, then slew, setup (sizing) and func hold repair, and an incremental route of every changed net |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml`, the project's checks and the floorplan check |
 | `make checks` | the project's own checks on the routed database: hold per mode and corner, clock trees, cell mix, scan shift and the four-state check |
 | `make model` | the Murphi models |
