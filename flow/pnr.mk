@@ -12,7 +12,7 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place cts test_hold grt route eco_test eco finish check-floorplan pnr-clean FORCE
+.PHONY: floorplan place cts test_hold grt route eco_test eco eco_route finish check-floorplan pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
 place: $(PNR_DIR)/place.odb $(PNR_DIR)/place.png $(PNR_DIR)/place_congestion.png
@@ -22,6 +22,7 @@ grt: $(PNR_DIR)/grt.odb $(PNR_DIR)/grt_congestion.png
 route: $(PNR_DIR)/route.odb
 eco_test: $(PNR_DIR)/eco_test.odb
 eco: $(PNR_DIR)/eco.odb
+eco_route: $(PNR_DIR)/eco_route.odb
 finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png
 
 # Stage inputs by content
@@ -47,7 +48,8 @@ $(eval $(call pnr_inputs,route,$(PNR_COMMON) $(PNR_SCRIPTS)/route.tcl $(PNR_DIR)
 ECO_COMMON := $(PNR_COMMON) $(PNR_SCRIPTS)/eco_common.tcl
 $(eval $(call pnr_inputs,eco_test,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_test.tcl constraints/shift.sdc $(PNR_DIR)/route.odb))
 $(eval $(call pnr_inputs,eco,$(ECO_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_DIR)/eco_test.odb))
-$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco.odb))
+$(eval $(call pnr_inputs,eco_route,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_route.tcl $(PNR_DIR)/eco.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco_route.odb))
 
 # Run one stage
 # The log keeps the whole run, and its tail is shown when the stage fails.
@@ -85,12 +87,15 @@ $(PNR_DIR)/route.odb: $(PNR_DIR)/route.inputs
 $(PNR_DIR)/eco_test.odb: $(PNR_DIR)/eco_test.inputs
 	$(call pnr_stage,eco_test)
 
-# The ECO reroutes a net that the router finds no pin access to, so an error that it mended stays in its log
 $(PNR_DIR)/eco.odb: $(PNR_DIR)/eco.inputs
-	@echo "pnr: eco"
-	@$(PNR_ENV) openroad -no_splash -exit $(PNR_SCRIPTS)/eco.tcl > $(PNR_DIR)/eco.log 2>&1 \
-		|| { tail -n 30 $(PNR_DIR)/eco.log; exit 1; }
-	@grep "^\[ERROR" $(PNR_DIR)/eco.log | grep -v "DRT-1231" && exit 1 || true
+	$(call pnr_stage,eco)
+
+# The ECO reroutes a net that the router finds no pin access to, so an error that it mended stays in its log
+$(PNR_DIR)/eco_route.odb: $(PNR_DIR)/eco_route.inputs
+	@echo "pnr: eco_route"
+	@$(PNR_ENV) openroad -no_splash -exit $(PNR_SCRIPTS)/eco_route.tcl > $(PNR_DIR)/eco_route.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/eco_route.log; exit 1; }
+	@grep "^\[ERROR" $(PNR_DIR)/eco_route.log | grep -v "DRT-1231" && exit 1 || true
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_DIR)/final.inputs
 	$(call pnr_stage,finish)

@@ -1,7 +1,7 @@
 # Routed ECO, func mode
 
 # Reads the test-mode ECO's database (eco_test.tcl), repairs slew, setup and func hold on the extracted wires,
-# and routes in detail the nets that either ECO stage changed.
+# and routes globally the nets that either ECO stage changed.
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
@@ -31,16 +31,10 @@ repair_hold_with_delay_cells 10
 eco_end
 eco_report "func mode after repair, new nets estimated"
 
-# Route both stages' changes in detail
-eco_route
-check_antennas -report_file $::env(PNR_DIR)/eco_antennas.rpt
-
-# Report the routed result
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(PNR_DIR)/eco_routed.spef
-read_spef $::env(PNR_DIR)/eco_routed.spef
-eco_report "func mode, routed"
 report_check_types -max_slew -max_capacitance -violators
 hold_cell_share
 
+# The detailed route runs in a session of its own (eco_route.tcl)
+# With the timer, three corners and the extracted wires loaded, routing in this session took 34.5 GB and was
+# stopped by the kernel.
 write_db $::env(PNR_DIR)/eco.odb

@@ -1,0 +1,22 @@
+# Routed ECO, detailed route
+
+# Routes in detail the nets that the two ECO stages changed, checks antennas, and times the result on its
+# extracted wires.
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/eco_common.tcl
+eco_read eco $::env(PNR_SDC)
+unset_case_analysis [get_ports scan_enable]
+if {![grt::have_routes]} { error "eco.odb holds no global routes" }
+
+eco_route
+check_antennas -report_file $::env(PNR_DIR)/eco_antennas.rpt
+write_db $::env(PNR_DIR)/eco_route.odb
+
+# Report the routed result
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(PNR_DIR)/eco_routed.spef
+read_spef $::env(PNR_DIR)/eco_routed.spef
+eco_report "func mode, routed"
+report_check_types -max_slew -max_capacitance -violators
+hold_cell_share
