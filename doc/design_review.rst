@@ -5,7 +5,8 @@ The plan was reviewed against the requirements by reviewers who had no part in i
 through it and reported only faults they could show. The first review (R1 to R12) covered the plan before any
 design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. Every
 finding was fixed in the plan or answered. The bench results are those of commit 07cdd4a on the RTL. The runs on
-the netlists are those of run 10 (commit be09eaf), the last to reach sign-off, and run 11 where it is named.
+the netlists are those of run 10 (commit be09eaf) and run 11 (synthesis at commit e6075b8), the last to reach
+sign-off, where each is named.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,7 @@ the netlists are those of run 10 (commit be09eaf), the last to reach sign-off, a
        mouths and in the north band. Run 06: global routing with the clock trees has no overflow, with its peak
        (86%) in the north band and at the channel mouths. Run 10: no overflow, peak 84% at the same places, and
        detailed routing with no violation. Run 11, with the write crossbar's stage register: no overflow at global
-       route.
+       route, detailed routing with no violation, and signoff's routing group passing.
    * - R8
      - The unit totals, the flop count and the chain split were wrong: 56,200 instances and 19,630 flops, and 27
        chains against 24 channels with two bus stages.
@@ -118,7 +119,7 @@ the netlists are those of run 10 (commit be09eaf), the last to reach sign-off, a
      - The memory wrappers come with simulation models of their own that match the Liberty views.
      - Bench test=order and test=workload rewrite every page on the RTL, passing. signoff's gate simulation ran
        all twelve runs on run 10's synthesized and routed netlists, from random starts and from all ones, and all 24
-       items passed.
+       items passed. On run 11's netlists its 24 items passed too.
    * - S1
      - A lane whose fragments all fail their CRC, or all arrive late, never has a descriptor to retire. Its release
        point never moves, its beats take every free page, and the good lanes truncate.

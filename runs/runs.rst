@@ -20,18 +20,19 @@ run's own report. Placement figures use parasitics estimated from placement and 
    08   9370ac6 (flow aad0030)      GDS, no sign-off   -270.7 ps core   -80,900 ps        -5.8 ps     0          0      118,602 instances
    09   be09eaf                     placement          -170.1 ps core   -5,919 ps         -16.2 ps    4 GCells   n/a    107,332 cells
    10   be09eaf                     GDS, sign-off      -197.3 ps core   -97,420 ps        -13.5 ps    0          0      128,019 cells routed
-   11   e6075b8 (flow 6b29dde)      GDS, slack only    -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
+   11   e6075b8 (flow 6b29dde)      GDS, sign-off      -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
 repair with delay cells at the placement estimate, and its slack is at global route before repair. Run 07's hold is
 with ideal clocks, before the tree. Run 06's figures are extracted: setup in func, hold in shift and capture (func
 hold is +14.3 ps at TT), and DRC is the router's count. Run 08's slack and hold are at global route after repair,
-and its DRC is the router's count. Its build was lost before sign-off. Run 10's figures are extracted, as run
-06's: setup in func at SS, hold in shift and capture at TT (-27.0 ps at FF), and DRC is the router's count, with
-signoff's drc passing. Run 11's figures are from signoff's slack group on its routed layout: setup in func at SS, hold in
-capture at TT (-69.6 ps at FF), and DRC is the router's count. At global route after repair it read -73.2 ps and
--11.5 ns.
+and its DRC is the router's count. Its build was lost before sign-off. Run 10's figures are extracted, as run 06's:
+setup in func at SS, hold in shift and capture at TT (-27.0 ps at FF), and DRC is the router's count, with signoff's
+drc passing. Run 11's figures are from its full ``signoff run`` on the routed layout: setup in func at SS, hold in
+capture at TT (-69.6 ps at FF), and DRC is the router's count, with signoff's drc passing. At global route after
+repair it read -73.2 ps and -11.5 ns. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
+11.
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit

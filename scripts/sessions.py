@@ -60,7 +60,10 @@ def parasitics(odb, out_dir, threads):
         print(f"parasitics: {spef} is newer than {odb}, kept")
         return spef
     print(f"parasitics: extracting from {odb}", flush=True)
-    results = run_openroad("extract_rc.tcl", {"CHECK_ODB": odb, "CHECK_SPEF": spef, "CHECK_THREADS": str(threads)},
+    # The SPEF is written under another name and renamed once the extraction has ended, so that a stopped
+    # extraction leaves no file that a later run would keep.
+    partial = spef + ".part"
+    results = run_openroad("extract_rc.tcl", {"CHECK_ODB": odb, "CHECK_SPEF": partial, "CHECK_THREADS": str(threads)},
                            os.path.join(out_dir, f"extract_{name}.log"))
     if len(results) != 1 or set(results[0]) != {"routed", "signal"}:
         raise Failure("the extraction gave no count of routed nets")
@@ -71,5 +74,6 @@ def parasitics(odb, out_dir, threads):
         return None
     if routed < signal:
         raise Failure(f"{odb} is partly routed ({routed} of {signal} signal nets)")
-    require_file(spef)
+    require_file(partial)
+    os.replace(partial, spef)
     return spef

@@ -9,6 +9,22 @@ eco_read eco $::env(PNR_SDC)
 unset_case_analysis [get_ports scan_enable]
 if {![grt::have_routes]} { error "eco.odb holds no global routes" }
 
+# Route every signal net again from its guides
+# With the old wires kept, the router still assigned tracks to every net, reported 2.3 million violations 40% into
+# its first iteration on run 11's database and reached 32 GB. Without them it routes from the guides, as the
+# detailed-routing stage does: the untouched nets keep the guides of the global-route stage, and the changed nets
+# have the guides of the incremental global route.
+set block [ord::get_db_block]
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} { continue }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+    }
+}
+puts "eco: wires of $cleared nets cleared"
 eco_route
 check_antennas -report_file $::env(PNR_DIR)/eco_antennas.rpt
 write_db $::env(PNR_DIR)/eco_route.odb
