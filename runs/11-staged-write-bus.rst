@@ -5,8 +5,9 @@ One ``make signoff NUM_THREADS=12`` ran in a fresh clone with an empty build fol
 and the physical stages at the flow of commit 6b29dde, pulled into the clone before the first stage that reads each
 change. It is the first layout of the fix of finding P2 (commit 8553501), of the synthesis with ``-keepdc`` (commit
 6d78f56) and of the write crossbar's stage register. It was routed with no violation and streamed to GDS. The views
-and a full sign-off run did not fit in the session. A sign-off run of four groups on the layout gave the partial
-results below.
+and a full sign-off run did not fit in that session. A sign-off run of four groups on the layout gave the partial
+results below, and the same make, started again in the same clone, then wrote the views and ran the full sign-off
+and the project's checks (section "Full sign-off").
 
 .. image:: 11-final.png
    :width: 600
@@ -97,8 +98,8 @@ Routing and GDS
 
 Detailed routing took 67 minutes on 12 threads (27.5 GB at its peak) and ended with no violation (47,272 after the
 first iteration, then 6,415, 4,159, 122, 17, 10, 6, 6 and 0). check_antennas found nothing. The fill and the GDS
-followed. The make was stopped when it reached the views, to leave the machine to the sign-off groups below, so
-run 11 has no hand-off views and no full ``signoff run``.
+followed. The make was stopped when it reached the views, to leave the machine to the sign-off groups below. It was
+started again later (section "Full sign-off").
 
 Partial sign-off
 ----------------
@@ -133,3 +134,102 @@ parasitics, or the test-mode insertions balanced on the routed trees.
 The slew reports show no pin of the test_mode net or of the clock muxes among the misses. The worst are on the write
 and read buses (0.379 ns at ``u_write_xbar.sram_wdata[501]`` at capture SS, against 0.32 ns), down from 0.585 ns
 in run 10.
+
+Full sign-off
+-------------
+
+The make was started again in the same clone and build folder at commit 33cab26, whose changes since commit 6b29dde
+are records and documents only. Every stage through the fill and the GDS kept its database, because the content of
+its inputs was unchanged, and the make went on from the views: ``make signoff NUM_THREADS=12`` wrote the views at SS,
+TT and FF (03:04 to 03:24 UTC), ran ``signoff run signoff/evb_slice.toml -j 12 --record`` (from 03:24 UTC) and then
+the project's checks. The timing, slew and power results repeat the partial run's to the last digit. The lock group
+compared nothing in the clone. Group times ran to 3 h 15 min, with the routed ECO's stages running beside it.
+
+.. code-block:: text
+
+   N/A   rebuilt     no [[rebuilt]] view is listed
+   N/A   frozen      the configuration freezes nothing
+   PASS  design      14 of 14 items passed
+   PASS  bench       19 of 19 items passed
+   PASS  size        2 of 2 items passed
+   PASS  structure   6 of 6 items passed
+   N/A   antenna     the kit has no antenna rules
+   PASS  coverage    3 of 3 items passed
+   PASS  equiv       6 of 6 items passed
+   PASS  mutants     2 of 2 items passed
+   PASS  gatesim     24 of 24 items passed
+   FAIL  rtl         7 of 8 items passed
+   PASS  crossings   10 of 10 items passed
+   PASS  placement   4 of 4 items passed
+   PASS  lvs         7 of 7 items passed
+   PASS  drc         3 of 3 items passed
+   PASS  power       7 of 7 items passed
+   PASS  parasitics  3 of 3 items passed
+   OPEN  electrical  10 of 19 items passed
+   OPEN  slack       56 of 69 items passed
+   PASS  corners     14 of 14 items passed
+   PASS  exceptions  3 of 3 items passed
+   PASS  constrained 26 of 26 items passed
+   FAIL  clocks      18 of 21 items passed
+   PASS  sdc         33 of 33 items passed
+   PASS  grid        7 of 7 items passed
+   PASS  macros      11 of 11 items passed
+   FAIL  ir          2 of 3 items passed
+   PASS  routing     6 of 6 items passed
+   N/A   levels      no macro is a hardened block with a gds and no netlist
+   PASS  goals       2 of 2 items passed
+   N/A   faults      no [[fault]] is listed for this run
+   N/A   record      18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL evb_slice (not signed off): 22 passed; failed: rtl, ir, clocks; open: slack, electrical;
+     not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The rtl group's items all pass, and it fails only because signoff/pending still held a row for it: in this netlist
+every register pairs with the RTL, since synthesis keeps the registers apart (commit 6d78f56). The row was removed
+(commit 7730aab). The electrical group now passes its port-buffer item, and fails on slew alone: 112 pins at SS,
+worst 0.379 ns on the write bus (0.585 ns in run 10), none on the test_mode net. The slack group fails as the
+partial run showed.
+
+The ir group's items also pass: the static drop is 2.92% on VDD (20.4 mV) and 2.70% on VSS (18.9 mV) against
+3%, fed at the 28 bump points of each rail, with 126.7 mW in total (power group, workload activity). These are
+estimates, because the memories have typical views only. Run 10 read 8.1% and 16.0%. The group fails only on its
+stale pending row, which was removed as well. The clocks group is new among the failures: five clock pins of one
+leaf in lane 5's port registers (``g_lane[5].u_in_port.queue_low``) see 210.2 ps of slew at TT against 60 ps. Run
+10 passed it. The figures of this run went to runs/signoff.csv (written by ``signoff run --record``).
+
+Project checks
+~~~~~~~~~~~~~~
+
+The project's checks ran after the sign-off run. The make's own ``make checks`` was stopped a minute in, to leave
+memory to the routed ECO's detailed route beside it (runs/12-routed-eco.rst), and ``make checks CHECK_JOBS=2`` ran in
+the same clone from 06:43 to 07:15 UTC. The floorplan check ran on its own (7 passed, 0 failed).
+
+.. code-block:: text
+
+   Worst slack in ps on build/pnr/final.odb, parasitics extracted
+   mode     corner     setup      hold  hold failing
+   func     SS        -144.6      26.7             0
+   func     TT         -10.2      11.3             0
+   func     FF          15.6      -2.1             9
+   shift    SS        1593.1     -50.2           421
+   shift    TT        2008.7     -57.9           554
+   shift    FF        2112.0     -69.6           877
+   capture  SS        4443.1     -50.2           421
+   capture  TT        4858.7     -57.9           554
+   capture  FF        4962.0     -69.6           877
+   hold buffers 9931, delay cells 0: 1013.3 of 19737.8 um2 of standard cells, 5.13%
+   domain    corner   pins memory  earliest    latest    skew
+   clk_core  SS      17788     16     337.6     438.5   100.9
+   clk_rx    SS       3652      0     200.0     241.8    41.8
+   clk_tx    SS        296      0     129.2     147.6    18.4
+   clk_ring  SS        182      0     108.8     115.6     6.8
+   test clock at FF: clk_core 301.2, clk_rx 228.5, clk_tx 204.3, clk_ring 233.7 (mean, ps)
+   test clock insertions differ by 96.9 ps (target 20 ps)
+   cell_mix: PASS SLVT 3.24%, utilization 52.26%, 130432 cells, 21902 flops
+   scan_shift: PASS 24 chains, 21884 flops shifted intact (longest chain 987 flops)
+   xcheck: PASS no control output unknown in 473 checks after reset, 2 events out (RTL)
+   checks: FAIL timing-report clock-report
+
+The timing check agrees with signoff's slack group to the tenth of a picosecond; it counts a few more hold endpoints
+in the test modes. The core tree grew from run 10's 89.5 ps of skew and 390.7 ps of insertion to 100.9 and 438.5 ps,
+with 17,788 sinks against 16,354, and its test-mode insertion is 73 to 97 ps later than the other three, against the
+10 ps to which the tree stage balanced them at the placement estimate.

@@ -9,42 +9,42 @@ modes (func, shift, capture), and is implemented flat on ASAP7.
 
 <img src="runs/11-final.png" width="480" alt="evb_slice routed in run 11: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
-The slice is **not signed off**. The last sign-off run is run 10 (commit be09eaf): one `make signoff` from a clean
-clone that routed the slice with no router violation, streamed the GDS, wrote the views and ran `signoff run` in
-all three modes at every corner. It missed clk_core setup at SS by 197 ps on the write bus into the banks, hold in
-the test modes by up to 27 ps at FF, the static IR drop at the descriptor memories, the clk_core tree's skew and
-insertion, the slew on the test_mode net and four port buffers. Run 11 (synthesis at commit e6075b8, flow at commit
-6b29dde) carries the fixes of those misses except the tree's and the test-mode hold. It is the picture above: routed
-with no router violation and streamed to GDS, without its views or a full sign-off run.
+The slice is **not signed off**. The last sign-off run is run 11 (runs/11-staged-write-bus.rst), the picture above:
+one `make signoff NUM_THREADS=12` in a clean clone, synthesis at commit e6075b8, the physical stages at the flow of
+commit 6b29dde, and the views, `signoff run signoff/evb_slice.toml` and the project's checks at commit 33cab26 (whose
+changes since 6b29dde are records only). It routed the slice with no router violation, streamed the GDS, wrote the
+views and ran signoff in all three modes at every corner: **SIGNOFF FAIL**, 22 groups passing; rtl and ir failing
+only on pending rows that had become stale; clocks failing on five clock pins; slack and electrical open.
+@@RUN12INTRO@@
 
 ## Targets
 
-The run 10 column is from that run's routed database with parasitics extracted by the platform's rules (project
-checks) and from its `signoff run` (runs/10-clean-signoff.rst). The run 11 column is from the stage named, on the
-flow's own estimate, or from a sign-off run of four groups on its routed layout that had timed five of the nine
-modes and corners when this README was written, its power and IR groups not yet started
-(runs/11-staged-write-bus.rst). Every figure that includes the memories rests on their
-typical-only Liberty views and is an estimate.
+The run 11 column is from that run's `signoff run` and from the project's checks on its routed database, with
+parasitics extracted by the platform's rules (runs/11-staged-write-bus.rst). The run 12 column is the routed ECO on
+run 11's database (runs/12-routed-eco.rst). Every figure that includes the memories rests on their typical-only
+Liberty views and is an estimate.
 
-| target | limit | run 10, routed (be09eaf) | run 11, latest stage | state |
+| target | limit | run 11, signed off (33cab26) | run 12, routed ECO | state |
 |---|---|---|---|---|
-| sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | 199.94 Gb/s (bench at commit 07cdd4a) | met |
-| latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | 20.96 ns (bench at commit 07cdd4a) | met |
-| clk_core setup at SS | 0.8889 ns | WNS -197.3 ps, TNS -97.4 ns, 2,460 endpoints | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints (partial sign-off) | open |
-| setup at TT and FF | period | -3.8 ps at TT, +69.5 ps at FF | -10.2 ps at TT (2 endpoints), +15.6 ps at FF (partial sign-off) | open at TT |
-| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | not yet measured | met in run 10 |
-| hold in func at SS, TT, FF | 0 ps | +31.0, +14.1, -1.7 ps (one endpoint at FF) | TT +11.3 ps, FF -2.1 ps (9 endpoints) (partial sign-off) | open |
-| hold in shift and capture | 0 ps | +2.4, -13.5, -27.0 ps at SS, TT, FF | -50.2 ps at SS (capture), -69.6 ps at FF (partial sign-off) | open |
-| skew within each functional domain | 80 ps | 89.5 ps core, 39.5 rx, 17.1 tx, 10.2 ring at SS | not yet measured | open (core) |
-| clock insertion | 350 ps | 390.7 ps core at SS | not yet measured | open (core) |
-| test-mode insertions at FF | within 20 ps | within 59.5 ps | balanced to 10 ps at the tree stage | open |
-| hold buffers and delay cells | under 10% of cell area | 5.01% | 5.1% after test_hold | met in run 10 |
-| SLVT share | at most 32% | 5.72% of 128,019 cells | 3.2% of 130,432 cells at global route | met |
-| utilization | 48% at the start | 52.32% routed | 52.8% placed | met |
-| static IR drop | 3% per rail | 8.1% VDD, 16.0% VSS (signoff ir) | grid of run 11 on run 10's layout: 2.27% VDD, 2.50% VSS (estimate) | open |
-| scan chains | 24, at most 1,000 flops each | 24, longest 910, all flushed intact | 24 chains stitched | met in run 10 |
-| placed instances | about 50,000 | 128,019 cells and 9,663 taps | 125,483 instances placed | over plan, see below |
-| signal layers | M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 router violations | met |
+| sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | same RTL | met |
+| latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | same RTL | met |
+| clk_core setup at SS | 0.8889 ns | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints | @@R12SETUP@@ | open |
+| setup at TT and FF | period | -10.2 ps at TT (2 endpoints), +15.6 ps at FF | @@R12SETUPTT@@ | open at TT |
+| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | @@R12OTHER@@ | met |
+| hold in func at SS, TT, FF | 0 ps | +26.7, +11.3, -2.1 ps (9 endpoints at FF) | @@R12FUNCHOLD@@ | open |
+| hold in shift and capture | 0 ps | -50.2, -57.9, -69.6 ps at SS, TT, FF (877 endpoints at FF) | @@R12TESTHOLD@@ | open |
+| skew within each functional domain | 80 ps | 100.9 ps core, 41.8 rx, 18.4 tx, 6.8 ring at SS | not changed by the ECO | open (core) |
+| clock insertion | 350 ps | 438.5 ps core at SS | not changed by the ECO | open (core) |
+| test-mode insertions at FF | within 20 ps | within 96.9 ps | @@R12TESTINS@@ | open |
+| slew | 320 ps (signoff electrical) | 112 pins over at SS, worst 379 ps | @@R12SLEW@@ | open |
+| clock slew | 60 ps (signoff clocks) | 5 pins at 210.2 ps at TT | @@R12CLKSLEW@@ | open |
+| hold buffers and delay cells | under 10% of cell area | 5.13% | @@R12HOLDAREA@@ | met |
+| SLVT share | at most 32% | 3.24% of 130,432 cells | @@R12SLVT@@ | met |
+| utilization | 48% at the start | 52.26% routed | @@R12UTIL@@ | met |
+| static IR drop | 3% per rail | 2.92% VDD, 2.70% VSS (signoff ir, 126.7 mW, estimate) | not run | met |
+| scan chains | 24, at most 1,000 flops each | @@R11SCAN@@ | not run | @@R11SCANSTATE@@ |
+| placed instances | about 50,000 | 130,432 cells and 9,994 taps | @@R12CELLS@@ | over plan, see below |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations, signoff drc and routing pass | @@R12DRC@@ | met |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
 48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops, against signoff's ceiling of 150,000 synthesized
@@ -54,41 +54,39 @@ apply.
 ## What is closed and what is open
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing, with signoff's gate simulation passing on
-run 10's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30
+run 11's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30
 over all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi models, the three mode SDCs, the
 whole flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and
-clk_ring, and the hold-cell, SLVT and utilization targets. In signoff's run on run 10's layout, design, bench, size,
-structure, coverage, equiv, mutants, gatesim, grid, power, crossings (on its own items), LVS, DRC, placement,
-macros, parasitics and corners pass. CI passed from a clean clone at commit 6b29dde (the flow of run 11) in 61
-minutes on 3 threads, beside a 12-thread layout run.
+clk_ring, the power grid (static drop under 3% on both rails in run 11, an estimate), and the hold-cell, SLVT and
+utilization targets. In signoff's run on run 11's layout, design, bench, size, structure, coverage, equiv, mutants,
+gatesim, crossings, placement, lvs, drc, power, parasitics, corners, exceptions, constrained, sdc, grid, macros,
+routing and goals pass, and the rtl and ir groups pass every item of their own. @@CI@@
 
-Open, and listed in signoff/pending with run 10's figures and what has changed since:
+Open, and listed in signoff/pending with run 11's figures:
 
-- clk_core setup at SS. Run 10 missed by 197.3 ps on the write bus into the banks. The write crossbar now registers
-  the grants and the ports' data before the bank selects (commit e6075b8), and run 11 misses by 144.6 ps on 1,098
-  endpoints (TNS -32.1 ns) on its routed layout. Its worst endpoints are still the bank input registers, now reached
-  from the stage register, then the read data register at the east end: both buses cross the bank row in one cycle.
-- Hold in shift and capture: -27.0 ps at FF in run 10, and -69.6 ps at FF and -50.2 ps at SS on run 11's routed
-  layout. Every miss crosses from one domain's tree to another's (lane FIFO words into the port entry registers,
-  FIFO Gray pointers into their synchronizers). The test_hold stage repairs them to 15 ps at the placement estimate,
-  and the routed test-mode insertions differ by more. A wider margin at that stage is no cure, because the tree
-  stage leaves most endpoints at 15 ps (runs/11-staged-write-bus.rst): these crossings need a repair on routed
-  parasitics, or the test-mode insertions balanced on the routed trees. Func hold misses by 2.1 ps at 9 endpoints
-  at FF in run 11 (1.7 ps at one in run 10).
-- clk_core tree: 89.5 ps of skew and 390.7 ps of insertion at SS in run 10, over the limits of 80 and 350 ps, and the
-  test-mode insertions differ by 59.5 ps after routing against the 20 ps target. Unchanged in run 11's flow.
-- signoff's electrical check in run 10: slew at 91 pins, on the test_mode net, and four ports without a buffer.
-  Run 11 buffers every port and repairs the test_mode net (commit 29b85c9). Its timing reports show no test_mode or
-  clock mux pin over the slew limit, and the worst misses on the write and read buses (0.379 ns at capture SS
-  against 0.32 ns, 0.585 ns in run 10). The electrical group itself had not reported.
-- signoff's ir check in run 10: 8.1% on VDD and 16.0% on VSS. Run 11's grid (commit 6bf3933) gave 2.27% and 2.50% on
-  run 10's layout with its grid rebuilt, an estimate, not yet signed off.
-- signoff's rtl check in run 10: 4,880 registers differ, from flops that synthesis merged. Run 11's synthesis keeps
-  them apart (commit 6d78f56), not yet signed off.
+- clk_core setup at SS: -144.6 ps on 1,098 endpoints (TNS -32.1 ns) in run 11, on the bank input registers behind
+  the write crossbar's stage register, then the read data register at the east end: both buses cross the bank row
+  in one cycle, and the core tree clocks the stage register about 100 ps after the bank input registers. -10.2 ps
+  at TT on two read data endpoints. @@R12SETUPTEXT@@
+- Hold in shift and capture: -69.6 ps at FF in run 11, on lane FIFO storage into the port entry registers. The
+  routed test-mode insertions differed by 96.9 ps (core 301.2 ps against rx 228.5 ps at FF). @@R12HOLDTEXT@@
+  Func hold misses by 2.1 ps at 9 endpoints at FF.
+- The clk_core tree: 100.9 ps of skew and 438.5 ps of insertion at SS in run 11, over the limits of 80 and 350 ps.
+  The flow has no change for it yet.
+- signoff's electrical check: slew over 0.32 ns at 112 pins at SS (worst 0.379 ns) on the write and read buses and
+  one scan enable branch. Every port is buffered and the test_mode net passes.
+- signoff's clocks check: 210.2 ps of slew at TT at five clock pins of one leaf in lane 5's port registers.
 
 Weaknesses found and not yet removed:
 
-- The size: about 129,000 cells against the plan's 50,000 placed instances (see above).
+- The size: about 130,000 cells against the plan's 50,000 placed instances (see above).
+- The design has no clock gate and no `clock_gate` wrapper: every register is clocked on every cycle, and the power
+  figure includes no gating (specification, section "Floorplan and clocking plan").
+- The placement stage repairs only slew and capacitance, so the placed clk_core slack (-76.6 ps in run 11) misses
+  the placed target of -44 ps; the tree stage's setup repair on the same estimate meets it (+0.6 ps).
+- Each routed run ends 50 to 70 ps worse at sign-off than at the global-route estimate after repair (run 11:
+  -73.2 ps there, -144.6 ps signed off). The core tree's spread grows only from about 81 ps in the tree stage's
+  report to 100.9 ps routed, so most of the gap is elsewhere; its cause has not been traced.
 - After a core reset, and after lost events, an input port can drop an empty fragment that arrives right behind a
   slow check step, as a window drop. The specification allows it.
 - A run of marks on one port slows its partner on the same descriptor memory: beside a run of 40 marks, the
