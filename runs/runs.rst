@@ -21,6 +21,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    09   be09eaf                     placement          -170.1 ps core   -5,919 ps         -16.2 ps    4 GCells   n/a    107,332 cells
    10   be09eaf                     GDS, sign-off      -197.3 ps core   -97,420 ps        -13.5 ps    0          0      128,019 cells routed
    11   e6075b8 (flow 6b29dde)      GDS, sign-off      -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
+   12   e6075b8 (run 11 + ECO)      GDS, checks only   -125.1 ps core   -7,540 ps         -0.6 ps     n/a        0      131,550 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -32,7 +33,9 @@ setup in func at SS, hold in shift and capture at TT (-27.0 ps at FF), and DRC i
 drc passing. Run 11's figures are from its full ``signoff run`` on the routed layout: setup in func at SS, hold in
 capture at TT (-69.6 ps at FF), and DRC is the router's count, with signoff's drc passing. At global route after
 repair it read -73.2 ps and -11.5 ns. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
-11.
+11. Run 12 is the routed ECO (flow/pnr/eco_test.tcl, eco.tcl, eco_route.tcl) on run 11's routed database: its
+figures are from the project's timing check on the extracted wires (hold in every mode at TT; -13.4 ps at FF), and
+its DRC is the router's count; no signoff run was made on it.
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit

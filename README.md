@@ -11,11 +11,16 @@ modes (func, shift, capture), and is implemented flat on ASAP7.
 
 The slice is **not signed off**. The last sign-off run is run 11 (runs/11-staged-write-bus.rst), the picture above:
 one `make signoff NUM_THREADS=12` in a clean clone, synthesis at commit e6075b8, the physical stages at the flow of
-commit 6b29dde, and the views, `signoff run signoff/evb_slice.toml` and the project's checks at commit 33cab26 (whose
-changes since 6b29dde are records only). It routed the slice with no router violation, streamed the GDS, wrote the
-views and ran signoff in all three modes at every corner: **SIGNOFF FAIL**, 22 groups passing; rtl and ir failing
-only on pending rows that had become stale; clocks failing on five clock pins; slack and electrical open.
-@@RUN12INTRO@@
+commit 6b29dde, and the views, `signoff run signoff/evb_slice.toml` and the project's checks at commit 33cab26
+(whose changes since 6b29dde are records only). It routed the slice with no router violation, streamed the GDS,
+wrote the views and ran signoff in all three modes at every corner: **SIGNOFF FAIL**, 22 groups passing; rtl and ir
+failing only on pending rows that had become stale; clocks failing on five clock pins; slack and electrical open.
+
+Run 12 (runs/12-routed-eco.rst) is the routed ECO of the current flow (flow/pnr/eco_test.tcl, eco.tcl and
+eco_route.tcl, commit a61ef95) run by hand on run 11's routed database, then filled, streamed to GDS and timed by
+the project's checks, without a `signoff run`. It orders the test-mode trees on the extracted wires and repairs
+setup by sizing: test-mode hold went from -69.6 ps on 877 endpoints to -13.4 ps at one, and clk_core setup at SS
+from -144.6 to -125.1 ps (TNS -32.1 to -7.5 ns).
 
 ## Targets
 
@@ -28,23 +33,23 @@ Liberty views and is an estimate.
 |---|---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | same RTL | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | same RTL | met |
-| clk_core setup at SS | 0.8889 ns | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints | @@R12SETUP@@ | open |
-| setup at TT and FF | period | -10.2 ps at TT (2 endpoints), +15.6 ps at FF | @@R12SETUPTT@@ | open at TT |
-| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | @@R12OTHER@@ | met |
-| hold in func at SS, TT, FF | 0 ps | +26.7, +11.3, -2.1 ps (9 endpoints at FF) | @@R12FUNCHOLD@@ | open |
-| hold in shift and capture | 0 ps | -50.2, -57.9, -69.6 ps at SS, TT, FF (877 endpoints at FF) | @@R12TESTHOLD@@ | open |
+| clk_core setup at SS | 0.8889 ns | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints | WNS -125.1 ps, TNS -7.5 ns, 529 endpoints (timing check) | open |
+| setup at TT and FF | period | -10.2 ps at TT (2 endpoints), +15.6 ps at FF | -15.7 ps at TT (2 endpoints), +10.1 ps at FF | open at TT |
+| setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | no failing endpoint | met |
+| hold in func at SS, TT, FF | 0 ps | +26.7, +11.3, -2.1 ps (9 endpoints at FF) | +16.1, -0.6, -13.4 ps (one endpoint) | open |
+| hold in shift and capture | 0 ps | -50.2, -57.9, -69.6 ps at SS, TT, FF (877 endpoints at FF) | +7.8, -0.6, -13.4 ps at SS, TT, FF (one endpoint) | open |
 | skew within each functional domain | 80 ps | 100.9 ps core, 41.8 rx, 18.4 tx, 6.8 ring at SS | not changed by the ECO | open (core) |
 | clock insertion | 350 ps | 438.5 ps core at SS | not changed by the ECO | open (core) |
-| test-mode insertions at FF | within 20 ps | within 96.9 ps | @@R12TESTINS@@ | open |
-| slew | 320 ps (signoff electrical) | 112 pins over at SS, worst 379 ps | @@R12SLEW@@ | open |
-| clock slew | 60 ps (signoff clocks) | 5 pins at 210.2 ps at TT | @@R12CLKSLEW@@ | open |
-| hold buffers and delay cells | under 10% of cell area | 5.13% | @@R12HOLDAREA@@ | met |
-| SLVT share | at most 32% | 3.24% of 130,432 cells | @@R12SLVT@@ | met |
-| utilization | 48% at the start | 52.26% routed | @@R12UTIL@@ | met |
+| test-mode insertions at FF | within 20 ps | within 96.9 ps | ordered on the routed wires: core 286.2, rx 311.7, tx 261.6, ring 311.8 ps at the ECO's own measure | open |
+| slew | 320 ps (signoff electrical) | 112 pins over at SS, worst 379 ps | 28 pins over in the ECO's own report; not signed off | open |
+| clock slew | 60 ps (signoff clocks) | 5 pins at 210.2 ps at TT | not measured | open |
+| hold buffers and delay cells | under 10% of cell area | 5.13% | 5.60% | met |
+| SLVT share | at most 32% | 3.24% of 130,432 cells | 3.5% of 131,550 cells (ECO report) | met |
+| utilization | 48% at the start | 52.26% routed | not measured | met |
 | static IR drop | 3% per rail | 2.92% VDD, 2.70% VSS (signoff ir, 126.7 mW, estimate) | not run | met |
-| scan chains | 24, at most 1,000 flops each | @@R11SCAN@@ | not run | @@R11SCANSTATE@@ |
-| placed instances | about 50,000 | 130,432 cells and 9,994 taps | @@R12CELLS@@ | over plan, see below |
-| signal layers | M1 to M7 | M2 to M7, 0 router violations, signoff drc and routing pass | @@R12DRC@@ | met |
+| scan chains | 24, at most 1,000 flops each | 24, longest 987, 21,884 flops shifted intact | not run | met |
+| placed instances | about 50,000 | 130,432 cells and 9,994 taps | 131,550 cells | over plan, see below |
+| signal layers | M1 to M7 | M2 to M7, 0 router violations, signoff drc and routing pass | 0 router violations, antennas clean; signoff drc not run | met |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
 48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops, against signoff's ceiling of 150,000 synthesized
@@ -60,17 +65,20 @@ whole flow from synthesis to GDS with its saved stages, the scan chains, the clo
 clk_ring, the power grid (static drop under 3% on both rails in run 11, an estimate), and the hold-cell, SLVT and
 utilization targets. In signoff's run on run 11's layout, design, bench, size, structure, coverage, equiv, mutants,
 gatesim, crossings, placement, lvs, drc, power, parasitics, corners, exceptions, constrained, sdc, grid, macros,
-routing and goals pass, and the rtl and ir groups pass every item of their own. @@CI@@
+routing and goals pass, and the rtl and ir groups pass every item of their own. CI passed from a clean clone at
+commit 6b29dde (the flow of run 11) in 61 minutes on 3 threads, beside a 12-thread layout run.
 
 Open, and listed in signoff/pending with run 11's figures:
 
 - clk_core setup at SS: -144.6 ps on 1,098 endpoints (TNS -32.1 ns) in run 11, on the bank input registers behind
-  the write crossbar's stage register, then the read data register at the east end: both buses cross the bank row
-  in one cycle, and the core tree clocks the stage register about 100 ps after the bank input registers. -10.2 ps
-  at TT on two read data endpoints. @@R12SETUPTEXT@@
+  the write crossbar's stage register, then the read data register at the east end: both buses cross the bank row in
+  one cycle, and the core tree clocks the stage register about 110 ps after the bank input registers. -10.2 ps at TT
+  on two read data endpoints. The routed ECO took SS to -125.1 ps on 529 endpoints (run 12), and TT to -15.7 ps.
 - Hold in shift and capture: -69.6 ps at FF in run 11, on lane FIFO storage into the port entry registers. The
-  routed test-mode insertions differed by 96.9 ps (core 301.2 ps against rx 228.5 ps at FF). @@R12HOLDTEXT@@
-  Func hold misses by 2.1 ps at 9 endpoints at FF.
+  routed test-mode insertions differed by 96.9 ps (core 301.2 ps against rx 228.5 ps at FF). The routed ECO orders
+  the trees on the extracted wires so that the read side of each FIFO crossing is clocked 25 ps before its write
+  side, and repairs the rest with delay cells: run 12 misses hold by 13.4 ps at FF and 0.6 ps at TT at one scan
+  input of lane 5, in every mode. Func hold misses by 2.1 ps at 9 endpoints at FF.
 - The clk_core tree: 100.9 ps of skew and 438.5 ps of insertion at SS in run 11, over the limits of 80 and 350 ps.
   The flow has no change for it yet.
 - signoff's electrical check: slew over 0.32 ns at 112 pins at SS (worst 0.379 ns) on the write and read buses and
