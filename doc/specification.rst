@@ -404,7 +404,8 @@ extracted wires and pads the branches once more. There it orders the trees inste
 the read side of each FIFO crossing is clocked 25 ps before its write side (``clk_tx``, then ``clk_core``, then
 ``clk_rx`` and ``clk_ring``). The FIFO storage then needs no hold cell on the read register's D pin, which also ends
 a func path of the read side, and the crossings the other way, which end on synchronizer first stages, take the
-hold cells.
+hold cells. The insertions then differ by about 50 ps (53.4 ps in run 12), which misses the 20 ps target of
+matched insertions; the target stays open.
 
 The design has no clock gate: no ``clock_gate`` wrapper was written, although a gated clock is the usual way to save
 clock power in the wide registers that load only on some cycles. Every register is clocked on every cycle, and the

@@ -106,6 +106,20 @@ hand-off views were not written.
    capture  FF        4885.7     -13.4             1
    hold buffers 10900, delay cells 0: 1112.1 of 19849.8 um2 of standard cells, 5.60%
    timing_report: FAIL hold -0.6 ps in func at TT; hold -0.6 ps in shift at TT; hold -0.6 ps in capture at TT
+   domain    corner   pins memory  earliest    latest    skew
+   clk_core  SS      17788     16     338.0     437.9    99.9
+   clk_rx    SS       3652      0     199.9     242.2    42.3
+   clk_tx    SS        296      0     129.6     148.0    18.4
+   clk_ring  SS        182      0     108.7     115.0     6.3
+   test clock at FF: clk_core 301.6, clk_rx 329.0, clk_tx 275.6, clk_ring 326.7 (mean, ps)
+   test clock insertions differ by 53.4 ps (target 20 ps)
+
+The functional trees are as in run 11 (core 99.9 ps of skew and 437.9 ps of insertion at SS, against 100.9 and
+438.5). The test-mode insertions are now ordered as the ECO intends, clk_tx 26.0 ps before clk_core and clk_rx and
+clk_ring 27.4 and 25.1 ps after it, so they differ by 53.4 ps: over the 20 ps target of matched insertions, by
+design. The clock check keeps failing on it, and the target stays open: ordering closed the crossings with 967
+delay cells off the func paths, where matching within 20 ps on these routed trees would still leave the derate of
+both trees (about 30 ps at FF) to delay cells on the port entry registers' D pins.
 
 Against run 11's routed layout (same check):
 

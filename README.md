@@ -38,9 +38,9 @@ Liberty views and is an estimate.
 | setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | no failing endpoint | met |
 | hold in func at SS, TT, FF | 0 ps | +26.7, +11.3, -2.1 ps (9 endpoints at FF) | +16.1, -0.6, -13.4 ps (one endpoint) | open |
 | hold in shift and capture | 0 ps | -50.2, -57.9, -69.6 ps at SS, TT, FF (877 endpoints at FF) | +7.8, -0.6, -13.4 ps at SS, TT, FF (one endpoint) | open |
-| skew within each functional domain | 80 ps | 100.9 ps core, 41.8 rx, 18.4 tx, 6.8 ring at SS | not changed by the ECO | open (core) |
-| clock insertion | 350 ps | 438.5 ps core at SS | not changed by the ECO | open (core) |
-| test-mode insertions at FF | within 20 ps | within 96.9 ps | ordered on the routed wires: core 286.2, rx 311.7, tx 261.6, ring 311.8 ps at the ECO's own measure | open |
+| skew within each functional domain | 80 ps | 100.9 ps core, 41.8 rx, 18.4 tx, 6.8 ring at SS | 99.9 ps core, 42.3 rx, 18.4 tx, 6.3 ring at SS | open (core) |
+| clock insertion | 350 ps | 438.5 ps core at SS | 437.9 ps core at SS | open (core) |
+| test-mode insertions at FF | within 20 ps | within 96.9 ps (core 73 to 97 ps late) | within 53.4 ps, ordered by design: tx 275.6, core 301.6, rx 329.0, ring 326.7 ps | open |
 | slew | 320 ps (signoff electrical) | 112 pins over at SS, worst 379 ps | 28 pins over in the ECO's own report; not signed off | open |
 | clock slew | 60 ps (signoff clocks) | 5 pins at 210.2 ps at TT | not measured | open |
 | hold buffers and delay cells | under 10% of cell area | 5.13% | 5.60% | met |
@@ -77,8 +77,9 @@ Open, and listed in signoff/pending with run 11's figures:
 - Hold in shift and capture: -69.6 ps at FF in run 11, on lane FIFO storage into the port entry registers. The
   routed test-mode insertions differed by 96.9 ps (core 301.2 ps against rx 228.5 ps at FF). The routed ECO orders
   the trees on the extracted wires so that the read side of each FIFO crossing is clocked 25 ps before its write
-  side, and repairs the rest with delay cells: run 12 misses hold by 13.4 ps at FF and 0.6 ps at TT at one scan
-  input of lane 5, in every mode. Func hold misses by 2.1 ps at 9 endpoints at FF.
+  side, and repairs the rest with delay cells (so the insertions differ by 53.4 ps, against the 20 ps target of
+  matched insertions): run 12 misses hold by 13.4 ps at FF and 0.6 ps at TT at one scan input of lane 5, in every
+  mode. Func hold misses by 2.1 ps at 9 endpoints at FF.
 - The clk_core tree: 100.9 ps of skew and 438.5 ps of insertion at SS in run 11, over the limits of 80 and 350 ps.
   The flow has no change for it yet.
 - signoff's electrical check: slew over 0.32 ns at 112 pins at SS (worst 0.379 ns) on the write and read buses and
