@@ -66,7 +66,9 @@ clk_ring, the power grid (static drop under 3% on both rails in run 11, an estim
 utilization targets. In signoff's run on run 11's layout, design, bench, size, structure, coverage, equiv, mutants,
 gatesim, crossings, placement, lvs, drc, power, parasitics, corners, exceptions, constrained, sdc, grid, macros,
 routing and goals pass, and the rtl and ir groups pass every item of their own. CI passed from a clean clone at
-commit 6b29dde (the flow of run 11) in 61 minutes on 3 threads, beside a 12-thread layout run.
+commit 6b29dde (the flow of run 11) in 61 minutes on 3 threads, beside a 12-thread layout run. A CI run from a clean
+clone at commit a61ef95 (the current flow and scripts) passed its bench step and was still in its placement step
+when this README was written.
 
 Open, and listed in signoff/pending with run 11's figures:
 
