@@ -5,6 +5,7 @@
     "rtl/sync_cell.sv",
     "rtl/reset_sync.sv",
     "rtl/clock_mux.sv",
+    "rtl/clock_gate.sv",
     "rtl/async_fifo.sv",
     "rtl/rx_lane.sv",
     "rtl/in_port.sv",

@@ -80,7 +80,9 @@ and capture unless a test means to reset.
 The slice has 24 scan chains, one per tester channel, from ``scan_in[i]`` to ``scan_out[i]``, each of at most 1,000
 flops. Each chain stays within one clock domain. ``scan_enable`` high shifts them at 200 MHz, and low captures at
 100 MHz. The hand-off includes a description of the chains (order and length of each), which the chip's test program
-uses. The reset synchronizers are not on the chains.
+uses. The reset synchronizers are not on the chains. ``scan_enable`` also opens every clock gate (the FIFO entries and the
+counters, specification section "Clock gates"), so it must be low in functional operation, as the scan flops
+already require.
 
 Register ring
 -------------

@@ -407,10 +407,34 @@ a func path of the read side, and the crossings the other way, which end on sync
 hold cells. The insertions then differ by about 50 ps (53.4 ps in run 12), which misses the 20 ps target of
 matched insertions; the target stays open.
 
-The design has no clock gate: no ``clock_gate`` wrapper was written, although a gated clock is the usual way to save
-clock power in the wide registers that load only on some cycles. Every register is clocked on every cycle, and the
-power figures include no gating. Gating would add gated branches to the core tree, whose skew is already over its
-limit, so it waits for the tree's skew to be closed.
+Clock gates
+~~~~~~~~~~~
+
+Registers that load only on some cycles and hold for long stretches take a gated clock. Each gate is a
+``clock_gate`` wrapper around the kit's integrated clock gate (ICGx1): a latch that is open while the clock is low
+holds the enable through the high phase, so the gated clock has no glitch. The gate's test pin takes
+``scan_enable``, so every gated register shifts in shift mode and captures under its own enable in capture mode.
+There are 60 gates:
+
+.. table:: Clock gates
+
+   ==========================================  ============  =====  ============  ====================================
+   registers                                   clock         gates  flops a gate  enable
+   ==========================================  ============  =====  ============  ====================================
+   lane FIFO entries (8 FIFOs of 4 entries)    ``clk_rx``    32     66            the write that lands in the entry
+   link FIFO entries (2 FIFOs of 8 entries)    ``clk_core``  16     130           the write that lands in the entry
+   port counters, one gate a lane              ``clk_core``  8      160           reset, or a count of the lane
+   event counters, one gate a counter          ``clk_core``  4      32            reset, or a count
+   ==========================================  ============  =====  ============  ====================================
+
+The gated registers are 5,600 flops, about a quarter of the design's, and they lose their hold multiplexers. A FIFO
+entry is written once in its FIFO's depth of writes, and a counter once a fragment or event, so these registers take
+a clock edge in a small share of the cycles. The tree builder gives each gate's output net a tree of its own, and
+the gates' clock pins are sinks of their domain's tree. The memory clock pins hang only on leaves that no gate
+feeds. The wide registers that load in most cycles under full load (the port queues, the link beat queue, the bank
+input registers) are not gated: a gate is clocked ahead of its registers and so leaves its enable less of the cycle
+than the register's own multiplexer has, and these enables come late in the ``clk_core`` cycle. A gate on them was
+not tried.
 
 Latency
 -------

@@ -14,7 +14,8 @@ module async_fifo #(
   input  logic               rd_rst_n,
   input  logic               rd_en,
   output logic               rd_valid,
-  output logic [WIDTH-1:0]   rd_data
+  output logic [WIDTH-1:0]   rd_data,
+  input  logic               scan_enable
 );
 
   localparam int DEPTH = 1 << ADDR_BITS;
@@ -80,12 +81,24 @@ module async_fifo #(
     end
   end
 
-  // Store in the write domain
-  always_ff @(posedge wr_clk) begin
-    for (int entry = 0; entry < DEPTH; entry++) begin
-      if (write_accept && (write_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry))) begin
-        storage[entry] <= wr_data;
-      end
+  // Store in the write domain, each entry on a clock of its own
+  // An entry is clocked only in the cycle that writes it, so the stored words take no clock and need no hold
+  // multiplexer while they wait. scan_enable opens every gate for shifting.
+  logic [DEPTH-1:0] entry_write;
+  logic [DEPTH-1:0] entry_clk;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    assign entry_write[entry] = write_accept & (write_binary[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    clock_gate u_clock_gate (
+      .clk         (wr_clk),
+      .enable      (entry_write[entry]),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      storage[entry] <= wr_data;
     end
   end
 

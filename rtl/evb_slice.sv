@@ -237,7 +237,8 @@ module evb_slice
       .rd_rst_n (core_lane_reset_n),
       .rd_en    (fifo_pop),
       .rd_valid (fifo_valid),
-      .rd_data  (fifo_read_entry)
+      .rd_data  (fifo_read_entry),
+      .scan_enable (scan_enable)
     );
 
     in_port #(
@@ -514,7 +515,8 @@ module evb_slice
       .rd_rst_n (tx_reset_n),
       .rd_en    (fifo_pop),
       .rd_valid (fifo_valid),
-      .rd_data  (fifo_read_entry)
+      .rd_data  (fifo_read_entry),
+      .scan_enable (scan_enable)
     );
 
     tx_link u_tx_link (
@@ -575,7 +577,8 @@ module evb_slice
     .port_count         (port_count),
     .dispatched_pulse   (dispatched_pulse),
     .timeout_pulse      (timeout_pulse),
-    .link_event_pulse   (link_event_pulse)
+    .link_event_pulse   (link_event_pulse),
+    .scan_enable        (scan_enable)
   );
 
 endmodule

@@ -22,7 +22,8 @@ module reg_block
   input  logic [LANES*PORT_COUNTERS-1:0] port_count,
   input  logic                           dispatched_pulse,
   input  logic                           timeout_pulse,
-  input  logic [1:0]                     link_event_pulse
+  input  logic [1:0]                     link_event_pulse,
+  input  logic                           scan_enable
 );
 
   localparam logic [31:0] ID_VALUE = 32'h4556_4231;
@@ -112,41 +113,79 @@ module reg_block
   end
 
   // Port counters, 16 bits, wrapping
+  // The counters of one lane share a clock gate, which opens in the reset and in any cycle that counts one of them,
+  // so the counters take no clock while their lane is idle. scan_enable opens every gate for shifting.
   logic [LANES*PORT_COUNTERS-1:0][15:0] port_counter;
+  logic [LANES-1:0]                     lane_count;
+  logic [LANES-1:0]                     lane_clk;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < LANES*PORT_COUNTERS; i++) begin
-      if (!rst_n) begin
-        port_counter[i] <= '0;
-      end else if (port_pulse[i]) begin
-        port_counter[i] <= port_counter[i] + 16'd1;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_counters
+    assign lane_count[lane] = !rst_n || (port_pulse[lane*PORT_COUNTERS +: PORT_COUNTERS] != '0);
+
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (lane_count[lane]),
+      .test_enable (scan_enable),
+      .gated_clk   (lane_clk[lane])
+    );
+
+    always_ff @(posedge lane_clk[lane]) begin
+      for (int c = 0; c < PORT_COUNTERS; c++) begin
+        if (!rst_n) begin
+          port_counter[lane*PORT_COUNTERS+c] <= '0;
+        end else if (port_pulse[lane*PORT_COUNTERS+c]) begin
+          port_counter[lane*PORT_COUNTERS+c] <= port_counter[lane*PORT_COUNTERS+c] + 16'd1;
+        end
       end
     end
   end
 
   // Event counters, 32 bits, wrapping
+  // Each counter has a clock gate of its own, open in the reset and in the cycles that count.
   logic [31:0]            dispatched_count;
   logic [31:0]            timeout_count;
   logic [LINKS-1:0][31:0] link_event_count;
+  logic [LINKS+1:0]       event_count;
+  logic [LINKS+1:0]       event_clk;
 
-  always_ff @(posedge clk) begin
+  assign event_count[0] = !rst_n || dispatched_seen;
+  assign event_count[1] = !rst_n || timeout_seen;
+
+  for (genvar j = 0; j < LINKS; j++) begin : g_link_count
+    assign event_count[2+j] = !rst_n || link_event_seen[j];
+  end
+
+  for (genvar k = 0; k < LINKS + 2; k++) begin : g_event_gate
+    clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (event_count[k]),
+      .test_enable (scan_enable),
+      .gated_clk   (event_clk[k])
+    );
+  end
+
+  always_ff @(posedge event_clk[0]) begin
     if (!rst_n) begin
       dispatched_count <= '0;
-      timeout_count <= '0;
-      for (int j = 0; j < LINKS; j++) begin
-        link_event_count[j] <= '0;
-      end
     end else begin
-      if (dispatched_seen) begin
-        dispatched_count <= dispatched_count + 32'd1;
-      end
-      if (timeout_seen) begin
-        timeout_count <= timeout_count + 32'd1;
-      end
-      for (int j = 0; j < LINKS; j++) begin
-        if (link_event_seen[j]) begin
-          link_event_count[j] <= link_event_count[j] + 32'd1;
-        end
+      dispatched_count <= dispatched_count + 32'd1;
+    end
+  end
+
+  always_ff @(posedge event_clk[1]) begin
+    if (!rst_n) begin
+      timeout_count <= '0;
+    end else begin
+      timeout_count <= timeout_count + 32'd1;
+    end
+  end
+
+  for (genvar j = 0; j < LINKS; j++) begin : g_link_counter
+    always_ff @(posedge event_clk[2+j]) begin
+      if (!rst_n) begin
+        link_event_count[j] <= '0;
+      end else begin
+        link_event_count[j] <= link_event_count[j] + 32'd1;
       end
     end
   end

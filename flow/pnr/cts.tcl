@@ -31,6 +31,12 @@ set roots {}
 dict for {port mux} $muxes {
     lappend roots [[output_net_of $mux] getName]
 }
+# The tree builder builds a tree only on the nets that it is given, so each clock gate's output net is listed too.
+set gated_nets [gated_clock_nets]
+foreach net $gated_nets {
+    lappend roots [$net getName]
+}
+puts "[llength $gated_nets] clock gates"
 # Build the trees from SLVT buffers
 # With LVT buffers and clusters of ten sinks the core tree reached 390 ps at the slow corner, against the
 # insertion limit of 350 ps. SLVT buffers and clusters of up to twenty sinks within 60 um brought it to 300 ps
@@ -42,6 +48,7 @@ clock_tree_synthesis -clk_nets [join $roots " "] -root_buf BUFx16f_ASAP7_75t_SL 
 repair_clock_nets
 
 # Hang the memories on the core register tree
+# Only leaves that no clock gate feeds are taken, since a memory is clocked in every cycle.
 # A memory clock pin loads 25 fF, as much as fifty flops, so it gets a leaf buffer of its own. The buffer is a
 # copy of the nearest core leaf buffer and shares that buffer's input net, so the memory sits at the same depth
 # of the tree as the flops around it.
@@ -51,7 +58,7 @@ foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL"} { continue }
     set net [$clock getNet]
-    if {[clock_source $net] ne $core_mux} { continue }
+    if {[clock_source $net] ne $core_mux || [clock_gated $net]} { continue }
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]

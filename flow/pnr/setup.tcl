@@ -85,11 +85,13 @@ proc clock_muxes {} {
     return $muxes
 }
 
-# Trace a net back through buffers and inverters to the cell or port that drives it
+# Trace a net back through buffers, inverters and clock gates to the cell or port that drives it
+# A clock gate is passed through its CLK pin, and clock_gated then tells whether the net lies behind one.
 proc clock_source {net} {
-    global source_of
+    global source_of gated_of
     set start [$net getName]
     if {[info exists source_of($start)]} { return $source_of($start) }
+    set gated 0
     while 1 {
         set driver ""
         foreach bterm [$net getBTerms] {
@@ -102,12 +104,36 @@ proc clock_source {net} {
             }
         }
         if {![string match "inst *" $driver]} { break }
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set gated 1
+            set net [[$cell findITerm CLK] getNet]
+            continue
+        }
         set inputs [signal_inputs $cell]
         if {[llength $inputs] != 1} { break }
         set net [[lindex $inputs 0] getNet]
     }
     set source_of($start) $driver
+    set gated_of($start) $gated
     return $driver
+}
+
+# Tell whether a clock net lies behind a clock gate
+proc clock_gated {net} {
+    clock_source $net
+    return $::gated_of([$net getName])
+}
+
+# List the gated clock nets, one for each clock gate
+proc gated_clock_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm GCLK] getNet]
+            if {$net ne "NULL"} { lappend nets $net }
+        }
+    }
+    return $nets
 }
 
 # Find the output net of a cell

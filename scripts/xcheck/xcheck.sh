@@ -33,7 +33,7 @@ done
 
 # Compile the RTL, the memory models and the testbench
 echo "xcheck: compiling with Icarus"
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb $files tb/models/*.sv scripts/xcheck/xcheck_tb.sv \
+if ! iverilog -g2012 -o "$out/xcheck.vvp" -s xcheck_tb $files tb/models/*.sv scripts/xcheck/ICGx1_ASAP7_75t_L.sv scripts/xcheck/xcheck_tb.sv \
         > "$out/compile.log" 2>&1; then
     tail -n 20 "$out/compile.log"
     fail "Icarus could not compile, see $out/compile.log"
