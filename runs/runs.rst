@@ -22,6 +22,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    10   be09eaf                     GDS, sign-off      -197.3 ps core   -97,420 ps        -13.5 ps    0          0      128,019 cells routed
    11   e6075b8 (flow 6b29dde)      GDS, sign-off      -144.6 ps core   -32,107 ps        -57.9 ps    0          0      130,432 cells
    12   e6075b8 (run 11 + ECO)      GDS, checks only   -125.1 ps core   -7,540 ps         -0.6 ps     n/a        0      131,550 cells
+   13   6a70751 (clock gates)       placement          -79.6 ps core    -2,039 ps         -16.3 ps    34 GCells  n/a    120,675 instances
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -35,9 +36,11 @@ capture at TT (-69.6 ps at FF), and DRC is the router's count, with signoff's dr
 repair it read -73.2 ps and -11.5 ns. runs/signoff.csv holds the figures that ``signoff run --record`` wrote for run
 11. Run 12 is the routed ECO (flow/pnr/eco_test.tcl, eco.tcl, eco_route.tcl) on run 11's routed database: its
 figures are from the project's timing check on the extracted wires (hold in every mode at TT; -13.4 ps at FF), and
-its DRC is the router's count; no signoff run was made on it.
+its DRC is the router's count; no signoff run was made on it. Run 13's overflow is the placement stage's
+congestion estimate, which routes the 60 gated clock nets before their trees (runs/13-clock-gates.rst).
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit
 8553501, the fix of finding P2 of the Murphi pipeline model (placed first in run 11), and commit e6075b8 (run 11),
-the write crossbar's stage register, from run 10's setup report.
+the write crossbar's stage register, from run 10's setup report. Commit 6a70751 (run 13) adds the clock gates that
+the plan lists and the RTL lacked.

@@ -16,6 +16,11 @@ commit 6b29dde, and the views, `signoff run signoff/evb_slice.toml` and the proj
 wrote the views and ran signoff in all three modes at every corner: **SIGNOFF FAIL**, 22 groups passing; rtl and ir
 failing only on pending rows that had become stale; clocks failing on five clock pins; slack and electrical open.
 
+The RTL has changed since: commit 6a70751 adds 60 clock gates behind the `clock_gate` wrapper (specification,
+section "Clock gates"). That RTL passes the bench and has been synthesized and placed (run 13,
+runs/13-clock-gates.rst: 101,665 cells, clk_core -79.6 ps at the placement estimate), but no clock tree, routing or
+sign-off has run on it. The routed figures below are all from the RTL before the gates.
+
 Run 12 (runs/12-routed-eco.rst) is the routed ECO of the current flow (flow/pnr/eco_test.tcl, eco.tcl and
 eco_route.tcl, commit a61ef95) run by hand on run 11's routed database, then filled, streamed to GDS and timed by
 the project's checks, without a `signoff run`. It orders the test-mode trees on the extracted wires and repairs
@@ -34,6 +39,7 @@ Liberty views and is an estimate.
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload) | same RTL | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench, test=latency) | same RTL | met |
 | clk_core setup at SS | 0.8889 ns | WNS -144.6 ps, TNS -32.1 ns, 1,098 endpoints | WNS -125.1 ps, TNS -7.5 ns, 529 endpoints (timing check) | open |
+| clk_core setup at placement, SS, ideal clocks | -44 ps (about 5% of the period) | -76.6 ps | same placement; run 13 with the clock gates: -79.6 ps, TNS -2.0 ns | open |
 | setup at TT and FF | period | -10.2 ps at TT (2 endpoints), +15.6 ps at FF | -15.7 ps at TT (2 endpoints), +10.1 ps at FF | open at TT |
 | setup of clk_rx, clk_tx, clk_ring at SS | periods | no failing endpoint | no failing endpoint | met |
 | hold in func at SS, TT, FF | 0 ps | +26.7, +11.3, -2.1 ps (9 endpoints at FF) | +16.1, -0.6, -13.4 ps (one endpoint) | open |
@@ -52,7 +58,7 @@ Liberty views and is an estimate.
 | signal layers | M1 to M7 | M2 to M7, 0 router violations, signoff drc and routing pass | 0 router violations, antennas clean; signoff drc not run | met |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
-48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops, against signoff's ceiling of 150,000 synthesized
+48. Run 11's RTL synthesizes to 108,678 cells with 21,902 flops (101,665 cells with the clock gates, run 13), against signoff's ceiling of 150,000 synthesized
 cells. The specification states the corrected size. The design is flat, so flat timing across a hierarchy does not
 apply.
 
@@ -60,7 +66,8 @@ apply.
 
 Closed: the RTL of every unit, the testbench (twelve runs, all passing, with signoff's gate simulation passing on
 run 11's synthesized and routed netlists), coverage (99.1% of lines and 99.3% of branches) and mutants (27 of 30
-over all modules, 17 of 20 in control logic, at commit 0cf46bc), the two Murphi models, the three mode SDCs, the
+over all modules, 17 of 20 in control logic, at commit 0cf46bc; 26 of 30 and 17 of 20 at commit 6a70751, with the
+clock gates), the two Murphi models, the three mode SDCs, the
 whole flow from synthesis to GDS with its saved stages, the scan chains, the clock trees of clk_rx, clk_tx and
 clk_ring, the power grid (static drop under 3% on both rails in run 11, an estimate), and the hold-cell, SLVT and
 utilization targets. In signoff's run on run 11's layout, design, bench, size, structure, coverage, equiv, mutants,
@@ -91,10 +98,15 @@ Open, and listed in signoff/pending with run 11's figures:
 Weaknesses found and not yet removed:
 
 - The size: about 130,000 cells against the plan's 50,000 placed instances (see above).
-- The design has no clock gate and no `clock_gate` wrapper: every register is clocked on every cycle, and the power
-  figure includes no gating (specification, section "Floorplan and clocking plan").
-- The placement stage repairs only slew and capacitance, so the placed clk_core slack (-76.6 ps in run 11) misses
-  the placed target of -44 ps; the tree stage's setup repair on the same estimate meets it (+0.6 ps).
+- The clock gates (commit 6a70751) have not been through the tree stage: how the tree builder balances the 60
+  gated nets against the rest of each tree, and the power they save, are not measured. The rtl, equiv, gatesim and
+  crossings groups have not run on a netlist with gates. One mutant survives in a gate (a clock inverted at the
+  dispatched-event counter's gate), with no better test yet.
+- The placement stage repairs only slew and capacitance, so the placed clk_core slack (-79.6 ps in run 13, -76.6 ps
+  in run 11) misses the placed target of -44 ps. The tree stage's setup repair, run on run 11's placement in a
+  scratch session, took it to -0.5 ps by 277 resizes; that repair is not in the placement stage yet.
+- The placement stage's congestion estimate shows 34 overflowing GCells in run 13 (1 before the gates), probably
+  from the gated clock nets that it routes before their trees; not traced.
 - Each routed run ends 50 to 70 ps worse at sign-off than at the global-route estimate after repair (run 11:
   -73.2 ps there, -144.6 ps signed off). The core tree's spread grows only from about 81 ps in the tree stage's
   report to 100.9 ps routed, so most of the gap is elsewhere; its cause has not been traced.
@@ -107,9 +119,8 @@ Weaknesses found and not yet removed:
 - Six mutants survive the benches, each explained in the specification (section "Testbench and mutants"): four
   change no output or are equivalent, and the read path's link fairness and the descriptor queue's early release
   are not observable against a stated figure.
-- The routed ECO stage (flow/pnr/eco.tcl, `make eco`) is not in the chain to the GDS. On run 10's routed database
-  its setup repair by sizing and Vt swaps took the extracted clk_core slack from -194.2 to -137.8 ps, and its
-  incremental detailed route did not finish.
+- The routed ECO stages are in the chain to the GDS, but have run only by hand on run 11's layout (run 12), and
+  their detailed route reroutes every signal net (1 h 45 min, 26.8 GB on 6 threads).
 - The placement stage's own drop estimate feeds the grid from the analysis tool's bump array, not from the bump
   table that signoff reads, and reports drops that do not match signoff's (34% at run 11's placement). It is not a
   gate.
@@ -117,10 +128,11 @@ Weaknesses found and not yet removed:
 ## RTL freeze
 
 The RTL was frozen at commit 91c1d89 for the first full pass (run 06). Every later RTL change names its reason in
-its commit message and in runs/. There are four: commit 9370ac6 (run 07), from run 06's timing report; commit
+its commit message and in runs/. There are five: commit 9370ac6 (run 07), from run 06's timing report; commit
 be09eaf (runs 09 and 10), from run 07's placed timing report; commit 8553501, the fix of finding P2 of the Murphi
 pipeline model, with a bench case that fails without it; and commit e6075b8 (run 11), the write crossbar's stage
-register, from run 10's setup report.
+register, from run 10's setup report; and commit 6a70751 (run 13), the clock gates, which the plan lists and the RTL
+lacked.
 
 ## Tools
 
@@ -134,7 +146,7 @@ and, for `make model`, the Debian package rumur.
 |---|---|
 | `bash .ci/run` | the test command: bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (61 minutes on 3 threads from a clean clone at commit 6b29dde, beside a 12-thread layout run, most of it placement) |
 | `make synth` | synthesis to build/synth/ |
-| `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map |
+| `make place` | floorplan, scan swap, power grid, placement, chain stitching and the congestion map (56 minutes on 12 threads in run 13) |
 | `make cts test_hold grt route finish` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair and its congestion map, detailed routing, the routed ECO, fill, GDS and hand-off views |
 | `make eco_test eco eco_route` | the routed ECO on the detailed-routing database, timed on its extracted wires: the test-mode insertions ordered again and hold repaired under the shift constraints, then slew, setup (sizing) and func hold repair, then a detailed route of every changed net in a session of its own |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml`, the project's checks and the floorplan check |
