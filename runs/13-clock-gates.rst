@@ -61,3 +61,8 @@ Gb/s, 20.96 ns, mutants 26 of 30 over all modules and 17 of 20 in control logic.
 the clock inverted at the clock pin of the dispatched-event counter's gate, which moves the counter's update by
 half a cycle; the ring reads the counter through its synchronizers, and no bench run reads it in that half cycle.
 The four-state check passes on the RTL (473 checks) and still fails on its bad case.
+
+CI's later steps ran on this placement (full placement, not CI's quick one): ``signoff run --early`` on
+build/pnr/place.odb passed lock, placement, constrained (26 of 26), exceptions and sdc (137,260 timed endpoints), and
+the floorplan check passed its 7 items (24 chains: 18 clk_core, 4 clk_rx, 1 clk_tx, 1 clk_ring). CI itself was not
+run at this commit before the record was written.
