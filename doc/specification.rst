@@ -242,9 +242,14 @@ source is not waited for, so a dead lane costs one timeout and not one timeout p
 that passes its check clears its absent mark, even one that is then dropped as late or duplicate. In the cycle
 that both happen the clear wins.
 
-Note that a timeout longer than the buffer lasts truncates fragments while a lane dies. At the full input rate the
-48 free pages hold 983 ns of input. Keep TIMEOUT at 0x40 (1,024 cycles, 910 ns) or less if no fragment may be
-truncated when a lane stops at full load. The reset value 0x400 (14.6 us) suits lower rates only.
+TIMEOUT resets to 0x40, so a slice left at its reset configuration rides through a lane that stops. The timeout
+must fire before the other lanes fill the free pages behind the stalled head. The counter starts with the head's
+first arrived bit, so it fires at most 0x40 x 16 = 1,024 core cycles (910 ns) after the stalled event began to
+arrive. In that time the seven live lanes bring at most 7 x 25 Gb/s x 910 ns, which is 19.4 KB, against the 24 KB
+that the 48 free pages hold (see Buffer). The 4.6 KB left cover the pages of the events that are already complete
+but not yet sent. Once the head times out, the dead lane is absent, the events behind it complete on seven sources,
+and the two links drain them faster than seven lanes fill. A longer timeout truncates fragments while a lane dies at
+full load, so raise TIMEOUT only for lower input rates. The bench checks this case at the reset configuration.
 
 Dispatch and retire
 -------------------

@@ -84,3 +84,9 @@ min = 199.0
 [[goal]]
 figure = "bench_max_latency_ns"
 max = 32.0
+
+# Outline at RTL freeze: the 48% starting utilization of the frozen netlist gives a core of about
+# 346.6 x 173.6 um inside a 2.16 um margin, 350.9 x 177.9 um in all.
+[[goal]]
+figure = "die_area_um2"
+max = 62500
