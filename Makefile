@@ -165,5 +165,7 @@ check-cases:
 	$(call bad_case,cell_mix,$(PYTHON) scripts/cell_mix.py tests/cases/cell_mix_slvt.def --out $(CASE_DIR))
 	$(call bad_case,scan_shift,$(PYTHON) scripts/scan_shift/scan_shift.py --netlist tests/cases/scan_shift_skipped.v \
 	    --chains tests/cases/scan_shift_skipped.txt --out $(CASE_DIR)/scan)
+	$(call bad_case,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
+	    --chains tests/cases/scan_chains_bad.txt)
 	$(call bad_case,xcheck,XCHECK_OUT=$(CASE_DIR)/xcheck scripts/xcheck/xcheck.sh tests/cases/xcheck_tx_link_unreset.sv)
 	@echo "check-cases: every check failed on its bad case"

@@ -370,8 +370,24 @@ timed paths.
 Floorplan and clocking plan
 ---------------------------
 
-The core is about 320 um wide and 160 um tall, sized after the first synthesis so that standard cells, taps and
-macros fill 48% of it. The input PHY is to the west and the output PHY to the east.
+The outline was fixed at RTL freeze, so that chip integration can plan around it. At that point the netlist held
+16,412 um2 of standard cells (flops counted at the size of their scan twins) and 12,172 um2 of memories, and the
+taps, one every 25 um of row and one at each row end, add about 300 um2. At the 48% starting utilization these need
+60,170 um2 of core. With the core twice as wide as it is tall, and rounded up to whole sites (0.054 um) and rows
+(0.27 um), that gives the fixed outline below, inside a margin of 2.16 um (eight row heights) for the pins.
+
+.. table:: Fixed outline
+
+   ====================  =====================  ==========
+   Item                  Size                   Area
+   ====================  =====================  ==========
+   Core                  346.626 x 173.610 um   60,177 um2
+   Die                   350.946 x 177.930 um   62,444 um2
+   Sites and rows        6,419 sites, 643 rows
+   ====================  =====================  ==========
+
+The floorplan stage fails when a netlist needs more than 50% of this core at its start. The input PHY is to the
+west and the output PHY to the east.
 
 ::
 

@@ -10,6 +10,9 @@ BANK = "fakeram_256x128"
 DESCRIPTOR = "fakeregfile_64x64"
 UTILIZATION = (46.0, 52.0)
 ASPECT = (1.8, 2.2)
+CORE_UM = (346.626, 173.61)
+DIE_UM = (350.946, 177.93)
+DIE_AREA_LIMIT_UM2 = 62500.0
 NORTH_BAND_UM = 40.0
 CHANNEL_UM = (10.0, 14.0)
 HALO_UM = 2.0
@@ -220,7 +223,14 @@ def main():
     aspect = width / height
     if not ASPECT[0] <= aspect <= ASPECT[1]:
         problems.append(f"core {width:.1f} x {height:.1f} um, aspect {aspect:.2f}")
-    check(f"outline: core {width:.1f} x {height:.1f} um", problems)
+    if abs(width - CORE_UM[0]) > 0.001 or abs(height - CORE_UM[1]) > 0.001:
+        problems.append(f"core {width:.3f} x {height:.3f} um, fixed at {CORE_UM[0]} x {CORE_UM[1]} um")
+    die_width, die_height = die_x1 - die_x0, die_y1 - die_y0
+    if abs(die_width - DIE_UM[0]) > 0.001 or abs(die_height - DIE_UM[1]) > 0.001:
+        problems.append(f"die {die_width:.3f} x {die_height:.3f} um, fixed at {DIE_UM[0]} x {DIE_UM[1]} um")
+    if die_width * die_height > DIE_AREA_LIMIT_UM2:
+        problems.append(f"die area {die_width * die_height:.0f} um2 over {DIE_AREA_LIMIT_UM2:.0f}")
+    check(f"outline: core {width:.3f} x {height:.3f} um, die {die_width:.3f} x {die_height:.3f} um", problems)
 
     # Utilization
     problems = []

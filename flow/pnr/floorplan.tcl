@@ -49,35 +49,26 @@ set banks [lsort -dictionary $banks]
 set descriptors [lsort -dictionary $descriptors]
 puts [format "cells %.0f um2, macros %.0f um2" $cell_area $macro_area]
 
-# Size the core
-# Taps come one to every 25 um of row and one at each row end.
-set utilization 0.48
+# Report the starting utilization
+# The outline is fixed at RTL freeze (Floorplan in the specification), so that a netlist change does not move it.
+# A netlist that fills the fixed core beyond the planned start is stopped here, because placement then crowds.
+set core_width 346.626
+set core_height 173.61
+set margin 2.16
 set row_height 0.27
 set site_width 0.054
 set tap_area [expr {0.108 * $row_height}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-for {set i 0} {$i < 3} {incr i} {
-    set height [expr {sqrt($core_area / 2.0)}]
-    set width [expr {$core_area / $height}]
-    set taps [expr {$height / $row_height * ($width / 25.0 + 2)}]
-    set core_area [expr {($cell_area + $macro_area + $taps * $tap_area) / $utilization}]
+set taps [expr {$core_height / $row_height * ($core_width / 25.0 + 2)}]
+set start [expr {($cell_area + $macro_area + $taps * $tap_area) / ($core_width * $core_height)}]
+puts [format "starting utilization %.1f%% of the fixed core" [expr {100.0 * $start}]]
+if {$start > 0.50} {
+    error [format "the netlist fills %.1f%% of the fixed core, above the 50%% that the floorplan allows" [expr {100.0 * $start}]]
 }
 
-# Keep room for the bank row and its bands
-# The bank row is 84 um tall, the write bus band north of it at least 40 um, and the south band holds the
-# 28 um descriptor memories below the read buses.
-set bank_height 84.0
-set north_band_min 40.0
-set south_band_min 34.0
-set height [expr {max(sqrt($core_area / 2.0), $bank_height + $north_band_min + $south_band_min)}]
-set height [expr {ceil($height / $row_height) * $row_height}]
-set width [expr {ceil($core_area / $height / $site_width) * $site_width}]
-
 # Initialize floorplan
-set margin 2.16
 initialize_floorplan -site asap7sc7p5t \
-    -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
-    -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]]
+    -die_area [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$core_height + 2 * $margin}]] \
+    -core_area [list $margin $margin [expr {$core_width + $margin}] [expr {$core_height + $margin}]]
 source $platform/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]
@@ -98,6 +89,8 @@ proc on_grid {value pitch} { return [expr {round($value / $pitch) * $pitch}] }
 # Four back-to-back pairs share one pin channel each. The left bank is mirrored so that both pin edges face
 # the channel. The rx strip and the input ports take the west fifth, the assemblers and links the east tenth.
 set bank_width 16.72
+set bank_height 84.0
+set north_band_min 40.0
 set channel 12.0
 set north_band [expr {max($north_band_min, ($height - $bank_height) / 2.0)}]
 set bank_y [on_grid [expr {$core_y1 - $north_band - $bank_height}] 0.048]
