@@ -3,10 +3,10 @@ evb_slice design review
 
 The plan was reviewed against the requirements by reviewers who had no part in it. They worked concrete cases
 through it and reported only faults they could show. The first review (R1 to R12) covered the plan before any
-design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. Every
-finding was fixed in the plan or answered. The bench results are those of commit 07cdd4a on the RTL. The runs on
-the netlists are those of run 10 (commit be09eaf) and run 11 (synthesis at commit e6075b8), the last to reach
-sign-off, where each is named.
+design work. The second (S1 to S6) covered the slot, page and lane rules as they were first fixed for the RTL. T1
+concerns the register reset values of the RTL. Every finding was fixed in the plan or answered. The bench results
+are those of commit 07cdd4a on the RTL, except where a commit is named. The runs on the netlists are those of run 10
+(commit be09eaf) and run 11 (synthesis at commit e6075b8), the last to reach sign-off, where each is named.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,18 @@ sign-off, where each is named.
      - serious
      - A port whose first good header is ahead of the head marks the events from the head up to it missing.
      - Exercised by both Murphi models, which start with the head unset. Bench test=reset_core, passing.
+   * - T1
+     - A slice left at its reset configuration loses data on every lane when one lane stops. TIMEOUT reset to 0x400,
+       16,384 core cycles (14.6 us), while the 48 free pages hold 983 ns of input at full rate. Lane 5 stops in the
+       middle of a fragment and the head waits for it. The seven live lanes fill the free pages within about 1 us,
+       and their fragments are truncated for about 13 us until the head times out.
+     - serious
+     - TIMEOUT resets to 0x40, 1,024 core cycles (910 ns), which the specification derives from the free pages
+       (Completion, timeout and absent sources, and Buffer).
+     - Bench test=dead_lane, run by signoff's coverage and mutants as an extra bench. It reads TIMEOUT at its reset
+       value, stops one lane in mid-fragment at full load, and requires every later fragment of the other seven
+       lanes whole, the stopped lane missing from the stalled event on, and TIMEOUTS at 1. On a copy of the RTL with
+       the reset value 0x400 it fails: the stalled event is not sent within 2 us of the stop, and when it times out
+       every live lane's later fragments arrive truncated. On the RTL of commit 72b983b it passes at the default
+       seed and fails at 7 of 24 seeds (seed 2 among them), with one or two fragments truncated a few hundred ns
+       after the timeout, while the free pages are still exhausted: failing.

@@ -58,6 +58,18 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
+# Lane stop at the reset TIMEOUT
+# design.json already lists the twelve bench runs that signoff allows, so this case runs as an extra bench of the
+# same testbench. Coverage and mutants run it, the bench check does not. The outcome depends on where the stop
+# falls, so seed 2 is listed beside the default seed: it truncated a fragment when the case was added, and the
+# default seed did not.
+[[extra_bench]]
+top = "evb_slice_tb"
+files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/evb_bench_pkg.sv", "tb/lane_driver.sv",
+         "tb/link_monitor.sv", "tb/ring_master.sv", "tb/evb_slice_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=dead_lane", "+test=dead_lane +seed=2"]
+
 # Scan
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

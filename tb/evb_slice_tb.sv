@@ -421,7 +421,7 @@ module evb_slice_tb;
     end
   endtask
 
-  task automatic check_registers();
+  task automatic check_registers(input bit [7:0] absent = 8'h00);
     bit [31:0] value;
     bit [31:0] dispatched;
     int unseen;
@@ -445,8 +445,8 @@ module evb_slice_tb;
       board.error($sformatf("register STATUS is %08h: head valid %0d, %0d free pages (expected %0d)", value, value[8],
                             value[22:16], IDLE_FREE_PAGES));
     end
-    if (value[7:0] != 8'h00) begin
-      board.error($sformatf("register STATUS absent mask %02h at the end, expected 00", value[7:0]));
+    if (value[7:0] != absent) begin
+      board.error($sformatf("register STATUS absent mask %02h at the end, expected %02h", value[7:0], absent));
     end
   endtask
 
@@ -1107,6 +1107,196 @@ module evb_slice_tb;
     check_port_counters(8'h48);
   endtask
 
+  // Every lane near line rate, then one stops in mid-fragment with TIMEOUT at its reset value
+  // The stalled event must time out before the seven live lanes fill the free pages, so that every fragment they
+  // send after the stop leaves whole. The dead lane then stays absent and no later event waits for it.
+  task automatic test_dead_lane();
+    int counts[LANES];
+    int dead;
+    bit [7:0] live;
+    bit [31:0] first;
+    bit [31:0] stalled;
+    bit [31:0] value;
+    int silent_blocks;
+    int shortest;
+    int fewest;
+    int sent;
+    int whole;
+    realtime stop_time;
+    realtime earliest_end;
+    realtime previous_header;
+    real timeout_ns;
+
+    // Reset value of TIMEOUT, which the run never writes
+    ring_read(ADDR_TIMEOUT, value);
+    if (value != TIMEOUT_RESET) begin
+      board.error($sformatf("register TIMEOUT is %08h after reset, expected %08h", value, TIMEOUT_RESET));
+    end
+    timeout_ns = 16.0 * real'(TIMEOUT_RESET) * core_period;
+    dead = random.range(0, LANES - 1);
+    live = 8'hff & ~(8'h01 << dead);
+    $display("%0.3f ns: TIMEOUT reads %0h, a head should time out after %0.1f ns; lane %0d will stop", $realtime,
+             value, timeout_ns, dead);
+
+    // Every lane at line rate
+    first = 32'(stimulus.random.next());
+    start_traffic(first);
+    while (stimulus.queued_min() < int'(1500.0 / RX_PERIOD)) begin
+      stimulus.spread_counts(29, 60, 6, 0, counts);
+      stimulus.event_fragments(next_event, counts);
+      next_event++;
+    end
+
+    // The dead lane stops halfway through its fragment of the stalled event
+    stalled = next_event;
+    stimulus.spread_counts(29, 60, 6, 0, counts);
+    stimulus.event_fragments(stalled, counts, live);
+    stimulus.fragment(dead, stalled, counts[dead], 0, FAULT_STOP, 1 + counts[dead] / 2);
+    next_event++;
+
+    // The seven live lanes go on
+    do begin
+      stimulus.spread_counts(29, 60, 6, 0, counts);
+      stimulus.event_fragments(next_event, counts, live);
+      next_event++;
+      shortest = lane_queue[(dead + 1) % LANES].size();
+      for (int k = 0; k < LANES; k++) begin
+        if (live[k] && lane_queue[k].size() < shortest) begin
+          shortest = lane_queue[k].size();
+        end
+      end
+    end while (shortest < lane_queue[dead].size() + int'(3000.0 / RX_PERIOD));
+    for (int k = 0; k < LANES; k++) begin
+      if (live[k]) begin
+        stimulus.control(k);
+      end
+    end
+    stimulus.same_counts(1, counts);
+    stimulus.event_fragments(next_event, counts, live);
+    board.set_final(next_event);
+    next_event++;
+
+    // Keep the dead lane silent until the others have finished
+    // Its idle blocks after that cut the open fragment, which the port counts.
+    silent_blocks = queued_blocks() - lane_queue[dead].size() + 200;
+    stimulus.gap(dead, silent_blocks);
+    $display("%0.3f ns: %0d events queued, lane %0d stops in event %08h, %0d events before the end", $realtime,
+             next_event - first, dead, stalled, next_event - stalled - 1);
+
+    // Stop
+    while (lane_queue[dead].size() > silent_blocks) begin
+      @(negedge clk_rx);
+    end
+    stop_time = $realtime;
+    $display("%0.3f ns: lane %0d stopped in the middle of event %08h", stop_time, dead, stalled);
+    expect_register(ADDR_TIMEOUTS, 32'h0, "TIMEOUTS");
+
+    // Free pages until the backlog behind the stalled event has had time to leave
+    fewest = PAGES;
+    while ($realtime < stop_time + 2000.0) begin
+      ring_read(ADDR_STATUS, value);
+      if (int'(value[22:16]) < fewest) begin
+        fewest = int'(value[22:16]);
+      end
+    end
+    $display("%0.3f ns: fewest free pages read in the 2 us after the stop: %0d", $realtime, fewest);
+
+    // Stalled event out by timeout
+    if (board.epoch.seen_time.exists(stalled)) begin
+      $display("%0.3f ns: event %08h sent %0.1f ns after the stop, present %02h", $realtime, stalled,
+               board.epoch.seen_time[stalled] - stop_time, board.epoch.seen_present[stalled]);
+    end else begin
+      board.error($sformatf("event %08h not sent within 2000 ns of the stop", stalled));
+    end
+    expect_register(ADDR_TIMEOUTS, 32'h1, "TIMEOUTS");
+    expect_absent(8'h01 << dead);
+
+    // Remaining traffic
+    // Wait up to 20 us, beyond a TIMEOUT of 0x400 (14.6 us), so that a slice whose head waits too long still sends
+    // its events and shows what it lost.
+    drain(20000.0);
+    $display("%0.3f ns: %0d events sent since the start, up to %08h", $realtime, board.epoch.seen_count,
+             board.epoch.final_event);
+
+    // Wait of the stalled event
+    // Its counter starts at the first landing, so the event leaves no earlier than one timeout after its first
+    // fragment ended. It leaves at most one timeout after the later of that and the previous header, plus 64 ns for
+    // the dispatch and the link.
+    earliest_end = 0.0;
+    for (int k = 0; k < LANES; k++) begin
+      foreach (board.epoch.fragments[k][i]) begin
+        Fragment fragment;
+        fragment = board.epoch.fragments[k][i];
+        if (fragment.number == stalled && (earliest_end == 0.0 || fragment.last_time < earliest_end)) begin
+          earliest_end = fragment.last_time;
+        end
+      end
+    end
+    if (board.epoch.seen_time.exists(stalled) && board.epoch.seen_time.exists(stalled - 1)) begin
+      previous_header = board.epoch.seen_time[stalled - 1];
+      $display("%0.3f ns: event %08h sent %0.1f ns after its first fragment ended and %0.1f ns after event %08h",
+               $realtime, stalled, board.epoch.seen_time[stalled] - earliest_end,
+               board.epoch.seen_time[stalled] - previous_header, stalled - 1);
+      if (board.epoch.seen_time[stalled] < earliest_end + timeout_ns) begin
+        board.error($sformatf("event %08h sent %0.1f ns after its first fragment ended, before the timeout of %0.1f ns",
+                              stalled, board.epoch.seen_time[stalled] - earliest_end, timeout_ns));
+      end
+      if (board.epoch.seen_time[stalled] > (previous_header > earliest_end ? previous_header : earliest_end)
+                                           + timeout_ns + 64.0) begin
+        board.error($sformatf("event %08h sent %0.1f ns after its first fragment ended and %0.1f ns after event %08h, over the timeout of %0.1f ns",
+                              stalled, board.epoch.seen_time[stalled] - earliest_end,
+                              board.epoch.seen_time[stalled] - previous_header, stalled - 1, timeout_ns));
+      end
+    end
+
+    // Every event from the stalled one on has the dead lane missing and no error
+    for (bit [31:0] number = stalled; !earlier(board.epoch.final_event, number); number++) begin
+      bit [127:0] header;
+      if (!board.epoch.seen_beats.exists(number)) begin
+        continue;
+      end
+      header = board.epoch.seen_beats[number][0];
+      if (header[31:24] != live || header[23:16] != ~live || header[15:8] != 8'h00) begin
+        board.error($sformatf("event %08h after lane %0d stopped has present %02h, missing %02h, error %02h; expected %02h, %02h, 00",
+                              number, dead, header[31:24], header[23:16], header[15:8], live, ~live));
+      end
+    end
+
+    // Every fragment of the live lanes from the stalled event on arrived whole
+    sent = 0;
+    whole = 0;
+    for (int k = 0; k < LANES; k++) begin
+      if (!live[k]) begin
+        continue;
+      end
+      foreach (board.epoch.fragments[k][i]) begin
+        Fragment fragment;
+        fragment = board.epoch.fragments[k][i];
+        if (earlier(fragment.number, stalled)) begin
+          continue;
+        end
+        sent++;
+        if (fragment.used && fragment.intact && !fragment.truncated) begin
+          whole++;
+        end else if (!fragment.used) begin
+          board.error($sformatf("lane %0d fragment of event %08h (%0d words, ended %0.1f ns after the stop) not delivered",
+                                k, fragment.number, fragment.count, fragment.last_time - stop_time));
+        end else begin
+          board.error($sformatf("lane %0d fragment of event %08h (%0d words, ended %0.1f ns after the stop) truncated or damaged",
+                                k, fragment.number, fragment.count, fragment.last_time - stop_time));
+        end
+      end
+    end
+    $display("%0.3f ns: %0d of %0d fragments of the live lanes from event %08h on delivered whole", $realtime, whole,
+             sent, stalled);
+
+    // One timeout in all, and the dead lane still absent
+    timeouts_low = 1;
+    timeouts_high = 1;
+    check_registers(8'h01 << dead);
+    check_port_counters(8'hff);
+  endtask
+
   // Core reset in mid-traffic, across both event-number boundaries
   task automatic test_reset_core();
     int counts[LANES];
@@ -1172,7 +1362,7 @@ module evb_slice_tb;
     end
     drain();
     ring_read(ADDR_TIMEOUT, value);
-    if (value != ((returned && !rejected) ? 32'h500 : 32'h400)) begin
+    if (value != ((returned && !rejected) ? 32'h500 : TIMEOUT_RESET)) begin
       board.error($sformatf("TIMEOUT is %08h after the core reset", value));
     end
     expect_register(ADDR_PRIORITY, 32'h0, "PRIORITY");
@@ -1825,6 +2015,7 @@ module evb_slice_tb;
       "window": test_window();
       "short": test_short();
       "lane_stop": test_lane_stop();
+      "dead_lane": test_dead_lane();
       "reset_core": test_reset_core();
       "reset_lane": test_reset_lane();
       "reset_link": test_reset_link();
