@@ -176,12 +176,11 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
        middle of a fragment and the head waits for it. The seven live lanes fill the free pages within about 1 us,
        and their fragments are truncated for about 13 us until the head times out.
      - serious
-     - TIMEOUT resets to 0x40, 1,024 core cycles (910 ns), which the specification derives from the free pages
-       (Completion, timeout and absent sources, and Buffer).
+     - TIMEOUT resets to 0x20, 512 core cycles (455 ns), which the specification derives from the free pages and
+       the bench's margin (Completion, timeout and absent sources). A first choice of 0x40 (910 ns) was too long.
      - Bench test=dead_lane, run by signoff's coverage and mutants as an extra bench. It reads TIMEOUT at its reset
        value, stops one lane in mid-fragment at full load, and requires every later fragment of the other seven
        lanes whole, the stopped lane missing from the stalled event on, and TIMEOUTS at 1. On a copy of the RTL with
        the reset value 0x400 it fails: the stalled event is not sent within 2 us of the stop, and when it times out
-       every live lane's later fragments arrive truncated. On the RTL of commit 72b983b it passes at the default
-       seed and fails at 7 of 24 seeds (seed 2 among them), with one or two fragments truncated a few hundred ns
-       after the timeout, while the free pages are still exhausted: failing.
+       every live lane's later fragments arrive truncated. With 0x40 it failed at 7 of 24 seeds (seed 2 among them),
+       one or two fragments truncated while the free pages were exhausted. With 0x20 it passes at seeds 1 to 24.

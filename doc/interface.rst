@@ -111,7 +111,7 @@ only. The rx, tx and ring resets clear none of them, so the configuration surviv
    ======  =============  ======  ==========  ===============================================================
    0x000   ID             RO      0x45564231  slice identifier
    0x001   EXPECTED       RW      0x000000FF  [7:0] expected sources, bit k for lane k
-   0x002   TIMEOUT        RW      0x00000040  [15:0] head timeout in units of 16 core cycles, 0 turns it off
+   0x002   TIMEOUT        RW      0x00000020  [15:0] head timeout in units of 16 core cycles, 0 turns it off
    0x003   PRIORITY       RW      0x00000000  [15:0] bank priority, port k at [2k+1:2k], the higher level wins
    0x004   HEAD_EVENT     RO      0           head event number
    0x005   STATUS         RO      see text    [7:0] absent sources, [8] head valid, [22:16] free pages

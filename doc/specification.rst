@@ -242,14 +242,30 @@ source is not waited for, so a dead lane costs one timeout and not one timeout p
 that passes its check clears its absent mark, even one that is then dropped as late or duplicate. In the cycle
 that both happen the clear wins.
 
-TIMEOUT resets to 0x40, so a slice left at its reset configuration rides through a lane that stops. The timeout
-must fire before the other lanes fill the free pages behind the stalled head. The counter starts with the head's
-first arrived bit, so it fires at most 0x40 x 16 = 1,024 core cycles (910 ns) after the stalled event began to
-arrive. In that time the seven live lanes bring at most 7 x 25 Gb/s x 910 ns, which is 19.4 KB, against the 24 KB
-that the 48 free pages hold (see Buffer). The 4.6 KB left cover the pages of the events that are already complete
-but not yet sent. Once the head times out, the dead lane is absent, the events behind it complete on seven sources,
-and the two links drain them faster than seven lanes fill. A longer timeout truncates fragments while a lane dies at
-full load, so raise TIMEOUT only for lower input rates. The bench checks this case at the reset configuration.
+TIMEOUT resets to 0x20 (512 core cycles, 455 ns), so a slice left at its reset configuration rides through a lane
+that stops. While the stalled event is the head, no later event leaves, and the seven live lanes fill the free
+pages at 7 x 25 Gb/s, one 512-byte page every 23 ns. At full load the events that wait to be sent already hold 17
+to 29 of the 48 free pages (read in the bench), so as few as 19 pages, 445 ns of seven lanes, are free when the
+lane stops. The events ahead of the stalled one still leave and return their pages during the first part of the
+stall, and the counter starts with the head's first arrived bit, so the stall that the free pages must cover is
+somewhat shorter than the timeout plus the time those events take. The bench case at the reset configuration
+(test=dead_lane) measures the margin, over 24 seeds that place the stop at different points of a fragment.
+
+.. table:: Lane stop at full load, by TIMEOUT
+
+   ========  ============  =====================================
+   TIMEOUT   Timeout       Seeds with a truncated live fragment
+   ========  ============  =====================================
+   0x18      341 ns        0 of 24
+   0x20      455 ns        0 of 24
+   0x40      910 ns        7 of 24
+   0x400     14.6 us       every fragment for about 13 us
+   ========  ============  =====================================
+
+Once the head times out, the dead lane is absent, the events behind it complete on seven sources, and the two links
+drain them faster than seven lanes fill. A timeout shorter than the skew between the lanes' fragments of one event
+dispatches events with sources missing, so where the lanes are further apart and the input rate is lower, program
+a larger TIMEOUT.
 
 Dispatch and retire
 -------------------

@@ -264,7 +264,7 @@ class Slice:
         values = {
             ADDR_ID: ID_VALUE,
             ADDR_EXPECTED: self.expected,
-            ADDR_TIMEOUT: 0x40,
+            ADDR_TIMEOUT: 0x20,
             ADDR_PRIORITY: 0,
             ADDR_TIMEOUTS: 0,
             ADDR_DISPATCHED: len(self.events),

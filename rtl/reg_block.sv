@@ -77,7 +77,7 @@ module reg_block
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected <= 8'hFF;
-      timeout <= 16'h0040;
+      timeout <= 16'h0020;
       port_priority <= '0;
     end else if (write_enable) begin
       if (request_address == ADDR_EXPECTED) begin

@@ -27,7 +27,7 @@ package evb_bench_pkg;
 
   // Register reset values
   localparam bit [31:0] EXPECTED_RESET = 32'h0000_00ff;
-  localparam bit [31:0] TIMEOUT_RESET = 32'h0000_0040;
+  localparam bit [31:0] TIMEOUT_RESET = 32'h0000_0020;
 
   // Pages each port holds while idle (current and prefetched)
   localparam int IDLE_FREE_PAGES = PAGES - 2 * LANES;
