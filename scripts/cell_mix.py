@@ -9,7 +9,7 @@ from sessions import Failure, require_file, require_tool, run_openroad
 
 SLVT_LIMIT_PCT = 32.0
 PLANNED_UTILIZATION_PCT = 48.0
-KEYS = ["cells", "slvt", "flops", "latches", "macros", "taps", "placed_area", "core_area"]
+KEYS = ["cells", "slvt", "flops", "latches", "macros", "taps", "spares", "placed_area", "core_area"]
 
 
 def main():
@@ -35,7 +35,7 @@ def main():
     slvt_pct = 100.0 * counts["slvt"] / counts["cells"]
     utilization_pct = 100.0 * counts["placed_area"] / counts["core_area"]
     print(f"standard cells {counts['cells']:.0f}, flops {counts['flops']:.0f}, latches {counts['latches']:.0f}, "
-          f"macros {counts['macros']:.0f}, taps {counts['taps']:.0f}")
+          f"macros {counts['macros']:.0f}, taps {counts['taps']:.0f}, spare cells {counts['spares']:.0f}")
     print(f"SLVT {counts['slvt']:.0f} of {counts['cells']:.0f} cells, {slvt_pct:.2f}% (limit {SLVT_LIMIT_PCT:g}%)")
     print(f"utilization {utilization_pct:.2f}%: {counts['placed_area']:.1f} um2 of cells, taps and macros in "
           f"{counts['core_area']:.1f} um2 of core ({PLANNED_UTILIZATION_PCT:g}% planned at placement)")

@@ -19,8 +19,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Count the cells by kind
-# Fillers are left out of the utilization, and fillers, taps and decaps out of the cell counts.
+# Fillers are left out of the utilization, and fillers, taps, decaps and spare cells out of the cell counts.
 set cells 0
+set spares 0
 set slvt 0
 set flops 0
 set latches 0
@@ -45,6 +46,10 @@ foreach inst [$block getInsts] {
     if {[string match DECAP* $name]} {
         continue
     }
+    if {[string match spare_* [$inst getName]]} {
+        incr spares
+        continue
+    }
     incr cells
     if {[string match *_SL $name]} {
         incr slvt
@@ -60,5 +65,5 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 
-puts [format "result cells %d slvt %d flops %d latches %d macros %d taps %d placed_area %.3f core_area %.3f" \
-    $cells $slvt $flops $latches $macros $taps $placed_area $core_area]
+puts [format "result cells %d slvt %d flops %d latches %d macros %d taps %d spares %d placed_area %.3f core_area %.3f" \
+    $cells $slvt $flops $latches $macros $taps $spares $placed_area $core_area]

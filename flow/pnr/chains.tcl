@@ -112,6 +112,17 @@ foreach domain $order {
         set up [lsort -integer -increasing -index 2 [lrange $slice $half end]]
         set chain [lmap item [concat $down $up] {lindex $item 0}]
 
+        # Start the chain on an ungated flop
+        # The scan input's hold budget is set against the mean clock arrival, and a gated flop's clock comes up to
+        # 55 ps later (run 16: shift hold -34.7 ps at six chain heads behind clock gates). The first ungated flop
+        # near the start of the chain moves to its head.
+        for {set k 0} {$k < [llength $chain] && [clock_gated [[[lindex $chain $k] findITerm CLK] getNet]]} {incr k} {}
+        if {$k == [llength $chain]} { error "chain $i of $domain holds only gated flops" }
+        if {$k > 0} {
+            set chain [concat [list [lindex $chain $k]] [lreplace $chain $k $k]]
+            puts "chain of $domain starts on [[lindex $chain 0] getName], $k gated flops passed over"
+        }
+
         # Keep synchronizer first stages off the chain end
         set last [expr {[llength $chain] - 1}]
         for {set k $last} {$k >= 0 && [dict exists $first_stage [[lindex $chain $k] getName]]} {incr k -1} {}

@@ -19,13 +19,15 @@ eco_report "func mode before repair"
 report_check_types -max_slew -max_capacitance -violators
 
 # Repair slew, setup and hold
-# Setup is repaired by sizing and Vt swaps alone, on the worst endpoint. On the extracted wires, rebuffering fails
-# on every net (RSZ-0075), and a repair of all 2,387 failing endpoints made no progress in 35 minutes.
+# Setup is repaired by sizing and Vt swaps alone, on the worst endpoint, to a 10 ps margin for the wires that the
+# detailed route lays again. On the extracted wires, rebuffering fails on every net (RSZ-0075), and a repair of all
+# 2,387 failing endpoints made no progress in 35 minutes. The slew margin of 15 ps covers the 0.324 ns that run 16
+# read at SS after a margin of 10.
 eco_begin
 unset_case_analysis [get_ports test_mode]
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 150 -skip_buffer_removal -skip_buffering \
+repair_timing -setup -setup_margin 10 -repair_tns 0 -max_iterations 150 -skip_buffer_removal -skip_buffering \
     -skip_gate_cloning
 repair_hold_with_delay_cells 10
 eco_end

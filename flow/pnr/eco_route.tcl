@@ -10,10 +10,13 @@ unset_case_analysis [get_ports scan_enable]
 if {![grt::have_routes]} { error "eco.odb holds no global routes" }
 
 # Route every signal net again from its guides
-# With the old wires kept, the router still assigned tracks to every net, reported 2.3 million violations 40% into
-# its first iteration on run 11's database and reached 32 GB. Without them it routes from the guides, as the
-# detailed-routing stage does: the untouched nets keep the guides of the global-route stage, and the changed nets
-# have the guides of the incremental global route.
+# With the old wires kept, the router reported 2.3 million violations 30% into its first iteration on run 16's
+# database (and on run 11's), all of them markers of a single net, 18 by 36 nm at via ends on M2 and M3, on nets
+# whose wires were kept, such as the scan enable branches. Clearing the guides of those nets changed nothing, so the
+# markers come from the router's reading of its own saved wires, not from new tracks. Without the old wires it
+# routes from the guides, as the detailed-routing stage does: the untouched nets keep the guides of the global-route
+# stage, and the changed nets have the guides of the incremental global route. The setup margins of the global-route
+# and ECO stages cover what the new wires lose.
 set block [ord::get_db_block]
 set cleared 0
 foreach net [$block getNets] {

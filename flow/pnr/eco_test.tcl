@@ -57,9 +57,13 @@ for {set round 0} {$round < 4} {incr round} {
     array unset ::source_of
 }
 
-# Repair to a margin of 10 ps
-# The new cells' nets are estimated until they are routed, so the margin covers their wires.
+# Repair slew, then hold to a margin of 10 ps
+# The new cells' nets are estimated until they are routed, so the margin covers their wires. test_mode is freed
+# for the slew repair, since repair_design passes over a net held constant.
 eco_report "shift mode after balancing"
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 15 -cap_margin 10
+set_case_analysis 1 [get_ports test_mode]
 repair_hold_with_delay_cells 10
 eco_end
 eco_report "shift mode after repair, new nets estimated"

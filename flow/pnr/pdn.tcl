@@ -11,17 +11,12 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Record the power the grid carries
-# The grid is sized for run 10's sign-off power at TT with the workload activity, 123 mW. The vectorless
-# estimate that this stage made before gave 36 mW, low on the cells and the memories alike. Each memory figure
-# includes its budget (2.0 mW a bank, 0.4 mW a descriptor memory). The drop check after placement reads these
-# properties.
+# Report the power the grid carries
+# The grid is sized for run 10's sign-off power at TT with the workload activity, 123 mW. Each memory figure
+# includes its budget (2.0 mW a bank, 0.4 mW a descriptor memory).
 set cell_power 54.6e-3
 set bank_power 5.2e-3
 set descriptor_power 6.6e-3
-odb::dbDoubleProperty_create $block cell_power_estimate $cell_power
-odb::dbDoubleProperty_create $block bank_power_estimate $bank_power
-odb::dbDoubleProperty_create $block descriptor_power_estimate $descriptor_power
 set banks [get_cells -filter "ref_name == fakeram_256x128" *]
 set descriptors [get_cells -filter "ref_name == fakeregfile_64x64" *]
 set power [expr {$cell_power + [llength $banks] * $bank_power + [llength $descriptors] * $descriptor_power}]
