@@ -4,6 +4,15 @@ LANES = 8
 SLOTS = 64
 PAGES = 64
 
+# Clock periods and the head timeout
+RX_PERIOD_NS = 2.56
+CORE_PERIOD_NS = 0.8889
+TIMEOUT_RESET = 0x20
+
+# Add the latency bound to the lanes' skew, because a fragment can reach the tracker up to that long after its
+# last block.
+LATENCY_NS = 32.0
+
 SYNC_DATA = 0b01
 SYNC_CONTROL = 0b10
 IDLE_BLOCK = 0x1E00_0000_0000_0000
@@ -182,12 +191,14 @@ class Event:
 class Slice:
     """The slice at the event level: lane block streams in, link events, counters and registers out.
 
-    Fragments are judged in lane order of time. Dispatch and timeouts are not timed, so the stimulus must keep
-    every expected lane delivering, or skipping with a later fragment, up to its last event.
+    Fragments are judged in lane order of time. Dispatch is not timed and no head times out, so the stimulus must
+    keep every expected lane delivering, or skipping with a later fragment, up to its last event. The lanes'
+    fragments and marks of one event must also lie closer together than the timeout, and build() checks this.
     """
 
-    def __init__(self, expected=0xFF):
+    def __init__(self, expected=0xFF, timeout=TIMEOUT_RESET):
         self.expected = expected
+        self.timeout = timeout
         self.ports = [Port(k) for k in range(LANES)]
         self.events = []
         self.head = None
@@ -206,6 +217,7 @@ class Slice:
             return
         self.head = judged[0].number
         arrived = {}
+        times = {}
         last = [None] * LANES
         for fragment in judged:
             port = self.ports[fragment.lane]
@@ -224,9 +236,11 @@ class Slice:
             number = start
             while number != fragment.number:
                 arrived.setdefault(number, {})[fragment.lane] = None
+                times.setdefault(number, []).append(fragment.time)
                 counters[MISSING_MARKED] += 1
                 number = (number + 1) & MASK32
             arrived.setdefault(fragment.number, {})[fragment.lane] = fragment
+            times.setdefault(fragment.number, []).append(fragment.time)
             last[fragment.lane] = fragment.number
 
         # Dispatch in order while complete
@@ -235,12 +249,21 @@ class Slice:
             sources = arrived[number]
             if any(self.expected >> k & 1 and k not in sources for k in range(LANES)):
                 break
+            self.check_skew(number, times[number])
             event = Event(number)
             event.present = {k: f for k, f in sources.items() if f is not None}
             present_mask = sum(1 << k for k in event.present)
             event.missing = self.expected & ~present_mask & 0xFF
             self.events.append(event)
             number = (number + 1) & MASK32
+
+    def check_skew(self, number, times):
+        """Refuse an event whose lanes lie so far apart that the slice would time out its head."""
+        skew_ns = (max(times) - min(times)) * RX_PERIOD_NS
+        timeout_ns = self.timeout * 16 * CORE_PERIOD_NS
+        if self.timeout and skew_ns + LATENCY_NS >= timeout_ns:
+            raise ValueError("event %08x: lanes %.1f ns apart, a TIMEOUT of 0x%x (%.1f ns) would time it out" % (
+                number, skew_ns, self.timeout, timeout_ns))
 
     def beats(self, event):
         """The event on a link: (first, last, 128-bit data) beats."""
@@ -264,7 +287,7 @@ class Slice:
         values = {
             ADDR_ID: ID_VALUE,
             ADDR_EXPECTED: self.expected,
-            ADDR_TIMEOUT: 0x20,
+            ADDR_TIMEOUT: self.timeout,
             ADDR_PRIORITY: 0,
             ADDR_TIMEOUTS: 0,
             ADDR_DISPATCHED: len(self.events),

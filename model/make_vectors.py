@@ -14,6 +14,10 @@ CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", 
 FIRST_EVENT = 0xFFFF_FFF4
 EVENTS = 20
 
+# Program TIMEOUT to 0x80 (1.8 us), because lane 6 falls about 830 ns behind the other lanes after its 300-word
+# fragment, and the model expects no head to time out.
+TIMEOUT = 0x80
+
 
 class Lane:
     def __init__(self, lane, generator):
@@ -128,7 +132,7 @@ def build(seed=7):
 
 
 def write(cycles, directory=CASES):
-    slice_model = model.Slice().run(cycles)
+    slice_model = model.Slice(timeout=TIMEOUT).run(cycles)
     os.makedirs(directory, exist_ok=True)
 
     # Lane blocks, lane 7 in the leftmost digits: {pad, valid, sync[1:0], data[63:0]} per lane
@@ -157,6 +161,7 @@ def write(cycles, directory=CASES):
     with open(os.path.join(directory, "evb_vectors_registers.hex"), "w") as handle:
         handle.write(HEADER_LINE + "\n")
         handle.write("// First line: number of registers, then {address, value} a line\n")
+        handle.write("// The bench programs TIMEOUT from its line before the lanes start\n")
         handle.write("%x\n" % len(registers))
         for address in sorted(registers):
             handle.write("%03x%08x\n" % (address, registers[address]))
@@ -166,8 +171,8 @@ def write(cycles, directory=CASES):
 def main():
     cycles = build()
     slice_model = write(cycles)
-    print("%d lane cycles, %d events, %d beats written to tests/cases/" % (
-        len(cycles), len(slice_model.events), sum(len(slice_model.beats(e)) for e in slice_model.events)))
+    print("%d lane cycles, %d events, %d beats written to tests/cases/, TIMEOUT 0x%x" % (
+        len(cycles), len(slice_model.events), sum(len(slice_model.beats(e)) for e in slice_model.events), TIMEOUT))
     for event in slice_model.events:
         present = sum(1 << k for k in event.present)
         print("event %08x present %02x missing %02x" % (event.number, present, event.missing))

@@ -61,8 +61,9 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 # Lane stop at the reset TIMEOUT
 # design.json already lists the twelve bench runs that signoff allows, so this case runs as an extra bench of the
 # same testbench. Coverage and mutants run it, the bench check does not. The outcome depends on where the stop
-# falls, so seed 2 is listed beside the default seed: it truncated a fragment when the case was added, and the
-# default seed did not.
+# falls, and seeds 1 to 24 pass at the reset value 0x20. Seed 2 stays listed beside the default seed because at the
+# former reset value 0x40 it truncated a live fragment and the default seed did not, so it still catches a reset
+# value that is too large.
 [[extra_bench]]
 top = "evb_slice_tb"
 files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/evb_bench_pkg.sv", "tb/lane_driver.sv",

@@ -736,6 +736,12 @@ module evb_slice_tb;
   task automatic test_order();
     int counts[LANES];
     bit [31:0] long_event;
+
+    // Program TIMEOUT to 0x80 (1.8 us), because the lanes' fragments of one event lie up to about 800 ns apart
+    // here: a 200-word fragment ends 520 ns after the empty ones beside it, and sizes drift apart under
+    // back-pressure. The reset value would time those heads out and drop the long fragments as late.
+    ring_write(ADDR_TIMEOUT, 32'h0000_0080);
+    $display("%0.3f ns: TIMEOUT programmed to 80", $realtime);
     start_traffic(32'(stimulus.random.next()));
     wait_all_sent(2000.0);
 
@@ -1930,6 +1936,7 @@ module evb_slice_tb;
     bit [127:0] expected_beats[$];
     int index;
     int compared;
+    bit timeout_found;
 
     $readmemh("tests/cases/evb_vectors_lanes.hex", lanes_file);
     $readmemh("tests/cases/evb_vectors_events.hex", events_file);
@@ -1948,6 +1955,20 @@ module evb_slice_tb;
       if (events_file[i][128]) begin
         final_number = events_file[i][63:32];
       end
+    end
+
+    // Program TIMEOUT from its line in the register file, because the model expects no head to time out and the
+    // generator sets a TIMEOUT that covers the lane skew of its stimulus.
+    timeout_found = 1'b0;
+    for (int i = 1; i <= registers; i++) begin
+      if (registers_file[i][40:32] == ADDR_TIMEOUT) begin
+        ring_write(ADDR_TIMEOUT, registers_file[i][31:0]);
+        $display("%0.3f ns: vectors: TIMEOUT programmed to %0h", $realtime, registers_file[i][31:0]);
+        timeout_found = 1'b1;
+      end
+    end
+    if (!timeout_found) begin
+      board.error("vectors: no TIMEOUT in the register file");
     end
 
     // Drive every lane in step
