@@ -76,7 +76,15 @@ if {[llength $memories] == 0} {
 }
 set memory_pins [get_pins -of_objects $memories -filter "is_clock==1"]
 set sinks [lsort -unique [concat $sinks $memory_pins]]
-puts "clock pins [llength $sinks], of memories [llength $memory_pins]"
+
+# Leave out the spare flops
+# Their clock pins are tied low until a metal fix wires them, so they belong to no tree.
+set spares [get_pins -quiet -of_objects [get_cells -quiet spare_*] -filter "is_register_clock==1"]
+set sinks [lmap pin $sinks {
+    if {[lsearch -exact $spares $pin] >= 0} { continue }
+    set pin
+}]
+puts "clock pins [llength $sinks], of memories [llength $memory_pins], spare flops left out [llength $spares]"
 
 # Sort the pins by domain and take their arrivals
 set domains $::env(CHECK_DOMAINS)
