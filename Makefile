@@ -168,4 +168,17 @@ check-cases:
 	$(call bad_case,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
 	    --chains tests/cases/scan_chains_bad.txt)
 	$(call bad_case,xcheck,XCHECK_OUT=$(CASE_DIR)/xcheck scripts/xcheck/xcheck.sh tests/cases/xcheck_tx_link_unreset.sv)
+	$(call bad_case,timing_note,$(PYTHON) scripts/timing_note.py --signoff-report tests/cases/timing_note_slack_cut.json \
+	    --checks $(CASE_DIR)/timing_note --run case --commit HEAD --out $(CASE_DIR)/timing_note.rst --allow-missing)
 	@echo "check-cases: every check failed on its bad case"
+
+# Timing note
+# It is written from one run's sign-off report and project checks, so name that run: make timing-note RUN=17
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: timing-note
+
+timing-note:
+	@test -n "$(RUN)" || { echo "timing-note: give RUN, the run that made build/signoff/$(TOP) and $(CHECKS_DIR)"; exit 1; }
+	$(PYTHON) scripts/timing_note.py --signoff-report build/signoff/$(TOP)/report.json --checks $(CHECKS_DIR) \
+	    --run $(RUN) --commit $(RUN_COMMIT) --out doc/timing.rst
