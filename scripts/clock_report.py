@@ -13,7 +13,6 @@ DOMAINS = ["clk_core", "clk_rx", "clk_tx", "clk_ring"]
 CORNERS = ["SS", "TT", "FF"]
 SKEW_LIMIT_PS = 80.0
 INSERTION_LIMIT_PS = 350.0
-TEST_MATCH_PS = 20.0
 
 
 def arguments():
@@ -28,7 +27,8 @@ def arguments():
 
 
 def session(args, spef, mode, sdc, corner):
-    settings = {"CHECK_ODB": args.odb, "CHECK_CORNER": corner, "CHECK_SDC": sdc, "CHECK_DOMAINS": " ".join(DOMAINS)}
+    settings = {"CHECK_ODB": args.odb, "CHECK_CORNER": corner, "CHECK_SDC": sdc, "CHECK_DOMAINS": " ".join(DOMAINS),
+                "CHECK_MODE": mode}
     if spef:
         settings["CHECK_SPEF"] = spef
     if args.extra:
@@ -92,11 +92,18 @@ def main():
         print(f"{domain:<9} {tree['mean']:>9.1f} {tree['earliest']:>9.1f} {tree['latest']:>9.1f}")
         rows.append([args.odb, "shift", "FF", domain, f"{tree['sinks']:.0f}", f"{tree['memories']:.0f}",
                      tree["earliest"], tree["latest"], tree["mean"], f"{tree['latest'] - tree['earliest']:.1f}"])
+    # Check the test clock order
+    # In test mode the read side of each FIFO crossing is clocked before its write side (specification, Floorplan
+    # and clocking plan): clk_tx, then clk_core, then clk_rx and clk_ring. Gated pins, which have no arrival in
+    # shift mode, are left out of these means.
     means = [test[domain]["mean"] for domain in DOMAINS]
     spread = max(means) - min(means)
-    print(f"test clock insertions differ by {spread:.1f} ps (target {TEST_MATCH_PS:g} ps)")
-    if spread > TEST_MATCH_PS:
-        misses.append(f"test clock insertions differ by {spread:.1f} ps at FF")
+    order = " < ".join(f"{domain} {test[domain]['mean']:.1f}" for domain in sorted(DOMAINS, key=lambda d: test[d]["mean"]))
+    print(f"test clock order at FF: {order} ps, spread {spread:.1f} ps")
+    for earlier, later in [("clk_tx", "clk_core"), ("clk_core", "clk_rx"), ("clk_core", "clk_ring")]:
+        if test[earlier]["mean"] >= test[later]["mean"]:
+            misses.append(f"test clock at FF: {earlier} ({test[earlier]['mean']:.1f} ps) not before {later} "
+                          f"({test[later]['mean']:.1f} ps)")
 
     table = os.path.join(args.out, "clocks.csv")
     with open(table, "w", newline="") as handle:
@@ -112,7 +119,7 @@ def main():
     worst_skew = max(trees["func", c][d]["latest"] - trees["func", c][d]["earliest"] for c in CORNERS for d in DOMAINS)
     worst_insertion = max(trees["func", c][d]["latest"] for c in CORNERS for d in DOMAINS)
     print(f"clock_report: PASS skew {worst_skew:.1f} ps, insertion {worst_insertion:.1f} ps, "
-          f"test insertions within {spread:.1f} ps ({args.odb})")
+          f"test clocks in order over {spread:.1f} ps ({args.odb})")
     return 0
 
 

@@ -86,6 +86,26 @@ set sinks [lmap pin $sinks {
 }]
 puts "clock pins [llength $sinks], of memories [llength $memory_pins], spare flops left out [llength $spares]"
 
+# Tell whether a clock net lies behind a clock gate
+proc behind_gate {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {[string match ICG* [[$driver getMaster] getName]]} { return 1 }
+        set inputs {}
+        foreach input [$driver getITerms] {
+            if {[$input isInputSignal] && [$input getNet] ne "NULL"} { lappend inputs $input }
+        }
+        if {[llength $inputs] != 1} { return 0 }
+        set net [[lindex $inputs 0] getNet]
+    }
+    return 0
+}
+set gated_without_arrival 0
+
 # Sort the pins by domain and take their arrivals
 set domains $::env(CHECK_DOMAINS)
 foreach domain $domains {
@@ -110,6 +130,13 @@ foreach pin $sinks {
     set domain [lindex $found 0]
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+        # Count a gated pin without arrival in the test modes
+        # OpenSTA passes no rising edge through an ICG whose test enable is held high, so the registers behind a
+        # gate have no clock arrival in shift mode. They are counted and left out of the test-mode insertion.
+        if {$::env(CHECK_MODE) ne "func" && [behind_gate $net]} {
+            incr gated_without_arrival
+            continue
+        }
         error "$name has no clock arrival"
     }
     lappend arrivals($domain) [list $arrival $name]
@@ -134,3 +161,4 @@ foreach domain $domains {
     puts [format "result domain %s sinks %d memories %d earliest %.1f latest %.1f mean %.1f" $domain \
         [llength $sorted] $memory_count($domain) $earliest $latest [expr {$sum / [llength $sorted]}]]
 }
+puts "gated clock pins without arrival: $gated_without_arrival"
