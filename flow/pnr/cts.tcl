@@ -158,7 +158,15 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 15
 set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 250 -skip_buffer_removal
-repair_hold_with_delay_cells 15
+# Repair hold with delay cells, up to 12% more instances
+# In run 17 the repair put in 9,970 cells and stopped at the usual cap of 8% (RSZ-0060), with shift paths between
+# gated lane and link FIFO branches (worst -58 ps) and the banks' address pins left. The budget is 10% of the cell
+# area, not a count, and a delay cell is small, so the cap is raised here and the area share is reported below.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+set_dont_use [get_lib_cells */BUFx*_ASAP7_75t_*]
+repair_timing -hold -hold_margin 15 -max_buffer_percent 12
+unset_dont_use [get_lib_cells */BUFx*_ASAP7_75t_*]
+keep_out_cells
 detailed_placement
 check_placement -verbose
 
