@@ -64,22 +64,47 @@ PNR_FINAL_ODB ?= $(PNR_DIR)/final.odb
 include flow/pnr.mk
 
 # Hand-off views
-# The GDS and the scan-chain description come from the physical stages.
+# Each corner and each mode is written in an openroad session of its own, because a session with several corners
+# gives every timing model the slow delays and the constraints cannot be unloaded. The func pass of a corner
+# extracts its SPEF, which the other passes read. Every view is then read back by the tool that uses it.
 finish: views
 
 views: $(VIEWS_DIR)/views.sha256
 
+VIEWS_LIB_MODES ?= func
+VIEWS_ENV := VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(PNR_FINAL_ODB) BUMPS=$(CONFIG) SCAN_CHAINS=$(PNR_DIR)/scan_chains.txt
+VIEWS_FILES := flow/views.tcl scripts/sdc_reasons.tcl scripts/scan_trace.tcl scripts/views_readback.py \
+	scripts/views_readback.tcl scripts/sessions.py $(CONFIG)
+
+# Run one views session
+# $(call views_session,LOG,SETTINGS) keeps the whole run in VIEWS_DIR/logs and shows its tail when it fails.
+define views_session
+$(VIEWS_ENV) $(2) openroad -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/logs/$(1).log 2>&1 \
+    || { tail -n 20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }; \
+if grep "^\[ERROR" $(VIEWS_DIR)/logs/$(1).log; then exit 1; fi
+endef
+
 $(VIEWS_DIR)/inputs.sha256: $(PNR_FINAL_ODB) $(PNR_DIR)/$(TOP).gds FORCE
-	$(call content_stamp,$(PNR_FINAL_ODB) $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/scan_chains.txt $(SDC_FILES) flow/views.tcl,)
+	$(call content_stamp,$(PNR_FINAL_ODB) $(PNR_DIR)/$(TOP).gds $(PNR_DIR)/scan_chains.txt $(SDC_FILES) $(VIEWS_FILES),$(VIEWS_LIB_MODES) $(PLATFORM_DIR))
 
 $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
-	@mkdir -p $(VIEWS_DIR)
-	for corner in SS TT FF; do \
-	    VIEWS_DIR=$(VIEWS_DIR) FINAL_ODB=$(PNR_FINAL_ODB) CORNER=$$corner \
-	        openroad -no_splash -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 || exit 1; \
+	@rm -rf $(VIEWS_DIR)/logs $(VIEWS_DIR)/readback $(VIEWS_DIR)/$(TOP)* && mkdir -p $(VIEWS_DIR)/logs
+	@for mode in func $(filter-out func,$(VIEWS_LIB_MODES)); do \
+	    for corner in SS TT FF; do \
+	        echo "views: $$mode timing model at $$corner"; \
+	        $(call views_session,corner_$${mode}_$$corner,VIEWS_PART=corner MODE=$$mode CORNER=$$corner); \
+	    done; \
 	done
-	cp $(SDC_FILES) $(PNR_DIR)/scan_chains.txt $(PNR_DIR)/$(TOP).gds $(VIEWS_DIR)/
-	sha256sum $(VIEWS_DIR)/$(TOP)* $(VIEWS_DIR)/*.sdc $(VIEWS_DIR)/scan_chains.txt > $@
+	@for mode in func shift capture; do \
+	    echo "views: $$mode constraints"; \
+	    $(call views_session,mode_$$mode,VIEWS_PART=mode MODE=$$mode); \
+	done
+	@echo "views: netlists, abstract and scan chains"
+	@$(call views_session,design,VIEWS_PART=design)
+	cp $(PNR_DIR)/$(TOP).gds $(VIEWS_DIR)/
+	$(PYTHON) scripts/views_readback.py --views $(VIEWS_DIR) --lib-modes $(VIEWS_LIB_MODES) \
+	    --bumps $(CONFIG)
+	cd $(VIEWS_DIR) && sha256sum $(TOP)* readback.txt > views.sha256
 
 # Sign-off
 # The sign-off command and the project's own checks all run, and the target fails if any of them failed.
@@ -142,7 +167,8 @@ check-xcheck:
 
 # Bad inputs of the checks
 # Each check must fail on its case in tests/cases for the reason that the case plants, not because it could
-# not run. The timing and clock cases read CASE_ODB, which needs built clock trees.
+# not run. The timing and clock cases read CASE_ODB, which needs built clock trees, and the views case reads the
+# netlist in VIEWS_DIR.
 CASE_DIR := $(CHECKS_DIR)/cases
 CASE_ODB ?= $(CHECK_ODB)
 
@@ -168,6 +194,8 @@ check-cases:
 	$(call bad_case,check_floorplan,$(PYTHON) scripts/check_floorplan.py --def tests/cases/floorplan_bad.def \
 	    --chains tests/cases/scan_chains_bad.txt)
 	$(call bad_case,xcheck,XCHECK_OUT=$(CASE_DIR)/xcheck scripts/xcheck/xcheck.sh tests/cases/xcheck_tx_link_unreset.sv)
+	$(call bad_case,views_readback,$(PYTHON) scripts/views_readback.py --views $(VIEWS_DIR) --only sdc \
+	    --sdc func=tests/cases/views_sdc_unknown.sdc --work $(CASE_DIR)/views --summary $(CASE_DIR)/views.txt)
 	$(call bad_case,timing_note,$(PYTHON) scripts/timing_note.py --signoff-report tests/cases/timing_note_slack_cut.json \
 	    --checks $(CASE_DIR)/timing_note --run case --commit HEAD --out $(CASE_DIR)/timing_note.rst --allow-missing)
 	@echo "check-cases: every check failed on its bad case"

@@ -74,15 +74,91 @@ Test
 
 ``test_mode`` is static. Hold it low in functional operation, and change it only while the functional clocks are
 stopped or every domain is in reset. When it is high, every domain runs on ``clk_test`` and every reset synchronizer
-passes its pin straight through, so the reset pins reach the flops directly. Hold the reset pins high during shift
-and capture unless a test means to reset.
+passes its pin straight through, so the reset pins reach the flops directly.
 
 The slice has 24 scan chains, one per tester channel, from ``scan_in[i]`` to ``scan_out[i]``, each of at most 1,000
 flops. Each chain stays within one clock domain. ``scan_enable`` high shifts them at 200 MHz, and low captures at
-100 MHz. The hand-off includes a description of the chains (order and length of each), which the chip's test program
-uses. The reset synchronizers are not on the chains. ``scan_enable`` also opens every clock gate (the FIFO entries and the
-counters, specification section "Clock gates"), so it must be low in functional operation, as the scan flops
+100 MHz. The reset synchronizers are not on the chains. ``scan_enable`` also opens every clock gate (the FIFO entries
+and the counters, specification section "Clock gates"), so it must be low in functional operation, as the scan flops
 already require.
+
+Test procedure
+~~~~~~~~~~~~~~
+
+.. table:: Pins in the scan modes
+
+   ==========================================================  =================  =================================
+   pin                                                         shift              capture
+   ==========================================================  =================  =================================
+   ``test_mode``                                               1                  1
+   ``scan_enable``                                             1                  0
+   ``clk_test``                                                200 MHz (5 ns)     100 MHz (10 ns)
+   ``clk_core``, ``clk_rx``, ``clk_tx``, ``clk_ring``          0                  0
+   ``rst_core_n``, ``rst_rx_n``, ``rst_tx_n``, ``rst_ring_n``  1                  1, or 0 in a pattern that resets
+   ``scan_in``                                                 chain data         any value
+   ``rx_*``, ``tx_ready``, ``ring_in_*``                       any value          pattern data
+   ==========================================================  =================  =================================
+
+Run a test as follows:
+
+1. Stop the four functional clocks low, or hold every domain in reset, and raise ``test_mode``. Keep the functional
+   clock pins low for as long as ``test_mode`` is high.
+2. Raise ``scan_enable`` and shift a pattern in, one bit per chain on each rising edge of ``clk_test`` at 200 MHz.
+   A load takes as many cycles as the longest chain, so pad the shorter chains at the start of the load.
+3. Lower ``scan_enable`` while ``clk_test`` is low and apply the capture cycles at 100 MHz.
+4. Raise ``scan_enable`` and shift the response out while the next pattern shifts in.
+5. To leave test mode, stop ``clk_test`` low, lower ``scan_enable`` and then ``test_mode``, and reset every domain
+   before functional use, because the flops hold pattern data.
+
+``scan_enable`` and ``test_mode`` are held constant in the constraints of each mode, so their paths are not timed.
+Change ``scan_enable`` only while ``clk_test`` is low, and leave one shift period (5 ns) before the next rising edge.
+
+The scan flops drive only an inverted output, so every flop inverts the bit that it passes on. ``scan_out[i]``
+therefore gives the bit shifted in at ``scan_in[i]`` inverted once for every flop of the chain, and the scan-chain
+description says for each flop whether it holds the bit or its complement.
+
+Every port is timed on ``clk_test`` with 40% of the period outside the slice (2 ns in shift, 4 ns in capture),
+counted from the mean arrival of ``clk_test`` at the registers. An input may change up to that budget after a rising
+edge and must hold its value until the edge. An output is valid from 60% of the period after a rising edge until the
+next rising edge.
+
+Resets in test mode
+~~~~~~~~~~~~~~~~~~~
+
+With the synchronizers bypassed, each reset pin acts on its domain's flops as a synchronous reset in their
+functional data path. In shift a scan flop takes only its scan input, so the reset pins have no effect there, and
+you hold them high. A pattern that tests a reset drives its pin low through the capture cycle, and the pin is timed
+as data on ``clk_test`` with the same budget as the other inputs. The 18 flops of the reset synchronizers are not
+on the chains, and the patterns do not reach them.
+
+Scan-chain description
+~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views give the chains in two forms, written from the routed database by tracing each chain from its
+``scan_in`` port through the scan inputs of its flops to its ``scan_out`` port, and checked against the chains that
+placement stitched. ``evb_slice_scan.def`` holds them as a DEF ``SCANCHAINS`` section: chain ``chain_i`` in the
+partition of its clock, from ``PIN scan_in[i]`` through its flops in shift order (``IN SI``, ``OUT QN``) to
+``PIN scan_out[i]``. ``evb_slice_scan_chains.csv`` holds them as a table with one row per flop.
+
+.. table:: Columns of the scan-chain table
+
+   =====================  =========================================================================================
+   column                 content
+   =====================  =========================================================================================
+   ``chain``              chain index i, 0 to 23
+   ``clock``              functional clock of the chain's flops
+   ``scan_in``            input port of the chain
+   ``scan_out``           output port of the chain
+   ``length``             flops in the chain
+   ``scan_out_inverted``  1 where ``scan_out`` gives the complement of the bit shifted in
+   ``position``           place of the flop in shift order, 0 next to ``scan_in``
+   ``flop``               instance name as the netlist gives it
+   ``inverted``           1 where the flop holds the complement of the bit shifted in at ``scan_in``
+   =====================  =========================================================================================
+
+The project's scan shift simulation reads either this table or the flow's own chain file
+(``make check-scan-shift CHECK_CHAINS=build/views/evb_slice_scan_chains.csv``), shifts a random pattern through every
+chain of the netlist and names the description that it used in its verdict.
 
 Register ring
 -------------
@@ -108,21 +184,56 @@ the sum meets the chip's limit.
 Hand-off views
 --------------
 
-``make finish`` builds the views from the routed design.
+``make views``, part of ``make finish`` and ``make signoff``, writes the views from the routed database into
+build/views and reads each one back with the tool that uses it. build/views/readback.txt says what was read, what
+it showed and what was not written, and build/views/views.sha256 holds the checksums of the views.
 
 .. table:: Views
 
-   ===========================  =====================================================================================
-   view                         contents
-   ===========================  =====================================================================================
-   GDS                          layout of the slice with the memory and cell instances
-   LEF                          abstract: outline, pins on their edges, obstructions on M1 to M7, power pins
-   Liberty                      timing model of the slice at the slow, typical and fast corners
-   netlist                      flat Verilog netlist of the routed design, with scan
-   SPEF                         extracted parasitics of the routed design
-   SDC                          constraints for the func, shift and capture modes
-   scan-chain description       every chain with its length and flop order
-   timing note                  setup and hold per mode and corner, hold buffer share of the standard-cell area
-   ===========================  =====================================================================================
+   ================================  ==========================================================  ===========================
+   file                              contents                                                    read back by
+   ================================  ==========================================================  ===========================
+   ``evb_slice.gds``                 filled layout, streamed by the finish stage                 KLayout
+   ``evb_slice.lef``                 abstract: outline, signal pins on their edges and layers,   OpenROAD
+                                     obstructions, supply pins at the bump sites
+   ``evb_slice_func_SS.lib``,        timing model in the func mode at each corner                OpenSTA and Yosys
+   ``_TT.lib``, ``_FF.lib``
+   ``evb_slice.v``                   netlist without fillers and taps, for timing and            OpenSTA
+                                     simulation
+   ``evb_slice_pg.v``                netlist of every instance with its VDD and VSS              Yosys
+                                     connections, for LVS
+   ``evb_slice_SS.spef``,            parasitics of every signal net at each corner               OpenSTA, on the netlist
+   ``_TT.spef``, ``_FF.spef``
+   ``evb_slice_func.sdc``,           constraints of each mode                                    OpenSTA, on the netlist
+   ``_shift.sdc``, ``_capture.sdc``
+   ``evb_slice_scan.def``            scan chains in DEF                                          OpenROAD, on the netlist
+   ``evb_slice_scan_chains.csv``     scan chains as a table                                      compared with the DEF
+   ================================  ==========================================================  ===========================
 
-The memories have typical-only Liberty views, so timing through them is an estimate at the slow and fast corners.
+The timing note, with setup and hold per mode and corner and the hold cells' share of the standard-cell area, is
+written apart from the views, by ``make timing-note`` from one run's sign-off report and the project's checks.
+
+The abstract covers M1 to M8 with obstructions over the whole block, because signals use M1 to M7 and the slice's
+supply mesh fills M8 and M9. On M9 it blocks the straps of the mesh and leaves open only the supply pins: 28 for each
+rail, each a 1.6 um square at a bump site of the sign-off configuration, on the crossing of its rail's M8 and M9
+straps. Connect the chip's supply to the slice at these pins.
+
+The constraints stand alone. OpenSTA writes each mode's file after reading the mode's constraints on the routed
+design, so every port budget names as its reference pin the register clock pin nearest the mean clock arrival, and
+every exception keeps the reason that the constraints give it, as a comment above it. Times are in ps and
+capacitances in fF.
+
+The timing models are written without port drivers and without the derates for on-chip variation, in one session
+per corner, so that a driver's delay does not enter every arc and the fast model does not take slow delays. Time
+them with propagated clocks, because only then does the timer count the insertion inside the slice that the models'
+clock-tree arcs give. Their arcs count from the clock pins, whereas the port budgets count from the mean clock
+arrival at the registers. To time a model against the budgets, add the mean arrival of its clock to each input delay
+and subtract it from each output delay. readback.txt gives the mean arrival of each clock at each corner, and the
+read-back times every model that way. VDD and VSS are power pins of the model.
+
+Only the func mode has timing models by default, because each further mode takes three more sessions of about two
+minutes. ``make views VIEWS_LIB_MODES="func shift capture"`` writes all three. Without them, you time the scan modes
+flat, from the netlist, the SPEF files and the mode's constraints.
+
+The kit has one set of extraction rules, so the three SPEF files hold the same values. The memories have
+typical-only Liberty views, so timing through them is an estimate at the slow and fast corners.

@@ -2,6 +2,7 @@
 """Scan shift simulation of evb_slice"""
 
 import argparse
+import csv
 import os
 import random
 import re
@@ -28,7 +29,8 @@ def arguments():
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--odb", help="database whose netlist is written and simulated")
     source.add_argument("--netlist", help="gate-level Verilog")
-    parser.add_argument("--chains", default="build/pnr/scan_chains.txt")
+    parser.add_argument("--chains", default="build/pnr/scan_chains.txt",
+                        help="chain description: the flow's text file or the hand-off table (.csv)")
     parser.add_argument("--top", default="evb_slice")
     parser.add_argument("--out", default="build/checks/scan")
     parser.add_argument("--jobs", type=int, default=4)
@@ -38,9 +40,36 @@ def arguments():
     return args
 
 
+def read_chain_table(path):
+    """Return the chains of a hand-off description table as dictionaries, in file order."""
+    chains = {}
+    with open(path, newline="") as handle:
+        reader = csv.DictReader(handle)
+        for row in reader:
+            try:
+                index = int(row["chain"])
+                scan_in = int(re.fullmatch(r"scan_in\[(\d+)\]", row["scan_in"]).group(1))
+                scan_out = int(re.fullmatch(r"scan_out\[(\d+)\]", row["scan_out"]).group(1))
+                fields = (row["clock"], int(row["length"]), scan_in, scan_out, int(row["scan_out_inverted"]))
+                position = int(row["position"])
+            except (KeyError, TypeError, ValueError, AttributeError):
+                raise Failure(f"unparsed line {reader.line_num} of {path}")
+            chain = chains.setdefault(index, {"index": index, "clock": fields[0], "length": fields[1],
+                                              "in": fields[2], "out": fields[3], "invert": fields[4], "flops": []})
+            if fields != (chain["clock"], chain["length"], chain["in"], chain["out"], chain["invert"]) \
+                    or position != len(chain["flops"]) or chain["invert"] not in (0, 1):
+                raise Failure(f"line {reader.line_num} of {path} does not continue chain {index}")
+            chain["flops"].append(row["flop"])
+    return list(chains.values())
+
+
 def read_chains(path):
     """Return the chains of a description as dictionaries, in file order."""
     require_file(path)
+    if path.endswith(".csv"):
+        chains = read_chain_table(path)
+        check_chains(chains, path)
+        return chains
     chains = []
     header = []
     with open(path) as handle:
@@ -62,10 +91,17 @@ def read_chains(path):
                 chains[-1]["flops"].append(match.group(2).replace("\\", ""))
                 continue
             raise Failure(f"unparsed line {number} of {path}: {line}")
-    if not chains:
-        raise Failure(f"{path} describes no chain")
     if INVERSION not in " ".join(" ".join(header).split()):
         raise Failure(f"{path} does not say how its chains invert")
+    for chain in chains:
+        chain["invert"] = chain["length"] % 2
+    check_chains(chains, path)
+    return chains
+
+
+def check_chains(chains, path):
+    if not chains:
+        raise Failure(f"{path} describes no chain")
     for port in ["in", "out"]:
         if len({chain[port] for chain in chains}) != len(chains):
             raise Failure(f"two chains of {path} share a scan_{port} port")
@@ -73,8 +109,6 @@ def read_chains(path):
         if chain["length"] != len(chain["flops"]):
             raise Failure(f"chain {chain['index']} gives length {chain['length']} "
                           f"and lists {len(chain['flops'])} flops")
-        chain["invert"] = chain["length"] % 2
-    return chains
 
 
 def read_netlist(path, top):
@@ -228,9 +262,10 @@ def main():
 
     design = args.odb or netlist
     if failures:
-        print(f"scan_shift: FAIL {'; '.join(failures)} ({design})")
+        print(f"scan_shift: FAIL {'; '.join(failures)} ({design}, chains of {args.chains})")
         return 1
-    print(f"scan_shift: PASS {len(chains)} chains, {len(chained)} flops shifted intact ({design})")
+    print(f"scan_shift: PASS {len(chains)} chains, {len(chained)} flops shifted intact "
+          f"({design}, chains of {args.chains})")
     return 0
 
 
