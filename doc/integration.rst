@@ -5,6 +5,21 @@ A readout concentrator carries four evb_slice blocks. Each slice sits between th
 output PHY on its east side, and the four slices share one register ring. These notes cover what the chip must
 provide and what it gets back. The ports and registers are in the interface document.
 
+Outline
+-------
+
+The outline is fixed, so you can plan the chip around it before the slice is signed off. The origin is the die's
+lower-left corner, and the core sits inside a 2.16 um margin that holds the pins.
+
+.. table:: Outline
+
+   ====  ======================  ===================================
+   Item  Size                    Lower left to upper right
+   ====  ======================  ===================================
+   Die   350.946 x 177.930 um    (0, 0) to (350.946, 177.930)
+   Core  346.626 x 173.610 um    (2.16, 2.16) to (348.786, 175.770)
+   ====  ======================  ===================================
+
 Pins
 ----
 
@@ -174,12 +189,38 @@ Power
 -----
 
 The slice has one supply pair, VDD and VSS. Its grid ends in a power-only mesh on M8 and M9, and the chip connects to
-it on M9. Its power is about 63 mW at 0.7 V, an estimate until the workload run gives the activity, of which
-17.6 mW is the budget of the twelve memories.
+it on M9 at the bump sites of the LEF view. Its power at TT with the workload activity was 115.9 mW at 0.7 V on run
+16's layout, of which 17.6 mW is the budget of the twelve memories. Both figures rest on the memories' typical-only
+views and are estimates.
 
-The static drop inside the slice is held to 3% per rail, with the analysis fed at points that stand for the chip's
-bumps on M9. The drops of the chip's grid and the slice's grid add, so the chip must budget its own share so that
-the sum meets the chip's limit.
+The static drop inside the slice, from its M9 bump sites to the cells, is held to 3% per rail. Run 11 read 2.92% on
+VDD and 2.70% on VSS (estimates), so the slice takes nearly all of that 3% on its own. Under a parent grid the two
+drops add. Give the slice at most 3% of the supply inside its outline, and deliver its bump sites within the rest of
+the chip's budget, measured at the sites.
+
+Spare cells
+-----------
+
+The slice keeps spare gates for metal-only fixes. A cluster sits on a grid of about 50 um wherever the memories leave
+room, 17 clusters in all, along the north and south bands and the west and east columns. Each holds two INVx2, two
+NAND2x1, two NOR2x1, two BUFx2 and one SDFHx1, with every input, the flop's clock included, on a tie-low cell of its
+own. The instances are named ``spare_C_K`` and ``spare_C_tie`` for cluster C. The gates and ties are dont_touch, and
+the flop is left free, because a dont_touch flop stops the tree builder. The spares are left out of the cell counts
+that the README and the cell-mix check report, and their flop is left out of the clock report.
+
+.. table:: Spare clusters, tie-cell location in um
+
+   =======  =====================================================================
+   Row      Clusters (x, y)
+   =======  =====================================================================
+   South    0 (27.5, 14.0), 4 (77.2, 13.5), 6 (127.0, 14.0), 8 (177.2, 13.8),
+            10 (227.0, 14.0), 13 (327.0, 14.0)
+   Middle   1 (27.2, 64.0), 2 (27.5, 114.2), 14 (327.4, 64.3), 15 (327.4, 113.9)
+   North    3 (27.2, 163.9), 5 (77.4, 164.2), 7 (127.0, 164.2), 9 (177.0, 164.2),
+            11 (227.0, 164.2), 12 (277.0, 164.2), 16 (327.0, 164.2)
+   =======  =====================================================================
+
+The placement stage places them (flow/pnr/place.tcl), and the locations above are from run 17's placement.
 
 Hand-off views
 --------------
