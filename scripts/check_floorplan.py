@@ -374,8 +374,9 @@ def main():
     for domain, lengths in sorted(by_domain.items()):
         if max(lengths) - min(lengths) > max(2, 0.01 * max(lengths)):
             problems.append(f"{domain} chains are unbalanced: {min(lengths)} to {max(lengths)}")
+    # Spare flops stay out of the chains until a metal fix uses them
     for name, (master, *_rest) in components.items():
-        if master.startswith("SDF") and name not in seen:
+        if master.startswith("SDF") and name not in seen and not name.startswith("spare_"):
             problems.append(f"scan flop {name} is in no chain")
 
     # A chain must not end on a synchronizer's first stage
