@@ -205,7 +205,9 @@ def main():
             if flop in chained:
                 raise Failure(f"{flop} is on two chains")
             chained.add(flop)
-    unchained = [name for name, master in masters.items() if master.startswith("SDF") and name not in chained]
+    # Spare flops stay off the chains until a metal fix uses them
+    unchained = [name for name, master in masters.items()
+                 if master.startswith("SDF") and name not in chained and not name.startswith("spare_")]
     if unchained:
         raise Failure(f"{len(unchained)} scan flops are on no chain, for example {unchained[0]}")
     print(f"netlist {netlist}: {len(masters)} instances, {len(chained)} scan flops, all on the chains", flush=True)
