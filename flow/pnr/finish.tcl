@@ -7,7 +7,25 @@ read_stage eco_route 1
 # Plain fillers only, because decap cells added after routing can break spacing to the wires. Each threshold
 # flavour needs its own fillers, because the placer fills beside a cell with the same implant.
 filler_placement [concat {*}[lmap vt {R L SL} {list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt}]]
+
+# Connect the supplies, spare cells included
+# global_connect passes over dont_touch cells, which left the spare gates and their ties without supplies in run
+# 17 (signoff's ir group could not count their current). Their dont_touch is lifted for the connection only.
+set spares {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} { lappend spares $inst }
+}
+foreach inst $spares { $inst setDoNotTouch 0 }
 global_connect
+foreach inst $spares { $inst setDoNotTouch 1 }
+set floating 0
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} { incr floating }
+    }
+}
+if {$floating > 0} { error "$floating supply pins are on no net" }
+puts "dont_touch cells connected to the supplies: [llength $spares]"
 check_placement -verbose
 
 # Rename nets that share an instance's name
