@@ -185,3 +185,58 @@ after the first iteration, then 5,474, 3,645, 51, 11, 8, 8, 1, 1 and 0). On its 
 
 The reroute lost 3.8 ps of the ECO's 10.2 ps here, against 22 ps in run 16. The finish stage filled the rows and
 streamed the GDS at 01:45 UTC.
+
+Two faults of the finish stage
+------------------------------
+
+The first sign-off run on the final database (from 01:45 UTC) could not read the written netlist: Yosys refused
+``scan_enable_tree_1``, which named both a tree buffer and its net, and the rtl, structure, crossings and equiv
+groups stopped. The finish stage now gives such a net a suffix (commit 9f94aae, 1,366 nets). The second run (from
+01:52 UTC, after the finish stage ran again) passed every group up to the corners, slack and electrical among them,
+but the ir group could not count the current of the spare cells and the grid group found 306 supply pins on no
+net: global_connect passes over dont_touch cells. The finish stage now lifts the spares' dont_touch for the
+connection and stops if any supply pin is left on no net (commit 158fd0e). That run was stopped at 02:40 UTC, and
+the finish stage of commit 158fd0e was run on the same ECO database in a folder of its own
+(/var/cache/evb_pnr17b), giving the final database that the sign-off run below judged. The build folder's finish
+stage was then run again by make with the same script.
+
+Project checks
+--------------
+
+On the final database of commit 158fd0e, with parasitics extracted:
+
+.. code-block:: text
+
+   Worst slack in ps, parasitics extracted
+   mode     corner     setup      hold  hold failing
+   func     SS           6.4      30.2             0
+   func     TT         104.7      18.4             0
+   func     FF         139.7       5.7             0
+   shift    SS        1537.8      23.9             0
+   shift    TT        1884.0      16.4             0
+   shift    FF        2063.4       8.8             0
+   capture  SS        4387.8      23.9             0
+   capture  TT        4734.0      16.4             0
+   capture  FF        4913.4       5.7             0
+   hold buffers 13216, delay cells 0: 1348.2 of 19687.9 um2 of standard cells, 6.85%
+   timing_report: PASS
+
+   domain    corner   pins memory  earliest    latest    skew
+   clk_core  SS      17788     16     328.7     405.3    76.6
+   clk_core  TT      17788     16     250.7     311.7    61.0
+   clk_core  FF      17788     16     210.0     263.1    53.1
+   clk_rx    SS       3652      0     213.3     290.8    77.5
+   clk_tx    SS        296      0     143.4     160.7    17.3
+   clk_ring  SS        182      0     118.0     125.4     7.4
+   test clock order at FF: clk_tx 240.0 < clk_core 260.8 < clk_ring 288.0 < clk_rx 290.3 ps
+   clock_report: FAIL clk_core insertion 405.3 ps at SS
+
+   cell_mix: PASS SLVT 4.34%, utilization 53.41%, 129109 cells, 21902 flops
+   scan_shift: PASS 24 chains, 21884 flops shifted intact
+   xcheck: PASS no control output unknown in 473 checks after reset, 2 events out (RTL)
+   check_floorplan: 7 passed, 0 failed
+
+The "hold buffers" are the delay cells that the repairs put in, named by the repair, so the count of delay cells
+of their own is 0. The clock report's insertion is measured from the port, so the core misses 350 ps by 55 ps at SS
+and meets it at TT and FF. The tree stage's estimate was 369.9 ps in the trial; the routed tree with the repairs'
+cells is later. Skew is met in every domain, within 3.4 ps of the limit for the core and 2.5 ps for rx at SS.

@@ -26,6 +26,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    14   6a70751 (flow d3e6ddd)      placement          -2.3 ps core     -7.7 ps           -16.3 ps    40 GCells  n/a    120,678 instances
    15   6a70751 (flow 9fff208)      global route       -2.4 ps core     -8.6 ps           +10.0 ps    0          n/a    126,693 cells
    16   6a70751 (flow db1b4b9)      GDS, partial       -21.8 ps core    -49 ps            -30.6 ps    0          0      127,267 cells
+   17   9b5f1cb (flow 158fd0e)      GDS, sign-off      +6.4 ps core     0 ps              +16.4 ps    0          0      129,109 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -47,10 +48,15 @@ nets are not its cause. Run 15 takes run 14's placement through the trees and gl
 (hold at the worst corner), with critical nets routed by layer resistance. Run 16 routes run 15 in detail and
 through the routed ECO to GDS (runs/16-routed-gated.rst); its slack is from signoff's slack group on the final
 layout (setup in func at SS; hold in shift and capture at TT, func hold met), its DRC is the router's count, and its
-cell count is the ECO report's. No full sign-off run was made on it.
+cell count is the ECO report's. No full sign-off run was made on it. Run 17 is the fixed outline with the clock port
+buffers, scan enable tree and spare cells (runs/17-closure-round.rst): its slack is the project's timing report on
+the routed, extracted final database (setup in func at SS; hold in shift and capture at TT, and every mode and
+corner met), its overflow is the placement stage's estimate and the global route's, both none, its DRC is the
+router's count with signoff's drc passing, and its cell count is the cell-mix check's, spare cells left out.
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit
 8553501, the fix of finding P2 of the Murphi pipeline model (placed first in run 11), and commit e6075b8 (run 11),
 the write crossbar's stage register, from run 10's setup report. Commit 6a70751 (run 13) adds the clock gates that
-the plan lists and the RTL lacked.
+the plan lists and the RTL lacked. Commit 9b5f1cb (run 17) gives TIMEOUT a reset value that the buffer rides
+through (design review finding T1).
