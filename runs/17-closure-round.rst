@@ -1,5 +1,5 @@
 Run 17: fixed outline, clock entry, scan enable tree and spares
-==============================================================
+===============================================================
 
 Run 17 is the first closure round on the frozen outline. The RTL differs from run 16's only in the reset value of
 TIMEOUT (0x20, commit 9b5f1cb). The flow changes, each from a cause read in run 16 or in a trial on its databases,
