@@ -75,11 +75,12 @@ measured by the project's clock report on the placement estimate at SS:
    run 15, tree stage (no port buffer)     365.0 to 440.7      292.4 to 403.4      187 to 218
    A: port buffers, trees as before        318.4 to 369.9      242.4 to 321.7      158.8 to 172.3
    B: A, tree builder finds the roots      334.2 to 375.2      317.8 to 369.2      220.0 to 233.5
-   C: A, a root buffer beside each mux     skew 944.8         no tree built      no tree built
+   C: A, a root buffer beside each mux     skew 944.8          skew 294.5          skew 220.7
    ======================================  ==================  ==================  ==============
 
 A is what the flow does (commit c5d777a). B balances the gated branches better (rx within 51 ps) but is later. In C
-the tree builder skipped every net that a buffer already drives (CTS-0105), so it is not kept. The clock path of A's
+the tree builder skipped every net that a buffer already drives (CTS-0105) and left the sinks on the root buffer,
+so it is not kept. The clock path of A's
 latest core pin shows where the rest goes:
 
 .. code-block:: text
