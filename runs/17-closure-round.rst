@@ -241,3 +241,61 @@ The "hold buffers" are the delay cells that the repairs put in, named by the rep
 of their own is 0. The clock report's insertion is measured from the port, so the core misses 350 ps by 55 ps at SS
 and meets it at TT and FF. The tree stage's estimate was 369.9 ps in the trial; the routed tree with the repairs'
 cells is later. Skew is met in every domain, within 3.4 ps of the limit for the core and 2.5 ps for rx at SS.
+
+Sign-off
+--------
+
+``signoff run signoff/evb_slice.toml -D pnr=/var/cache/evb_pnr17b -j 8 --record --out build/signoff/run17`` judged
+the final database of commit 158fd0e, from 02:40 UTC, with signoff/pending at commit 059cb32. The project's checks
+and the hand-off views ran beside it. Worst slack from its timing reports, in ps:
+
+.. code-block:: text
+
+   mode     corner    setup     hold
+   func     SS        +6.4     +30.2
+   func     TT      +104.7     +18.4
+   func     FF      +139.7      +5.7
+   shift    SS     +1542.3     +23.9
+   shift    TT     +1888.9     +16.4
+   shift    FF     +2069.8      +5.7
+   capture  SS     +4392.3     +23.9
+   capture  TT     +4738.9     +16.4
+   capture  FF     +4919.8      +5.7
+
+These agree with the project's timing report to the tenth of a picosecond in func and within 5 ps in the test
+modes. The worst func setup path at SS runs from the core lane reset synchronizer's second stage into
+``g_lane[2].u_in_port.queue_low[52]``. Its clock path shows the mux that sets the insertion:
+
+.. code-block:: text
+
+     1   20.4980    0.0192    0.0205    0.0255 ^ clock_port_buffer_core23307/Y (BUFx16f_ASAP7_75t_SL)
+     2   24.7313    0.1482    0.0838    0.1093 ^ u_clock_mux_core.cell_8/Y (AO21x2_ASAP7_75t_SL)
+     1    2.4115    0.0180    0.0331    0.1423 ^ clkbuf_regs_0_/Y (BUFx16f_ASAP7_75t_SL)
+
+The groups as they ended:
+
+.. table::
+
+   ===========================================  ==================================================================
+   group                                        result on the final database of commit 158fd0e
+   ===========================================  ==================================================================
+   lock, size, structure, design, bench,        PASS, in the full run
+   coverage, equiv, placement, gatesim,
+   mutants, rtl, crossings, grid, power,
+   electrical, parasitics, slack, corners,
+   macros
+   frozen, rebuilt, antenna                     N/A (nothing frozen or rebuilt, no antenna rules in the kit)
+   ir, lvs                                      PASS in ``--only ir,lvs,grid,power`` on the same folder (drop
+                                                2.21% VDD, 2.39% VSS, 116.1 mW), not yet reached in the full run
+   drc                                          PASS in the run on the database before the supply fix, whose GDS
+                                                has the same geometry; not yet reached in the full run
+   clocks, sdc, constrained, exceptions,        not finished: the full run was timing the clock audits one mode
+   routing, goals, record                       and corner at a time (shift at SS at 03:43 UTC) when this record
+                                                was written
+   ===========================================  ==================================================================
+
+The full run had no verdict when the session's work was landed, so run 17 is not signed off, and the release run
+(a clean checkout, an empty build folder and one ``make signoff``) is still to be made. runs/signoff.csv still holds
+run 11's figures, because ``--record`` writes only at the end of a run. The clock insertion target, which signoff
+does not measure, is missed (project's clock report, 405.3 ps at SS), and stays in signoff/pending with its three
+attempts.
