@@ -10,13 +10,13 @@ modes (func, shift, capture), and is implemented flat on ASAP7 in a fixed outlin
 <img src="runs/17-final.png" width="480" alt="evb_slice routed in run 17: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
 Run 17 (runs/17-closure-round.rst) is the newest layout, the picture above: the RTL of commit 9b5f1cb in the fixed
-outline, taken through every stage at 12 threads to GDS, with the flow of commit 158fd0e. **It is not signed off.** Every signoff group that has finished on run 17's final layout passes: lock, size,
-structure, design, bench, coverage, equiv, mutants, gatesim, rtl, crossings, placement, drc, lvs, power, ir, grid,
-parasitics, slack, electrical and corners, with functional setup met at SS (every slack item passes) and hold met
-in func, shift and capture at SS, TT and FF. The clocks, sdc, constrained, exceptions, macros, routing and goals
-groups had not finished when this was written (the full run, `signoff run signoff/evb_slice.toml -D
-pnr=FOLDER --record`, was still going; runs/17-closure-round.rst), and the requirement's clock insertion of 350 ps
-is missed by the core tree.
+outline, taken through every stage at 12 threads to GDS, with the flow of commit 158fd0e. **It is not signed off.** signoff's full run on run 17's final layout (`signoff run signoff/evb_slice.toml -D
+pnr=FOLDER --record`, runs/17-closure-round.rst) passed lock, size, structure, design, bench, coverage, equiv,
+mutants, gatesim, rtl, crossings, placement, grid, power, parasitics, slack, electrical, corners and macros, with
+functional setup met at SS (+6.4 ps) and hold met in func, shift and capture at SS, TT and FF. The ir and lvs groups
+passed in a run of their own on the same layout, and drc on the same geometry before the spare cells' supply fix.
+The clocks, sdc, constrained, exceptions, routing and goals groups had not finished when this was written, so the
+run has no verdict yet. The requirement's clock insertion of 350 ps is missed by the core tree.
 
 The project's own checks ran on the same final database: the timing report passes (hold met in func, shift and
 capture at SS, TT and FF, setup met in func at every corner, hold cells 6.85% of the cell area), as do the cell mix,
