@@ -21,7 +21,7 @@ SYNTH_DIR := build/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
 VIEWS_DIR := build/views
 
-.PHONY: all synth floorplan place cts route finish views signoff ci model bench clean FORCE
+.PHONY: all synth floorplan place cts route finish views signoff release ci model bench clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -108,14 +108,21 @@ $(VIEWS_DIR)/views.sha256: $(VIEWS_DIR)/inputs.sha256
 
 # Sign-off
 # The sign-off command and the project's own checks all run, and the target fails if any of them failed.
+# SIGNOFF_JOBS sets the cores of the sign-off command; its verdict does not depend on them.
+SIGNOFF_JOBS ?= $(NUM_THREADS)
+
 signoff: finish
 	@failed=""; \
-	signoff run $(CONFIG) -j $(NUM_THREADS) --record || failed="$$failed signoff"; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/place.def --chains $(PNR_DIR)/scan_chains.txt \
 	    || failed="$$failed check_floorplan"; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAIL$$failed"; exit 1; fi; \
 	echo "make signoff: PASS"
+
+# The release bars on the same build, in a folder of their own so that make signoff's report stays
+release: finish
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff/release
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench

@@ -128,6 +128,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, the ASAP7 pla
 | `make eco_test eco eco_route` | the routed ECO on the extracted wires: the test-mode insertions ordered and hold repaired under the shift constraints, then slew, setup (sizing, 10 ps margin) and func hold, then a detailed route of every signal net in a session of its own |
 | `make finish` | fill, GDS, the final database and the hand-off views (GDS, LEF abstract, timing models, netlists, SPEF per corner, one standalone SDC per mode, scan-chain description), each read back |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml`, the project's checks and the floorplan check |
+| `make release` | `signoff run signoff/evb_slice.toml --release` on the same build, its report in build/signoff/release/ (SIGNOFF_JOBS sets the cores of either run) |
 | `make checks` | the project's own checks on the routed database: hold per mode and corner with the hold-cell share, clock trees, cell mix, scan shift and the four-state check |
 | `make check-cases` | each project check on its bad case in tests/cases, which it must fail |
 | `make timing-note RUN=NAME` | doc/timing.rst from one run's sign-off report and checks |
