@@ -189,12 +189,12 @@ Power
 -----
 
 The slice has one supply pair, VDD and VSS. Its grid ends in a power-only mesh on M8 and M9, and the chip connects to
-it on M9 at the bump sites of the LEF view. Its power at TT with the workload activity was 115.9 mW at 0.7 V on run
-16's layout, of which 17.6 mW is the budget of the twelve memories. Both figures rest on the memories' typical-only
+it on M9 at the bump sites of the LEF view. Its power at TT with the workload activity was 116.1 mW at 0.7 V on run
+18's layout (the release), of which 17.6 mW is the budget of the twelve memories. Both figures rest on the memories' typical-only
 views and are estimates.
 
-The static drop inside the slice, from its M9 bump sites to the cells, is held to 3% per rail. Run 11 read 2.92% on
-VDD and 2.70% on VSS (estimates), so the slice takes nearly all of that 3% on its own. Under a parent grid the two
+The static drop inside the slice, from its M9 bump sites to the cells, is held to 3% per rail. Run 18 read 2.21% on
+VDD and 2.39% on VSS (estimates), so the slice takes most of that 3% on its own. Under a parent grid the two
 drops add. Give the slice at most 3% of the supply inside its outline, and deliver its bump sites within the rest of
 the chip's budget, measured at the sites.
 

@@ -27,6 +27,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    15   6a70751 (flow 9fff208)      global route       -2.4 ps core     -8.6 ps           +10.0 ps    0          n/a    126,693 cells
    16   6a70751 (flow db1b4b9)      GDS, partial       -21.8 ps core    -49 ps            -30.6 ps    0          0      127,267 cells
    17   9b5f1cb (flow 158fd0e)      GDS, sign-off      +6.4 ps core     0 ps              +16.4 ps    0          0      129,109 cells
+   18   9b5f1cb (release 76edb68)   release, sign-off  +6.4 ps core     0 ps              +16.4 ps    0          0      129,109 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -52,7 +53,10 @@ cell count is the ECO report's. No full sign-off run was made on it. Run 17 is t
 buffers, scan enable tree and spare cells (runs/17-closure-round.rst): its slack is the project's timing report on
 the routed, extracted final database (setup in func at SS; hold in shift and capture at TT, and every mode and
 corner met), its overflow is the placement stage's estimate and the global route's, both none, its DRC is the
-router's count with signoff's drc passing, and its cell count is the cell-mix check's, spare cells left out.
+router's count with signoff's drc passing, and its cell count is the cell-mix check's, spare cells left out. Run 18
+is the release run (runs/18-release.rst): a clean clone of commit 76edb68, an empty build folder and one ``make
+signoff NUM_THREADS=12``, with ``signoff run --release`` on the same build. It gave run 17's layout again, and its
+figures are counted as run 17's are; signoff's verdict was SIGNOFF PASS in its ``--record`` run and in its ``--release`` run, and ``make signoff`` failed only on the project's clock report (core insertion 405.3 ps at SS).
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit

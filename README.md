@@ -7,29 +7,20 @@ order on two 100 Gb/s links on its east edge. Configuration and counters sit on 
 asynchronous clocks (core 1.125 GHz, receive 390.625 MHz, transmit 781.25 MHz, ring 100 MHz, test 200 MHz) and three
 modes (func, shift, capture), and is implemented flat on ASAP7 in a fixed outline of 350.946 x 177.930 um.
 
-<img src="runs/17-final.png" width="480" alt="evb_slice routed in run 17: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
+<img src="runs/18-final.png" width="480" alt="evb_slice routed in run 18: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
-Run 17 (runs/17-closure-round.rst) is the newest layout, the picture above: the RTL of commit 9b5f1cb in the fixed
-outline, taken through every stage at 12 threads to GDS, with the flow of commit 158fd0e. **It is not signed off.** signoff's full run on run 17's final layout (`signoff run signoff/evb_slice.toml -D
-pnr=FOLDER --record`, runs/17-closure-round.rst) passed lock, size, structure, design, bench, coverage, equiv,
-mutants, gatesim, rtl, crossings, placement, grid, power, parasitics, slack, electrical, corners and macros, with
-functional setup met at SS (+6.4 ps) and hold met in func, shift and capture at SS, TT and FF. The ir and lvs groups
-passed in a run of their own on the same layout, and drc on the same geometry before the spare cells' supply fix.
-The clocks, sdc, constrained, exceptions, routing and goals groups had not finished when this was written, so the
-run has no verdict yet. The requirement's clock insertion of 350 ps is missed by the core tree.
-
-The project's own checks ran on the same final database: the timing report passes (hold met in func, shift and
-capture at SS, TT and FF, setup met in func at every corner, hold cells 6.85% of the cell area), as do the cell mix,
-the scan shift through all 24 chains and the four-state check. The clock report fails on one target: the core's
-latest clock pin is 405.3 ps from its port at SS, against 350 ps. Every figure that includes a memory rests on the
-memories' typical-only views and is an estimate.
+Release 1.0 is run 18 (runs/18-release.rst, doc/release_notes.rst): a clean clone of commit 76edb68 with an empty
+build folder, one `make signoff NUM_THREADS=12` (every stage, the ECOs, the hand-off views, `signoff run
+signoff/evb_slice.toml --record`, the project's checks and the floorplan check), and `signoff run
+signoff/evb_slice.toml --release` on the same build. The picture above is its final layout. signoff's verdict is **SIGNOFF PASS** in both runs (the release run: 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable). `make signoff` ends in FAIL on one project check, the clock report: the core's clock insertion of 405.3 ps at SS misses the requirement's 350 ps, which signoff does not judge, so that requirement stays open in signoff/pending. Every figure that includes a memory rests on the memories' typical-only views and is an estimate.
 
 ## Targets
 
-Figures are from run 17: signoff's groups where the row names signoff, the project's checks otherwise, all on the
-routed, extracted final database of commit 158fd0e.
+Figures are from run 18, the release run: signoff's groups where the row names signoff, the project's checks
+otherwise, all on the routed, extracted final database that a clean clone of commit 76edb68 built. Run 18 gave the
+same layout and the same figures as run 17.
 
-| target | limit | run 17 | state |
+| target | limit | run 18 (commit 76edb68) | state |
 |---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload; the same on the netlists in gatesim) | met |
 | latency without contention | at most 32 ns | 20.96 ns on the RTL and on the synthesized and routed netlists (gatesim, no cell delays) | met |
@@ -58,28 +49,23 @@ hierarchy does not apply.
 
 ## What is closed and what is open
 
-Closed in run 17: functional setup at every corner, hold in every mode and corner, skew in every domain, slew and
-capacitance, the test-mode clock order, the hold-cell, SLVT and utilization targets, the fixed outline, and every
-signoff group that ran on the final layout that has finished. The testbench (twelve runs plus
-the lane-stop case at the reset TIMEOUT over two seeds), coverage (99.1% of lines, 99.3% of branches) and mutants
-pass, and gatesim passes on the synthesized and routed netlists. CI (`bash .ci/run`) passed from a clean clone at
-commit dc681cc, run with an empty environment apart from PATH and PYTHON_EXE, an unwritable HOME and
-NUM_THREADS=3, in 41 minutes: bench, coverage and mutants 593 s, the flow through placement 1,702 s, the early
-sign-off 142 s and the floorplan check 2 s. The later commits change the finish stage, the project's checks,
-records and documents, none of which CI runs. The hand-off views
-(`make views`) are written and read back by the tool that uses each.
+Closed in run 18: functional setup at every corner, hold in every mode and corner, skew in every domain, slew and
+capacitance, the test-mode clock order, the hold-cell, SLVT and utilization targets, the fixed outline, and
+every signoff group: SIGNOFF PASS in the release run, lock, size, structure, design, bench, coverage, equiv, mutants, gatesim, rtl, crossings, placement, grid, power, ir, drc, lvs, routing, parasitics, slack, corners, electrical, clocks, sdc, constrained, exceptions, macros, goals and record. The testbench (twelve runs plus the lane-stop case at the reset TIMEOUT over two seeds), coverage (99.1%
+of lines, 99.3% of branches) and mutants (26 of 30 on all modules, 17 of 20 on control logic, by the design's own
+bench) pass, and gatesim passes on the synthesized and routed netlists. The hand-off views (`make views`) are
+written from the final database and read back by the tool that uses each. CI (`bash .ci/run`) passed from a clean
+clone at commit 76edb68, run with an empty environment apart from PATH and PYTHON_EXE, an unwritable HOME and
+NUM_THREADS=3, in 51 minutes beside the release run's flow: bench, coverage and mutants 686 s, the flow through
+placement 2,165 s, the early sign-off 150 s and the floorplan check 2 s.
 
 Open, and listed in signoff/pending:
 
-- Clock insertion: the core's latest clock pin is 405.3 ps from its port at SS, against 350 ps. The BUFx16f at each
-  clock port took 71 ps off at the tree stage. What is left before the tree is the clock mux (AO21x2), which drives
-  the wire to the tree's root buffers in 70 ps with a 108 ps edge. A root buffer beside the mux made the tree builder
-  skip the net (CTS-0105), so the next attempt needs a root driver that the tree builder accepts, or its root
-  buffers placed at the mux.
-
-Not done yet: the release run. No `make signoff` has run from a clean checkout with an empty build folder on this
-flow, and release 1.0 is not made. Run 17 ran in a build folder that the session kept, its stages in order, and
-the sign-off, checks and views as separate commands side by side (runs/17-closure-round.rst).
+- Clock insertion: the core's latest clock pin is 405.3 ps from its port at SS, against 350 ps (311.7 ps at TT and
+  263.1 ps at FF meet it). Six attempts have missed it, the best of them the BUFx16f at each clock port (71 ps off
+  at the tree stage, in the flow). The cause left is distance: the core's sinks span the 351 um die from a clock mux
+  at its centre, and the 60 clock gates' tree is fed over 145 um of wire from the mux and over a second long wire
+  to each gate. Moving that tree's root beside the mux gained 15.5 ps and broke the skew limit (runs/18-release.rst).
 
 Weaknesses found and not yet removed:
 
@@ -91,8 +77,9 @@ Weaknesses found and not yet removed:
 - Detailed routing lost about 40 ps of setup against the global route's estimate in run 17 (+8.9 ps there, -30.7 ps
   extracted before the ECO), at the descriptor store's write slot registers.
 - The placement stage's congestion estimate now runs the global route's 50 rip-up iterations, which cleared run 14's
-  40 overflowing GCells at the westmost descriptor memory, and takes 17.5 minutes in place of 6. CI spends 28
-  minutes on the flow through placement, above its 20-minute aim.
+  40 overflowing GCells at the westmost descriptor memory, and takes 17.5 minutes in place of 6. CI spent 28
+  minutes on the flow through placement alone at commit dc681cc, and 36 beside the release run's flow at commit
+  76edb68, above its 20-minute aim.
 - In the test modes OpenSTA passes no clock edge through an ICG whose test enable is held, so the project's clock
   report leaves the gated pins out of the test-mode insertions, and its timing report takes port budgets from the
   ungated registers alone. On run 16's layout that made the project's report read capture hold 43 ps worse than
@@ -121,7 +108,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, the ASAP7 pla
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (41 minutes on 3 threads from a clean clone at commit dc681cc) |
+| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (51 minutes on 3 threads from a clean clone at commit 76edb68, beside the release run's flow; 41 alone at commit dc681cc) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan in the fixed outline, scan swap, power grid, placement with the clock port buffers, scan enable tree, spare cells, setup repair, chain stitching and the congestion estimate |
 | `make cts test_hold grt route` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair to a 20 ps margin, detailed routing |
