@@ -12,7 +12,7 @@ modes (func, shift, capture), and is implemented flat on ASAP7 in a fixed outlin
 Release 1.0 is run 18 (runs/18-release.rst, doc/release_notes.rst): a clean clone of commit 76edb68 with an empty
 build folder, one `make signoff NUM_THREADS=12` (every stage, the ECOs, the hand-off views, `signoff run
 signoff/evb_slice.toml --record`, the project's checks and the floorplan check), and `signoff run
-signoff/evb_slice.toml --release` on the same build. The picture above is its final layout. signoff's verdict is **SIGNOFF PASS** in both runs (the release run: 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable). `make signoff` ends in FAIL on one project check, the clock report: the core's clock insertion of 405.3 ps at SS misses the requirement's 350 ps, which signoff does not judge, so that requirement stays open in signoff/pending. Every figure that includes a memory rests on the memories' typical-only views and is an estimate.
+signoff/evb_slice.toml --release` on the same build. The picture above is its final layout. signoff's verdict is **SIGNOFF PASS** in both runs (the release run: 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable). `make signoff` ends in FAIL on one project check, the clock report: the core's clock insertion of 405.3 ps at SS misses the requirement's 350 ps, which signoff does not judge, so that requirement stays open in signoff/pending. Against the requirements, the block is therefore not fully signed off: the clock insertion limit is missed. Every figure that includes a memory rests on the memories' typical-only views and is an estimate.
 
 ## Targets
 
