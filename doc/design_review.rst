@@ -62,7 +62,7 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
        wrap fails like the core reset.
      - serious
      - Each dual-clock FIFO resets as a whole. After a core reset the head and each port's expected event come from
-       the first good headers. Event numbers are compared modulo 2^32.
+       the first good fragments. Event numbers are compared modulo 2^32.
      - Bench runs of each of the four resets alone in mid-traffic with an access in the first cycle after it, and a
        run across the event-number wrap: test=reset_core, test=reset_lane, test=reset_link (wrap in test=reset_core
        and test=vectors), passing.
@@ -155,7 +155,7 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
        reset in mid-fragment, leaves a lane that receives back-to-back fragments without a fragment boundary it can
        trust.
      - serious
-     - Senders put control blocks between fragments at least once every 1,024 blocks. After an error or a reset a
+     - Senders put control blocks between fragments at least once every 1,026 blocks. After an error or a reset a
        lane discards blocks until a control block.
      - Bench test=reset_lane (a word-count bit error, ``rst_rx_n`` released in mid-fragment)
        and test=vectors, passing.
@@ -169,10 +169,10 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
        duplicate fragment, passing.
    * - S6
      - A core reset stalls the first event for a timeout. The head is taken from port 0's first header, event 5000,
-       while port 6's first good header is 5003. Port 6 expects 5003, so events 5000 to 5002 wait a whole timeout
+       while port 6's first good fragment is 5003. Port 6 expects 5003, so events 5000 to 5002 wait a whole timeout
        for source 6 and the pages fill meanwhile.
      - serious
-     - A port whose first good header is ahead of the head marks the events from the head up to it missing.
+     - A port whose first good fragment is ahead of the head marks the events from the head up to it missing.
      - Exercised by both Murphi models, which start with the head unset. Bench test=reset_core, passing.
    * - T1
      - A slice left at its reset configuration loses data on every lane when one lane stops. TIMEOUT reset to 0x400,

@@ -76,8 +76,9 @@ Resets
 
 The four reset pins are active low and may be asserted at any time, alone or together. The slice synchronizes each
 one inside every domain that it resets, so a domain leaves reset on its own clock two or three cycles after its pin
-rises. A pin needs no minimum low time, because the synchronizers clear asynchronously. The chip may reset one domain
-alone in mid-traffic. What each reset does is in the specification, and in short:
+rises. Hold each reset pin low for at least three cycles of the slowest clock that it resets: 30 ns for
+``rst_core_n`` and ``rst_ring_n``, 7.7 ns for ``rst_rx_n`` and 3.9 ns for ``rst_tx_n``. The chip may reset one
+domain alone in mid-traffic. What each reset does is in the specification, and in short:
 
 - ``rst_rx_n`` stops the lanes. The fragments in progress are cut and counted.
 - ``rst_core_n`` resets every core unit and every register, and with them both sides of all the FIFOs.

@@ -60,7 +60,9 @@ Links
 A beat is taken in a cycle where ``tx_valid`` and ``tx_ready`` are both high. While ``tx_ready`` is low, the beat and
 its controls stay unchanged. When the link FIFO holds beats and ``tx_ready`` stays high, the link sends one beat
 every clk_tx cycle without a gap. ``tx_first`` and ``tx_last`` are valid only with ``tx_valid``. While the tx domain
-or the core is in reset, ``tx_valid`` is low and no beat is taken, whatever ``tx_ready`` does.
+or the core is in reset, ``tx_valid`` is low and no beat is taken, whatever ``tx_ready`` does. ``tx_valid`` falls at
+the first clk_tx edge after ``rst_tx_n`` or ``rst_core_n`` falls. A beat taken at that edge belongs to the event that
+the reset cuts.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -117,15 +119,15 @@ only. The rx, tx and ring resets clear none of them, so the configuration surviv
    0x005   STATUS         RO      see text    [7:0] absent sources, [8] head valid, [22:16] free pages
    0x006   DISPATCHED     RO      0           events dispatched, 32 bits, wraps
    0x007   TIMEOUTS       RO      0           events dispatched by timeout, 32 bits, wraps
-   0x008   LINK0_EVENTS   RO      0           events sent whole on link 0, 32 bits, wraps
-   0x009   LINK1_EVENTS   RO      0           events sent whole on link 1, 32 bits, wraps
+   0x008   LINK0_EVENTS   RO      0           events whose last beat entered link 0's FIFO, 32 bits, wraps
+   0x009   LINK1_EVENTS   RO      0           events whose last beat entered link 1's FIFO, 32 bits, wraps
    0x040   port counters  RO      0           port k counter c at 0x040 + 16k + c, 16 bits, wraps
    ======  =============  ======  ==========  ===============================================================
 
 After a core reset STATUS reads 0 in its absent and head-valid fields, and its free-page field reads 64 until the
 ports take their pages. At rest, with every event retired and the lanes quiet, it reads 48. HEAD_EVENT reads 0 until
-the first good header sets the head. An event counts in LINKj_EVENTS when its last beat enters the link FIFO, so an
-event cut by a tx reset is not counted.
+the first good fragment sets the head. An event counts in LINKj_EVENTS when its last beat enters the link FIFO, so an
+event counts even when a tx reset then cuts it.
 
 .. table:: Port counters
 
@@ -194,13 +196,17 @@ Where requests meet
                                         head decided in that cycle may use the old or the new value.
    a ring frame and a ring reset        Words inside the node are lost and ``ring_out_valid`` stays low during the reset.
                                         Words arriving during the reset are dropped. The first frame whose word 0
-                                        arrives after the reset ends is forwarded and served.
+                                        arrives after the reset ends is forwarded and served. The rest of a frame whose
+                                        word 0 arrived during the reset is dropped too.
    a ring frame and a core reset        A frame that reaches the node while the core side is in reset leaves with
-                                        reject and done set. An access already handed to the core when the core reset
+                                        reject and done set. A frame whose word 0 is sampled before the second
+                                        clk_ring edge after ``rst_core_n`` rises is rejected, and from that edge on
+                                        frames are served. An access already handed to the core when the core reset
                                         asserts is either done or rejected, the order is free, and the reset then
                                         clears every register anyway.
-   a link beat and a tx or core reset   No beat is taken during the reset. An event being sent is cut and ends without
-                                        ``tx_last``. The next beat after the reset is the header of a new event.
+   a link beat and a tx or core reset   No beat is taken after ``tx_valid`` falls until the reset ends. An event being
+                                        sent is cut and ends without ``tx_last``. The next beat after the reset is the
+                                        header of a new event.
    a lane block and an rx or core       The block is ignored. A fragment in progress is cut and counted as cut.
    reset
    ===================================  ===================================================================================

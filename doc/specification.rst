@@ -22,9 +22,10 @@ errors. A lane with ``rx_valid`` low sends nothing in that cycle, and this may h
 fragment. Control blocks are idle fill and their content is ignored.
 
 A fragment is a run of data blocks: a header word, the payload words and a trailer word. A fragment with a payload
-count of zero is the header word alone, with no trailer. Control blocks never occur inside a fragment. The sender
-must put at least one control block between fragments at least once every 1,024 blocks, so that a lane can
-resynchronise after an error. Otherwise fragments may follow back to back.
+count of zero is the header word alone, with no trailer. Control blocks never occur inside a fragment. So that a
+lane can resynchronise after an error, the sender must put at least one control block between fragments at least
+once every 1,026 blocks, which leaves room for the longest fragment (1,023 payload words). Otherwise fragments may
+follow back to back.
 
 .. table:: Header word
 
@@ -118,15 +119,16 @@ Units and data flow
    ==================  =========  =====  ==============================================================================
 
 A block passes the lane's input register, check stage and FIFO write in three clk_rx cycles. Each rx_lane hunts for
-a control block after a reset or an error and then expects headers. A good header is pushed into the lane FIFO as a
-HEAD entry, payload words as DATA entries and the trailer as an END entry that carries the CRC result. Framing
+a control block after an rx reset, a framing error, a bad header or an overflow of its lane FIFO, and then expects
+headers. After a fragment that fails its CRC-32 it takes the next header. A good header is pushed into the lane FIFO
+as a HEAD entry, payload words as DATA entries and the trailer as an END entry that carries the CRC result. Framing
 errors, bad headers and cut fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries)
 takes the entries across to clk_core.
 
 The in_port registers the head entry of its lane FIFO before it decodes it, and refills the register in the cycle
 the entry is used, so a lane still moves one entry a core cycle. The in_port packs the words of a fragment into
-128-bit beats. The header is word 0 of the fragment's first beat, so a
-fragment of w stored words takes ceil(w/2) beats, and an odd last beat is padded with a zero word. Beats go into the
+128-bit beats. The header is word 0 of the fragment's first beat, so a fragment of w stored words takes ceil(w/2)
+beats, and an odd last beat is padded with a zero word. An empty fragment stores no beat. Beats go into the
 port's two-entry write queue and to the banks at once, because lanes cannot be stalled and pages are not tied to
 events. A fragment is judged when its END entry arrives (an empty one at its HEAD), and the judgement is acted on
 only after every beat queued before it has been granted a bank. A good fragment then clears its source's absent
@@ -156,7 +158,7 @@ meanwhile. A fragment that gets no beat at all is sent with no data, present and
 
 A fragment's start page and beat are the write position when its header is taken. The position moves only when a
 beat is written, so this is where its first beat goes. After a core reset a port takes no lane entry until it holds
-its first page, which it gets a few core cycles after the reset's end.
+its first page, which it gets a few core cycles after the reset's end, and port k starts at beat k of that page.
 
 Pages are freed by a walker in the page manager, one page a cycle, that follows each port's chain from its oldest
 page. A release request (page, extra) frees every page up to the target page, then extra more pages. A newer request
@@ -226,21 +228,22 @@ event or two before the head, and those are dropped the same way. An old tail ca
 window's far edge a few cycles longer.
 
 Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
-earlier one of the same port still waits is dropped and counted as a window drop. A port holds one judged fragment
-behind the one it is writing, and a finished fragment waits in the port's entry register for at most two core
-cycles behind that. A fragment judged after a long run of missing marks can therefore also be dropped as a window drop although
-the window is not full, because the lane FIFO cannot wait longer without overflowing. Lanes that skip many events
-at once should expect this. The two ports of one descriptor memory take turns on conflicts, so a run of marks on
-one port also slows its partner. In the bench, a port whose partner wrote a run of 40 marks dropped empty fragments
-as window drops once they arrived less than about 3.4 core cycles apart.
+earlier one of the same port still waits is dropped and counted as a window drop. A window drop does not become its
+port's last good event. A port holds one judged fragment behind the one it is writing, and a finished fragment waits
+in the port's entry register for at most two core cycles behind that. A fragment judged after a long run of missing
+marks can therefore also be dropped as a window drop although the window is not full, because the lane FIFO cannot
+wait longer without overflowing. Lanes that skip many events at once should expect this. The two ports of one
+descriptor memory take turns on conflicts, so a run of marks on one port also slows its partner. In the bench, a
+port whose partner wrote a run of 40 marks dropped empty fragments as window drops once they arrived less than about
+3.4 core cycles apart.
 
 The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
 runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when
-the counter reaches TIMEOUT x 16 core cycles, and a TIMEOUT of 0 turns the timeout off. A head that times out is
-dispatched with its sources that have not arrived marked missing, and those sources are marked absent. An absent
-source is not waited for, so a dead lane costs one timeout and not one timeout per event. Any fragment of the source
-that passes its check clears its absent mark, even one that is then dropped as late or duplicate. In the cycle
-that both happen the clear wins.
+the counter reaches or passes TIMEOUT x 16 core cycles, and a TIMEOUT of 0 turns the timeout off. A head that times
+out is dispatched with its sources that have not arrived marked missing, and those sources are marked absent. An
+absent source is not waited for, so a dead lane costs one timeout and not one timeout per event. Any fragment of the
+source that passes its check clears its absent mark, even one that is then dropped as late or duplicate. In the
+cycle that both happen the clear wins.
 
 TIMEOUT resets to 0x20 (512 core cycles, 455 ns), so a slice left at its reset configuration rides through a lane
 that stops. While the stalled event is the head, no later event leaves, and the seven live lanes fill the free
@@ -339,10 +342,11 @@ in reset. Registers and counters are cleared by the core reset only.
                   send nothing (``tx_valid`` low) and an event being sent is cut.
                   Ring frames addressed to the slice are rejected, and the ring
                   still forwards frames. After the reset the head comes from the
-                  first good header (see Completion).
+                  first good fragment (see Completion).
    rst_tx_n       Both tx_links and both link FIFOs reset, ``tx_valid`` is low.       none
-                  Each assembler cuts the event it is sending, reports it done and
-                  stays unavailable until its link leaves reset. Events are then
+                  Events still in a link FIFO are lost with it. Each assembler
+                  cuts the event it is sending, reports it done and stays
+                  unavailable until its link leaves reset. Events are then
                   dispatched to the other link only. The cut event retires
                   normally and its pages are freed.
    rst_ring_n     The ring_node and both sides of the register handshake reset.       none
@@ -850,7 +854,7 @@ The models needed these choices, which the rules above state:
 - In the cycle the acknowledge of a fragment's own descriptor reaches its port, the queued fragment is handed to the
   check step if its compares are settled. It is compared against the expected event that the acknowledged
   fragment left behind when it passed its check.
-- A fragment that passes its check is its port's last good event, even when its own descriptor is then
+- A fragment that passes the check step is its port's last good event, even when its own descriptor is then
   acknowledged late.
 - A port takes no lane entry until it has its first page after a core reset, so every fragment's start names a
   page of the port's own chain.
