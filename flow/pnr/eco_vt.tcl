@@ -8,10 +8,6 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 eco_read eco_route $::env(PNR_SDC)
 
-# Open the incremental global route
-# A cell swap notifies the global router, which crashed in run 20 on a database read without it (addDirtyNet). The
-# swaps change no pin, so the route is opened for the notices and never closed.
-global_route -start_incremental {*}$::eco_route_args
 unset_case_analysis [get_ports scan_enable]
 set block [ord::get_db_block]
 
@@ -25,6 +21,19 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
+# Detach the wires during repair
+# On a routed design repair_timing routes the nets of each swapped cell again globally, which destroys their wires
+# (20 nets in run 20). With the wires detached it times the read SPEF and warns EST-0027, and a swap keeps every pin,
+# so the same wires are attached again afterwards.
+set wires {}
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        $wire detach
+        lappend wires $net $wire
+    }
+}
+
 # Repair setup by threshold swaps
 # The scan flops and the cells with narrow pins are kept out of repair elsewhere, for their function and their pin
 # access. A swap keeps both, so they are freed here. The delay cells stay out, because a faster one spends the hold
@@ -35,6 +44,11 @@ set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -sequence vt_swap \
     -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 keep_out_cells
+
+# Attach the wires again
+foreach {net wire} $wires {
+    $wire attach $net
+}
 
 # Check that every change is a swap
 set swaps {}

@@ -7,10 +7,6 @@ source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/eco_common.tcl
 eco_read eco_vt constraints/shift.sdc
 
-# Open the incremental global route
-# A cell swap notifies the global router, which crashed in run 20 on a database read without it (addDirtyNet). The
-# swaps change no pin, so the route is opened for the notices and never closed.
-global_route -start_incremental {*}$::eco_route_args
 unset_case_analysis [get_ports scan_enable]
 set block [ord::get_db_block]
 
