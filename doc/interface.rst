@@ -140,7 +140,8 @@ event counts even when a tx reset then cuts it.
    2    framing_error     framing errors (sync code 00 or 11 outside the hunt for a control block). A
                           fragment that a framing error interrupts is dropped and counted here only
    3    header_error      bad headers (CRC-8 or source ID)
-   4    cut               fragments cut by a control block, by a new header, or by an rx reset
+   4    cut               fragments cut by a control block, by a new header, by an rx reset or by a full
+                          lane FIFO (a framing or header error lost to a full FIFO is also counted here)
    5    truncated         fragments that lost at least one beat for want of a page
    6    late              fragments dropped as late, at the port or at the landing recheck
    7    duplicate         fragments dropped as duplicate or out of order
@@ -163,12 +164,15 @@ Where requests meet
    cycle                                pointer per bank starts after the last winner. The loser keeps its beat and
                                         retries next cycle, so no beat is lost and each port's beats keep their order.
                                         A port that loses often fills its two-beat queue and stops taking lane entries.
-                                        Its lane FIFO then fills, and the lane drops entries and hunts for a control
-                                        block, which shows as cut fragments. With equal levels this does not happen at
-                                        full load.
-   a write and a read on one bank       The write wins and the read waits. A granted write is held in the crossbar's
-                                        stage register for one cycle and reserves its bank in the next cycle, in which
-                                        no read is issued to that bank. Every beat of a fragment has been granted at
+                                        Its lane FIFO then fills, and every fragment that loses an entry is dropped
+                                        and counted as cut. The lane takes its next header without waiting for a
+                                        control block. With equal levels this does not happen at full load.
+   a write and a read on one bank       A granted write is held in the crossbar's stage register for one cycle and
+                                        reserves its bank in the next cycle, in which no read is issued to that bank.
+                                        A read refused on a bank holds back the write requests to that bank in the
+                                        same cycle, so the read is issued in the next cycle and the writes wait one
+                                        cycle. A read therefore waits at most one cycle for writes, however many ports
+                                        write the bank in step. Every beat of a fragment has been granted at
                                         least seven cycles before the first read of its event, so no read can reach a
                                         bank before a write it depends on. An assertion in the crossbar checks that no
                                         read meets the row whose write is granted in the same cycle.
@@ -207,6 +211,7 @@ Where requests meet
    a link beat and a tx or core reset   No beat is taken after ``tx_valid`` falls until the reset ends. An event being
                                         sent is cut and ends without ``tx_last``. The next beat after the reset is the
                                         header of a new event.
-   a lane block and an rx or core       The block is ignored. A fragment in progress is cut and counted as cut.
-   reset
+   a lane block and an rx or core       The block is ignored. A fragment in progress is cut. An rx reset counts it as
+   reset                                cut. After a core reset, which clears the counters, the lane drops the rest of
+                                        the fragment without a count and takes the next header.
    ===================================  ===================================================================================

@@ -107,7 +107,7 @@ Units and data flow
    rx_lane             clk_rx     8      block framing, header check, CRC-32, lane FIFO write side
    in_port             clk_core   8      lane FIFO read side, beat packing, page position, judgement, window and slot
    write_xbar          clk_core   1      per-bank arbiter with priority levels, stage register, bank input registers
-   read_path           clk_core   1      assembler reads in free bank cycles, read buses to the east edge
+   read_path           clk_core   1      assembler reads, write hold-back for a waiting read, read buses east
    page_manager        clk_core   1      free list of 64 pages, page links, release walker
    completion_tracker  clk_core   1      head and tail, arrived and absent bits, head timeout
    desc_store          clk_core   1      descriptor write arbitration, landing recheck, the four descriptor memories
@@ -119,8 +119,11 @@ Units and data flow
    ==================  =========  =====  ==============================================================================
 
 A block passes the lane's input register, check stage and FIFO write in three clk_rx cycles. Each rx_lane hunts for
-a control block after an rx reset, a framing error, a bad header or an overflow of its lane FIFO, and then expects
-headers. After a fragment that fails its CRC-32 it takes the next header. A good header is pushed into the lane FIFO
+a control block after an rx reset, a framing error or a bad header, and then expects headers. After a fragment that
+fails its CRC-32 it takes the next header. A fragment that loses an entry to a full lane FIFO is dropped to its end
+and counted as cut, in an ERROR entry that the lane pushes in its next cycle without an entry of its own, and the
+lane then takes the next header. While the core reset holds the lane FIFO, the lane pushes nothing but keeps its
+framing. A good header is pushed into the lane FIFO
 as a HEAD entry, payload words as DATA entries and the trailer as an END entry that carries the CRC result. Framing
 errors, bad headers and cut fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries)
 takes the entries across to clk_core.
@@ -227,15 +230,16 @@ dropped without a count. The first missing mark is chosen from compares of the s
 event or two before the head, and those are dropped the same way. An old tail can only hold a fragment at the
 window's far edge a few cycles longer.
 
-Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an
-earlier one of the same port still waits is dropped and counted as a window drop. A window drop does not become its
-port's last good event. A port holds one judged fragment behind the one it is writing, and a finished fragment waits
-in the port's entry register for at most two core cycles behind that. A fragment judged after a long run of missing
-marks can therefore also be dropped as a window drop although the window is not full, because the lane FIFO cannot
-wait longer without overflowing. Lanes that skip many events at once should expect this. The two ports of one
-descriptor memory take turns on conflicts, so a run of marks on one port also slows its partner. In the bench, a
-port whose partner wrote a run of 40 marks dropped empty fragments as window drops once they arrived less than about
-3.4 core cycles apart.
+Marks and descriptors wait while their event is at or beyond the window's far edge. A fragment judged while an earlier
+one of the same port still waits is dropped and counted as a window drop. A window drop does not become its port's
+last good event. A port holds one judged fragment behind the one it is writing. Behind that, finished fragments wait
+in the port's entry register for at most two core cycles in all until the register next runs empty, and a finished
+fragment that would wait longer is dropped as a window drop. The port therefore never falls more than two core cycles
+behind its lane, which its lane FIFO absorbs. The check step takes at least three core cycles a fragment, so a lane
+that sends empty fragments back to back loses some of them as window drops. A fragment judged after a long run of
+missing marks can also be dropped as a window drop although the window is not full. Lanes that skip many events at
+once should expect this. The two ports of one descriptor memory take turns on conflicts, so a run of marks on one port
+also slows its partner.
 
 The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
 runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when
@@ -342,7 +346,9 @@ in reset. Registers and counters are cleared by the core reset only.
                   send nothing (``tx_valid`` low) and an event being sent is cut.
                   Ring frames addressed to the slice are rejected, and the ring
                   still forwards frames. After the reset the head comes from the
-                  first good fragment (see Completion).
+                  first good fragment (see Completion). The rx_lanes are not
+                  reset. Each drops the rest of the fragment in progress without
+                  a count and takes the next header.
    rst_tx_n       Both tx_links and both link FIFOs reset, ``tx_valid`` is low.       none
                   Events still in a link FIFO are lost with it. Each assembler
                   cuts the event it is sending, reports it done and stays
@@ -601,13 +607,15 @@ Sizes and margins
 Bandwidth
 ~~~~~~~~~
 
-Eight lanes at 64 bits and 390.625 MHz bring 200 Gb/s, which is 1.5625 G beats/s or 1.39 bank writes per core
-cycle when every beat is full. The two links take 2 x 128 bits at 781.25 MHz, also 200 Gb/s, so reads reach at most
-1.39 per cycle. Each bank takes one access a cycle, and the eight banks together have 8, so a bank is busy 35% of
-the time at full load. Because every fragment starts on a beat, a fragment of w words costs ceil(w/2) writes and
-reads, which is at most one padding word per fragment. The output of an event is never longer than its input,
-because the event header (2 words) replaces eight trailers. With one-word payloads every fragment is one beat, and
-the banks see 1.04 G writes/s.
+Eight lanes at 64 bits and 390.625 MHz bring 200 Gb/s, which is 1.5625 G beats/s or 1.39 bank writes per core cycle
+when every beat is full. The two links take 2 x 128 bits at 781.25 MHz, also 200 Gb/s, so reads reach at most 1.39 per
+cycle. Each bank takes one access a cycle, and the eight banks together have 8, so a bank is busy 35% of the time at
+full load. Ports whose write positions meet on one bank write it in consecutive cycles and move on together. A read
+that finds its bank reserved by a write holds back that bank's writes for one cycle, so each assembler reads at its
+link's rate wherever the ports' positions are. Because every fragment starts on a beat, a fragment of w words costs
+ceil(w/2) writes and reads, which is at most one padding word per fragment. The output of an event is never longer
+than its input, because the event header (2 words) replaces eight trailers. With one-word payloads every fragment is
+one beat, and the banks see 1.04 G writes/s.
 
 Buffer
 ~~~~~~

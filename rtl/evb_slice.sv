@@ -220,7 +220,8 @@ module evb_slice
       .in_data    (rx_data[64*lane +: 64]),
       .fifo_write (fifo_write),
       .fifo_entry (fifo_write_entry),
-      .fifo_full  (fifo_full)
+      .fifo_full  (fifo_full),
+      .fifo_rst_n (rx_fifo_reset_n)
     );
 
     async_fifo #(
@@ -286,6 +287,7 @@ module evb_slice
   // Packet buffer
   logic [7:0]           bank_write_request;
   logic [7:0]           bank_read_enable;
+  logic [7:0]           bank_read_wait;
   logic [BANKS*8-1:0]   bank_read_row;
   logic [7:0]           sram_ce;
   logic [7:0]           sram_we;
@@ -304,6 +306,7 @@ module evb_slice
     .wr_grant           (write_grant),
     .bank_write_request (bank_write_request),
     .bank_read_enable   (bank_read_enable),
+    .bank_read_wait     (bank_read_wait),
     .bank_read_row      (bank_read_row),
     .sram_ce            (sram_ce),
     .sram_we            (sram_we),
@@ -339,6 +342,7 @@ module evb_slice
     .rd_row             (read_row),
     .rd_grant           (read_grant),
     .bank_read_enable   (bank_read_enable),
+    .bank_read_wait     (bank_read_wait),
     .bank_read_row      (bank_read_row),
     .bank_rdata         (sram_rdata),
     .rd_data_valid      (read_data_valid),

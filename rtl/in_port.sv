@@ -165,6 +165,7 @@ module in_port
   logic [31:0]           write_event;
   logic [31:0]           write_event_next;
   logic [31:0]           expected_event;
+  logic [31:0]           last_good_event;
   logic                  expected_valid;
   logic                  head_seen;
   logic                  event_late;
@@ -189,25 +190,25 @@ module in_port
 
   assign judging_entry = (entry_head & entry_empty) | (entry_end & in_fragment & entry_word[0]);
 
-  // A judged entry stays in the entry register while another one is queued, but only for a few cycles
-  // The lane cannot be stalled, and a FIFO overflow would lose every fragment up to the next control block. Once a
-  // judged entry has waited STALL_LIMIT cycles, judged entries are dropped and counted as window drops until the
-  // queued one moves on.
+  // A judged entry stays in the entry register while another one is queued, but only for a few cycles in all
+  // The lane cannot be stalled, and its FIFO absorbs only about two core cycles of delay. Every held cycle delays
+  // the entries behind it too, so the held cycles are summed until the entry register next runs empty, which is when
+  // the port has caught up with its lane. Once STALL_LIMIT cycles are spent, judged entries are dropped and counted
+  // as window drops until then.
   logic                  holding;
   logic                  stall_expired;
   logic [2:0]            stall_count;
 
-  assign holding = entry_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid;
   assign stall_expired = (stall_count == STALL_LIMIT);
+  assign holding = entry_valid & page_valid & ~lane_reset & ~queue_full & judging_entry & queued_valid
+                 & ~stall_expired;
   assign entry_pop = entry_valid & page_valid & ~lane_reset & ~queue_full
-                   & ~(judging_entry & queued_valid & (~stall_expired | judged_waiting));
+                   & ~(judging_entry & queued_valid & ~stall_expired);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !entry_valid) begin
       stall_count <= '0;
-    end else if (!queued_valid) begin
-      stall_count <= '0;
-    end else if (holding && !stall_expired) begin
+    end else if (holding) begin
       stall_count <= stall_count + 3'd1;
     end
   end
@@ -534,12 +535,18 @@ module in_port
     logic upper_zero;
     logic upper_one;
     logic upper_lowest;
+    logic upper_above_lowest;
   } offset_halves_t;
 
-  // Compares of one event against the window and the expected event
+  typedef struct packed {
+    sign_halves_t sign;
+    logic         lower_equal;
+  } order_halves_t;
+
+  // Compares of one event against the window and the last good event
   typedef struct packed {
     sign_halves_t         late;
-    sign_halves_t         duplicate;
+    order_halves_t        duplicate;
     offset_halves_t       offset;
     logic [SLOT_BITS-1:0] slot;
   } event_halves_t;
@@ -564,6 +571,12 @@ module in_port
     split_offset.upper_zero = (upper == 16'h0000);
     split_offset.upper_one = (upper == 16'h0001);
     split_offset.upper_lowest = (upper == 16'h8000);
+    split_offset.upper_above_lowest = (upper == 16'h8001);
+  endfunction
+
+  function automatic order_halves_t split_order(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    split_order.sign = split_sign(minuend, subtrahend);
+    split_order.lower_equal = (minuend[15:0] == subtrahend[15:0]);
   endfunction
 
   // The slot needs only the low bits of the offset, because it is used only for an event inside the window
@@ -575,7 +588,7 @@ module in_port
 
   function automatic event_halves_t split_event(input logic [31:0] number);
     split_event.late = split_sign(number, window_head);
-    split_event.duplicate = split_sign(number, expected_event);
+    split_event.duplicate = split_order(number, last_good_event);
     split_event.offset = split_offset(number, window_tail);
     split_event.slot = window_slot_of(number[SLOT_BITS-1:0]);
   endfunction
@@ -586,13 +599,22 @@ module in_port
                                 : halves.upper_sign;
   endfunction
 
-  // At or beyond the far edge means an offset of at least SLOTS and below 2^31
+  // Not after means a difference with its sign set, or of zero
+  function automatic logic joined_not_after(input order_halves_t halves);
+    joined_not_after = joined_sign(halves.sign) | (halves.lower_equal & halves.sign.upper_zero);
+  endfunction
+
+  // At or beyond the far edge means that the event minus (tail + SLOTS) has bit 31 clear
+  // That is an offset from the tail of at least SLOTS and below 2^31 + SLOTS. The offset's upper half may therefore
+  // also be 0x8000 when its lower half is below SLOTS.
   function automatic logic joined_beyond(input offset_halves_t halves);
     logic sign;
     logic zero;
+    logic lowest;
     sign = halves.borrow ? (halves.upper_zero | (halves.upper_sign & ~halves.upper_lowest)) : halves.upper_sign;
     zero = halves.borrow ? halves.upper_one : halves.upper_zero;
-    joined_beyond = ~sign & (~zero | halves.lower_reach);
+    lowest = halves.borrow ? halves.upper_above_lowest : halves.upper_lowest;
+    joined_beyond = (~sign & (~zero | halves.lower_reach)) | (lowest & ~halves.lower_reach);
   endfunction
 
   // Form the halves
@@ -633,7 +655,7 @@ module in_port
 
   always_ff @(posedge clk) begin
     event_late <= joined_sign(judged_halves.late);
-    event_duplicate <= expected_valid_halves & joined_sign(judged_halves.duplicate);
+    event_duplicate <= expected_valid_halves & joined_not_after(judged_halves.duplicate);
     window_beyond <= uses_write_event_halves ? joined_beyond(write_halves) : joined_beyond(judged_halves.offset);
     window_slot <= uses_write_event_halves ? write_slot_halves : judged_halves.slot;
     mark_from_expected <= passing_halves ? ~joined_sign(following_ahead_halves)
@@ -871,6 +893,7 @@ module in_port
     // A fragment that passes its checks is the last good one, whether or not its write then lands
     if (passing) begin
       expected_event <= judged_following;
+      last_good_event <= judged_event;
     end
 
     if (issue) begin
@@ -988,6 +1011,19 @@ module in_port
     end
   end
 
+  // Carry a second window drop into the next cycle
+  // A judged entry dropped behind a fragment at the window edge can meet the drop of the queued one in one cycle.
+  // The next cycle can hold no new pair, because the queued fragment is reloaded only in a cycle without a drop.
+  logic window_drop_carry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_drop_carry <= 1'b0;
+    end else begin
+      window_drop_carry <= (judge_drop & queued_drop) | (window_drop_carry & (judge_drop | queued_drop));
+    end
+  end
+
   // Pulse the counters
   logic [PORT_COUNTERS-1:0] count_next;
 
@@ -1002,7 +1038,7 @@ module in_port
     count_next[COUNT_TRUNCATED] = beat_lost & ~fragment_truncated;
     count_next[COUNT_LATE] = (checking & check_late) | (acknowledged & desc_final & desc_late);
     count_next[COUNT_DUPLICATE] = checking & check_duplicate;
-    count_next[COUNT_WINDOW_DROP] = judge_drop | queued_drop;
+    count_next[COUNT_WINDOW_DROP] = judge_drop | queued_drop | window_drop_carry;
     count_next[COUNT_MISSING_MARKED] = acknowledged & ~desc_final & ~desc_late;
   end
 
@@ -1016,7 +1052,7 @@ module in_port
 
   // Check the handshakes and the split compares
   // The check and issue steps read compares of the window two cycles old, so the window's history is kept to check
-  // each result against the whole difference. The expected event is the current one, because the results must
+  // each result against the whole difference. The last good event is the current one, because the results must
   // already describe it.
   function automatic logic earlier(input logic [31:0] number, input logic [31:0] reference);
     logic [31:0] difference;
@@ -1024,10 +1060,16 @@ module in_port
     earlier = difference[31];
   endfunction
 
+  function automatic logic after(input logic [31:0] number, input logic [31:0] reference);
+    logic [31:0] difference;
+    difference = number - reference;
+    after = ~difference[31] & (difference != 32'h0);
+  endfunction
+
   function automatic logic outside(input logic [31:0] number, input logic [31:0] tail);
-    logic [31:0] offset;
-    offset = number - tail;
-    outside = ~offset[31] & (offset >= 32'(SLOTS));
+    logic [31:0] beyond_edge;
+    beyond_edge = number - tail - 32'(SLOTS);
+    outside = ~beyond_edge[31];
   endfunction
 
   function automatic logic [SLOT_BITS-1:0] slot_of(input logic [31:0] number, input logic [31:0] tail,
@@ -1061,7 +1103,7 @@ module in_port
         else $error("in_port %0d: compared event differs from the queued one", PORT);
       assert (!(checking && head_seen)
               || (event_late == earlier(judged_event, head_history[1])
-                  && event_duplicate == (expected_valid && earlier(judged_event, expected_event))
+                  && event_duplicate == (expected_valid && !after(judged_event, last_good_event))
                   && window_beyond == outside(judged_event, tail_history[1])
                   && (!checked_inside || window_slot == slot_of(judged_event, tail_history[1], tail_slot_history[1]))))
         else $error("in_port %0d: check step read compares of another event or window", PORT);
@@ -1077,6 +1119,11 @@ module in_port
         else $error("in_port %0d: run of %0d missing marks exceeds the window", PORT, mark_count);
       assert (request_valid == queue_valid[queue_read] && (!request_valid || request_bank == queue_bank[queue_read]))
         else $error("in_port %0d: write request out of step with its queue", PORT);
+      assert (stall_count <= 3'(STALL_LIMIT))
+        else $error("in_port %0d: judged entries held %0d cycles before the entry register ran empty", PORT,
+                    stall_count);
+      assert (!(window_drop_carry && judge_drop && queued_drop))
+        else $error("in_port %0d: three window drops met in one cycle", PORT);
     end
   end
 

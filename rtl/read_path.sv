@@ -11,6 +11,7 @@ module read_path
   input  logic [LINKS*8-1:0]   rd_row,
   output logic [LINKS-1:0]     rd_grant,
   output logic [BANKS-1:0]     bank_read_enable,
+  output logic [BANKS-1:0]     bank_read_wait,
   output logic [BANKS*8-1:0]   bank_read_row,
   input  logic [BANKS*128-1:0] bank_rdata,
   output logic [LINKS-1:0]     rd_data_valid,
@@ -42,6 +43,16 @@ module read_path
       favour_second <= 1'b0;
     end else if (conflict) begin
       favour_second <= ~favour_second;
+    end
+  end
+
+  // Hold back the writes of banks whose read waits
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_read_wait[b] = 1'b0;
+      for (int a = 0; a < LINKS; a++) begin
+        bank_read_wait[b] = bank_read_wait[b] | (rd_req[a] & ~rd_grant[a] & (rd_bank[3*a +: 3] == 3'(b)));
+      end
     end
   end
 

@@ -12,7 +12,8 @@ module rx_lane
   input  logic [63:0]                in_data,
   output logic                       fifo_write,
   output logic [LANE_ENTRY_BITS-1:0] fifo_entry,
-  input  logic                       fifo_full
+  input  logic                       fifo_full,
+  input  logic                       fifo_rst_n
 );
 
   localparam logic [31:0] CRC32_POLY = 32'h04C11DB7;
@@ -94,10 +95,31 @@ module rx_lane
   logic        push;
   logic [1:0]  push_kind;
   logic [63:0] push_data;
-  logic        entry_lost;
+  logic        in_fragment;
+  logic        dropping;
+  logic        drop_fragment;
+  logic        send_cut;
 
-  // An entry refused by a full FIFO is lost, and the lane hunts for the next gap
-  assign entry_lost = fifo_write & fifo_full;
+  // See what became of the last push
+  // The FIFO takes the push register a cycle after the push is decided, so a refusal is seen at the next block. A
+  // write side held in reset by the core reset refuses every entry, and that is not an overflow.
+  logic [1:0] pushed_kind;
+  logic       pushed_opens;
+  logic       written;
+  logic       overflow;
+  logic       overflow_in_fragment;
+
+  assign pushed_kind = fifo_entry[65:64];
+  assign pushed_opens = (pushed_kind == KIND_HEAD) & (fifo_entry[23:14] != 10'd0);
+  assign written = fifo_write & ~fifo_full;
+  assign overflow = fifo_write & fifo_full & fifo_rst_n;
+
+  // A refused header or payload word belongs to the fragment that the lane is in now
+  assign overflow_in_fragment = overflow & (pushed_opens | (pushed_kind == KIND_DATA));
+
+  // Mark a fragment that lost an entry or met the FIFO's reset
+  assign in_fragment = (state == PAYLOAD) | (state == TRAILER);
+  assign drop_fragment = dropping | overflow_in_fragment | ~fifo_rst_n;
 
   assign crc_update = crc32_word((state == IDLE) ? 32'hFFFFFFFF : crc_value, sample_data);
 
@@ -176,19 +198,60 @@ module rx_lane
       end
     endcase
 
-    if (entry_lost) begin
+    // Drop the rest of a marked fragment, all but a framing error
+    if (in_fragment && drop_fragment && !is_bad) begin
       push = 1'b0;
-      state_next = HUNT;
+    end
+
+    // Push nothing into a FIFO in reset
+    if (!fifo_rst_n) begin
+      push = 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= HUNT;
+      dropping <= 1'b0;
       fifo_write <= 1'b0;
     end else begin
       state <= state_next;
-      fifo_write <= push;
+      dropping <= ((state_next == PAYLOAD) | (state_next == TRAILER)) & drop_fragment;
+      fifo_write <= push | send_cut;
+    end
+  end
+
+  // Owe one cut for every fragment that lost an entry to a full FIFO
+  // A lost framing or header error is owed as a cut too. The port counts a cut for the fragment it holds when it
+  // takes a header or a cut entry, so a header written while the port holds a fragment that lost an entry pays for
+  // that fragment. The count saturates at 1,023.
+  logic [COUNT_BITS-1:0] cuts_owed;
+  logic [COUNT_BITS-1:0] cuts_owed_after;
+  logic                  port_open;
+  logic                  port_open_lost;
+  logic                  paid;
+
+  assign paid = written & (pushed_kind == KIND_HEAD) & port_open_lost;
+  assign cuts_owed_after = cuts_owed + COUNT_BITS'(overflow & ~(&cuts_owed)) - COUNT_BITS'(paid);
+
+  // Send an owed cut in a cycle that pushes nothing and is not inside a fragment that the port still takes
+  assign send_cut = (cuts_owed_after != '0) & fifo_rst_n & ~push & ~(in_fragment & ~drop_fragment);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !fifo_rst_n) begin
+      cuts_owed <= '0;
+      port_open <= 1'b0;
+      port_open_lost <= 1'b0;
+    end else begin
+      cuts_owed <= cuts_owed_after - COUNT_BITS'(send_cut);
+
+      // Follow the fragment that the port holds
+      if (written && (pushed_kind != KIND_DATA)) begin
+        port_open <= pushed_opens;
+        port_open_lost <= 1'b0;
+      end else if (overflow && port_open) begin
+        port_open_lost <= 1'b1;
+      end
     end
   end
 
@@ -198,7 +261,17 @@ module rx_lane
     if (is_data && ((state == IDLE) || (state == PAYLOAD))) begin
       crc_value <= crc_update;
     end
-    fifo_entry <= {push_kind, push_data};
+    fifo_entry <= send_cut ? {KIND_ERROR, 62'h0, ERROR_CUT} : {push_kind, push_data};
+  end
+
+  // Check the loss accounting
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(paid && (cuts_owed == '0)))
+        else $error("rx_lane %0d: a header paid for a cut that was not owed", LANE);
+      assert (!(written && (pushed_kind == KIND_DATA) && (!port_open || port_open_lost)))
+        else $error("rx_lane %0d: payload word written outside a fragment that the port takes", LANE);
+    end
   end
 
 endmodule

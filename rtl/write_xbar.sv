@@ -13,6 +13,7 @@ module write_xbar
   output logic [LANES-1:0]       wr_grant,
   output logic [BANKS-1:0]       bank_write_request,
   input  logic [BANKS-1:0]       bank_read_enable,
+  input  logic [BANKS-1:0]       bank_read_wait,
   input  logic [BANKS*8-1:0]     bank_read_row,
   output logic [BANKS-1:0]       sram_ce,
   output logic [BANKS-1:0]       sram_we,
@@ -61,7 +62,7 @@ module write_xbar
       end
     end
 
-    assign write_now[b] = |request;
+    assign write_now[b] = |request & ~bank_read_wait[b];
 
     // Rank by level, then in turn from the port after the last winner
     always_comb begin
@@ -80,16 +81,18 @@ module write_xbar
     end
 
     // Grant a request that no request ranks ahead of
+    // A read refused on this bank holds back its writes for one cycle, so that the read is taken in the next
+    // cycle. Without this, ports writing one bank in step keep it reserved for cycles on end and starve the reads.
     always_comb begin
       for (int k = 0; k < LANES; k++) begin
-        bank_grant[b][k] = request[k] & ~|(request & ahead[k]);
+        bank_grant[b][k] = request[k] & ~|(request & ahead[k]) & ~bank_read_wait[b];
       end
     end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         last_winner <= 3'(LANES - 1);
-      end else if (|request) begin
+      end else if (write_now[b]) begin
         last_winner <= encode(bank_grant[b]);
       end
     end

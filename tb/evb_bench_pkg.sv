@@ -154,6 +154,13 @@ package evb_bench_pkg;
     return difference[31];
   endfunction
 
+  // Half the number range away reads as before, because its difference a - b has bit 31 set
+  function automatic bit after(bit [31:0] a, bit [31:0] b);
+    bit [31:0] difference;
+    difference = a - b;
+    return difference != 0 && !difference[31];
+  endfunction
+
   // One lane block as driven at the pins
   typedef struct {
     bit valid;
@@ -567,7 +574,7 @@ package evb_bench_pkg;
       end
       lane = fragment.lane;
       fragment.epoch = epoch.index;
-      if (epoch.last_valid[lane] && !earlier(epoch.last_number[lane], fragment.number)) begin
+      if (epoch.last_valid[lane] && !after(fragment.number, epoch.last_number[lane])) begin
         fragment.duplicate = 1'b1;
       end else if ((fragment.attributes & (ATTR_WINDOW_DROP | ATTR_LATE)) == 0) begin
         epoch.last_valid[lane] = 1'b1;

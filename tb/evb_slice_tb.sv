@@ -1929,6 +1929,375 @@ module evb_slice_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------
+  // Losses that every port must count
+
+  task automatic read_port_counter(input int lane, input int counter, output int value);
+    bit [31:0] word;
+    ring_read(ADDR_PORT_COUNTERS + 9'(16 * lane + counter), word);
+    value = int'(word);
+  endtask
+
+  // Account for a lane's fragments of events first to last, one each, all of which passed their checks
+  // A fragment that did not land leaves its event with the source missing, and only a window drop or a late drop
+  // may explain that. The lane FIFO never overflows, because the port holds a finished fragment for at most two
+  // core cycles.
+  task automatic check_burst_accounting(input int lane, input bit [31:0] first, input bit [31:0] last,
+                                        input int good_sent);
+    int good;
+    int cut;
+    int late;
+    int duplicate;
+    int window_drop;
+    int landed;
+    int missing;
+    int sent;
+
+    // Read the port's counters
+    read_port_counter(lane, COUNT_GOOD, good);
+    read_port_counter(lane, COUNT_CUT, cut);
+    read_port_counter(lane, COUNT_LATE, late);
+    read_port_counter(lane, COUNT_DUPLICATE, duplicate);
+    read_port_counter(lane, COUNT_WINDOW_DROP, window_drop);
+
+    // Count the events that left with and without the lane
+    landed = 0;
+    missing = 0;
+    sent = int'(last - first) + 1;
+    for (bit [31:0] number = first; !earlier(last, number); number++) begin
+      if (!board.epoch.seen_present.exists(number)) begin
+        continue;
+      end
+      if (board.epoch.seen_present[number][lane]) begin
+        landed++;
+      end else begin
+        missing++;
+      end
+    end
+    $display("%0.3f ns: lane %0d, %0d fragments: %0d landed, %0d left missing; good %0d of %0d, window_drop %0d, late %0d, cut %0d",
+             $realtime, lane, sent, landed, missing, good, good_sent, window_drop, late, cut);
+    if (good != good_sent) begin
+      board.error($sformatf("port %0d counted %0d good fragments, the lane sent %0d", lane, good, good_sent));
+    end
+    if (cut != 0 || duplicate != 0) begin
+      board.error($sformatf("port %0d counted %0d cut and %0d duplicate fragments, expected none", lane, cut,
+                            duplicate));
+    end
+    if (missing != window_drop + late) begin
+      board.error($sformatf("%0d events left without source %0d, but port %0d counted %0d window drops and %0d late",
+                            missing, lane, lane, window_drop, late));
+    end
+    if (landed + window_drop + late != sent) begin
+      board.error($sformatf("lane %0d: %0d fragments landed and %0d were counted as dropped, of %0d sent", lane,
+                            landed, window_drop + late, sent));
+    end
+  endtask
+
+  // Empty fragments back to back, one lane alone and then all eight
+  // A lane brings one empty fragment a receive cycle, every 2.88 core cycles, which is faster than a port judges
+  // them, so window drops are expected. Every fragment must still be counted good and land or be counted dropped.
+  task automatic test_empty_burst();
+    int lane;
+    bit [31:0] first;
+    lane = random.range(0, LANES - 1);
+    write_expected(8'h01 << lane);
+
+    // Set the head on the lane alone
+    first = 32'(stimulus.random.next());
+    next_event = first - 5;
+    stimulus.fragment(lane, next_event, 3);
+    stimulus.control(lane, 2);
+    wait_lanes();
+    #300ns;
+
+    // Send 80 empty fragments with no gap
+    $display("%0.3f ns: lane %0d sends empty fragments of events %08h to %08h back to back", $realtime, lane, first,
+             first + 79);
+    for (int i = 0; i < 80; i++) begin
+      stimulus.fragment(lane, first + 32'(i), 0, ATTR_RACY);
+    end
+    stimulus.control(lane);
+    stimulus.fragment(lane, first + 80, 2);
+    next_event = first + 81;
+    board.set_final(first + 80);
+    drain();
+
+    // Account for the lane
+    check_burst_accounting(lane, first, first + 80, 82);
+    check_registers();
+
+    // Repeat on every lane after a core reset
+    pulse_core_reset(20.0);
+    #200ns;
+    start_traffic(32'(stimulus.random.next()));
+    for (int k = 0; k < LANES; k++) begin
+      stimulus.control(k, 2);
+    end
+    wait_lanes();
+    #300ns;
+
+    // Send 100 empty fragments on every lane with no gap
+    first = next_event;
+    $display("%0.3f ns: every lane sends empty fragments of events %08h to %08h back to back", $realtime, first,
+             first + 99);
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 100; i++) begin
+        stimulus.fragment(k, first + 32'(i), 0, ATTR_RACY);
+      end
+    end
+    next_event = first + 100;
+    put_final(2);
+    drain();
+
+    // Account for every lane
+    for (int k = 0; k < LANES; k++) begin
+      check_burst_accounting(k, first, first + 100, 102);
+    end
+    check_registers();
+  endtask
+
+  // Core reset in the middle of a long fragment, the lane's next fragments following without a control block
+  // The core reset leaves the receive lane running, so the fragment in progress is cut and the next header is taken.
+  task automatic test_reset_core_lane();
+    int lane;
+    bit [31:0] first;
+    int value;
+    lane = random.range(0, LANES - 1);
+    write_expected(8'h01 << lane);
+
+    // Set the head on the lane alone
+    first = 32'(stimulus.random.next());
+    stimulus.fragment(lane, first - 1, 1);
+    stimulus.control(lane, 2);
+    wait_lanes();
+    wait_event(first - 1, 1000.0);
+
+    // Queue 200 payload words, then four fragments of 5
+    $display("%0.3f ns: lane %0d sends event %08h of 200 words and four of 5 words behind it", $realtime, lane, first);
+    stimulus.fragment(lane, first, 200);
+    for (int i = 1; i <= 4; i++) begin
+      stimulus.fragment(lane, first + 32'(i), 5);
+    end
+
+    // Reset the core 140 ns into the long fragment, so that the next header comes 357 ns after the reset
+    #140ns;
+    pulse_core_reset(20.0);
+    #30ns;
+    write_expected(8'h01 << lane);
+
+    // Drain the four events
+    next_event = first + 5;
+    board.set_final(first + 4);
+    drain();
+
+    // Event from the first fragment after the reset
+    if (board.epoch.head != first + 1) begin
+      board.error($sformatf("first event after the core reset is %08h, expected %08h", board.epoch.head, first + 1));
+    end
+    if (board.epoch.seen.exists(first)) begin
+      board.error($sformatf("event %08h was sent although its fragment was cut", first));
+    end
+    for (bit [31:0] number = first + 1; number != first + 5; number++) begin
+      if (!board.epoch.seen_present.exists(number) || !board.epoch.seen_present[number][lane]) begin
+        board.error($sformatf("event %08h did not leave with source %0d present", number, lane));
+      end
+    end
+
+    // Port counters after the reset
+    read_port_counter(lane, COUNT_GOOD, value);
+    if (value != 4) begin
+      board.error($sformatf("port %0d counted %0d good fragments after the core reset, expected 4", lane, value));
+    end
+    read_port_counter(lane, COUNT_CUT, value);
+    $display("%0.3f ns: port %0d counted %0d cut fragments after the core reset", $realtime, lane, value);
+    if (value > 1) begin
+      board.error($sformatf("port %0d counted %0d cut fragments after the core reset, expected 0 or 1", lane, value));
+    end
+    check_registers();
+    check_port_counters(8'hff, PORT_COUNTERS'('1 & ~(1 << COUNT_CUT)));
+  endtask
+
+  // Event numbers half the number range apart, and one less
+  // A difference of 2^31 has bit 31 set, so that event is before the port's last one and a duplicate.
+  task automatic test_event_wrap();
+    int lane;
+    int counts[LANES];
+    bit [31:0] first;
+    int value;
+    lane = random.range(0, LANES - 1);
+
+    // Send one event from every lane
+    first = 32'(stimulus.random.next()) & 32'h3fff_ffff;
+    stimulus.same_counts(1, counts);
+    stimulus.event_fragments(first, counts);
+    wait_lanes();
+    wait_event(first, 1000.0);
+
+    // Send duplicates 2^31 and 2^31 + 1 ahead
+    for (int i = 0; i < 2; i++) begin
+      bit [31:0] number;
+      number = first + 32'h8000_0000 + 32'(i);
+      $display("%0.3f ns: lane %0d sends event %08h after %08h", $realtime, lane, number, first);
+      stimulus.fragment(lane, number, 1);
+      stimulus.control(lane, 2);
+      wait_lanes();
+      #200ns;
+      read_port_counter(lane, COUNT_DUPLICATE, value);
+      if (value != i + 1) begin
+        board.error($sformatf("port %0d duplicate counter is %0d after event %08h, expected %0d", lane, value, number,
+                              i + 1));
+      end
+      read_port_counter(lane, COUNT_MISSING_MARKED, value);
+      if (value != 0) begin
+        board.error($sformatf("port %0d wrote %0d missing marks after event %08h", lane, value, number));
+      end
+      if (board.epoch.seen_count != 1) begin
+        board.error($sformatf("%0d events sent after event %08h", board.epoch.seen_count - 1, number));
+      end
+    end
+
+    // Require the next event whole
+    stimulus.event_fragments(first + 1, counts);
+    next_event = first + 2;
+    board.set_final(first + 1);
+    drain();
+    check_registers();
+    check_port_counters(8'hff);
+
+    // Send an event 2^31 - 1 ahead with the timeout off
+    // It is after the last event, so the port marks the events before it missing up to the window's far edge and
+    // waits there. Events that the other lanes complete leave with the source missing.
+    ring_write(ADDR_TIMEOUT, 32'h0);
+    $display("%0.3f ns: lane %0d sends event %08h after %08h", $realtime, lane, first + 32'h8000_0000, first + 1);
+    stimulus.fragment(lane, first + 32'h8000_0000, 1, ATTR_RACY | ATTR_MARKS);
+    stimulus.control(lane, 2);
+    wait_lanes();
+    #200ns;
+
+    // Complete two events on the other lanes
+    stimulus.event_fragments(first + 2, counts, ~(8'h01 << lane));
+    stimulus.event_fragments(first + 3, counts, ~(8'h01 << lane));
+    next_event = first + 4;
+    board.set_final(first + 3);
+    drain();
+
+    // Check the marks and the duplicate count
+    for (bit [31:0] number = first + 2; number != first + 4; number++) begin
+      if (!board.epoch.seen_present.exists(number) || board.epoch.seen_present[number] != ~(8'h01 << lane)) begin
+        board.error($sformatf("event %08h did not leave with source %0d alone missing", number, lane));
+      end
+    end
+    read_port_counter(lane, COUNT_DUPLICATE, value);
+    if (value != 2) begin
+      board.error($sformatf("port %0d duplicate counter is %0d after an event 2^31 - 1 ahead, expected 2", lane,
+                            value));
+    end
+    read_port_counter(lane, COUNT_MISSING_MARKED, value);
+    $display("%0.3f ns: port %0d wrote %0d missing marks toward event %08h", $realtime, lane, value,
+             first + 32'h8000_0000);
+    if (value < 2 || value > 2 + SLOTS) begin
+      board.error($sformatf("port %0d wrote %0d missing marks, expected 2 to %0d", lane, value, 2 + SLOTS));
+    end
+  endtask
+
+  // Ports brought to the same bank after a core reset, then events at line rate
+  // After a core reset port k starts at beat k of its first page, so a first fragment of 8 - k beats brings it to
+  // bank 0. Later fragments of one event have the same size on every lane, so the ports stay in step.
+  task automatic test_bank_step();
+    int first_counts[LANES];
+
+    // Bring ports 0 to 3 to bank 0, the others to banks 4 to 7
+    first_counts = '{15, 13, 11, 9, 15, 15, 15, 15};
+    bank_step_events("ports 0 to 3", first_counts, 120);
+
+    // Bring every port to bank 0 after another core reset
+    pulse_core_reset(20.0);
+    #200ns;
+    first_counts = '{15, 13, 11, 9, 7, 5, 3, 1};
+    bank_step_events("every port", first_counts, 120);
+  endtask
+
+  task automatic bank_step_events(input string name, input int first_counts[LANES], input int events);
+    int counts[LANES];
+    bit [31:0] first;
+    bit [31:0] last;
+    int truncated;
+    int broken;
+    realtime last_word;
+    real latency;
+    real bound;
+    real link_free[LINKS];
+    first = 32'(stimulus.random.next());
+    $display("%0.3f ns: %s in step at bank 0, %0d events from %08h at line rate", $realtime, name, events, first + 1);
+    // Align the lanes after the first event, so that the ports in step reach each bank in the same cycle
+    stimulus.event_fragments(first, first_counts);
+    stimulus.align_lanes(0);
+    for (int i = 1; i <= events; i++) begin
+      stimulus.same_counts(29 + 2 * stimulus.random.range(0, 15), counts);
+      stimulus.event_fragments(first + 32'(i), counts);
+    end
+    last = first + 32'(events);
+    next_event = last + 1;
+    board.set_final(last);
+    drain();
+
+    // Count truncated fragments and events that did not leave whole
+    truncated = 0;
+    for (int k = 0; k < LANES; k++) begin
+      foreach (board.epoch.fragments[k][i]) begin
+        if (board.epoch.fragments[k][i].truncated) begin
+          truncated++;
+        end
+      end
+    end
+    broken = 0;
+    for (bit [31:0] number = first; !earlier(last, number); number++) begin
+      if (!board.epoch.seen_beats.exists(number) || board.epoch.seen_beats[number][0][31:8] != 24'hff_0000) begin
+        broken++;
+      end
+    end
+    $display("%0.3f ns: %s: %0d fragments truncated, %0d events not whole", $realtime, name, truncated, broken);
+    if (truncated != 0 || broken != 0) begin
+      board.error($sformatf("%s: %0d fragments truncated and %0d of %0d events not whole", name, truncated, broken,
+                            events + 1));
+    end
+
+    // Latency of the last event
+    // Replay the events through an ideal slice that has each event ready 32 ns after its last word and sends it on
+    // the first free link. The last event must leave no later than it does there. Random sizes keep the links busy
+    // for long stretches, over which idle transmit cycles inside events add up, and the interface does not bound
+    // them. The ideal links are therefore given one idle cycle in a hundred, more than the workload run shows.
+    link_free = '{0.0, 0.0};
+    bound = 0.0;
+    for (bit [31:0] number = first; !earlier(last, number); number++) begin
+      int link;
+      last_word = 0.0;
+      for (int k = 0; k < LANES; k++) begin
+        foreach (board.epoch.fragments[k][i]) begin
+          if (board.epoch.fragments[k][i].number == number && board.epoch.fragments[k][i].last_time > last_word) begin
+            last_word = board.epoch.fragments[k][i].last_time;
+          end
+        end
+      end
+      link = link_free[1] < link_free[0] ? 1 : 0;
+      bound = last_word + 32.0 > link_free[link] ? last_word + 32.0 : link_free[link];
+      if (board.epoch.seen_beats.exists(number)) begin
+        link_free[link] = bound + 1.28 * real'(board.epoch.seen_beats[number].size()) / 0.99;
+      end
+    end
+    if (board.epoch.seen_time.exists(last)) begin
+      latency = board.epoch.seen_time[last] - last_word;
+      $display("%0.3f ns: %s: last event %08h sent %0.3f ns after its last word, %0.3f ns in the ideal slice",
+               $realtime, name, last, latency, bound - last_word);
+      if (board.epoch.seen_time[last] > bound) begin
+        board.error($sformatf("%s: last event %08h sent %0.3f ns after its last word, over the %0.3f ns of the ideal slice",
+                              name, last, latency, bound - last_word));
+      end
+    end
+    check_registers();
+    check_port_counters(8'hff);
+  endtask
+
   // Directed stimulus and expected output from the reference model
   task automatic test_vectors();
     logic [543:0] lanes_file[0:8191];
@@ -2049,6 +2418,10 @@ module evb_slice_tb;
       "errors": test_errors();
       "config": test_config();
       "vectors": test_vectors();
+      "empty_burst": test_empty_burst();
+      "reset_core_lane": test_reset_core_lane();
+      "event_wrap": test_event_wrap();
+      "bank_step": test_bank_step();
       default: board.error($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
