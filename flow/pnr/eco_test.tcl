@@ -64,6 +64,15 @@ eco_report "shift mode after balancing"
 unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 15 -cap_margin 10
 set_case_analysis 1 [get_ports test_mode]
+
+# Ask 25 ps more hold of the transmit outputs
+# The ECO's last route lays the clock nets again, and in run 20 it moved the transmit tree 20 ps further ahead of the
+# core's, which took these outputs from +10.0 to -16.4 ps of shift hold at FF. They are timed against clk_test at its
+# mean arrival, and the transmit tree runs earliest by the test-mode order, so they get the extra margin alone. A
+# minimum output delay of -25 ps holds the data 25 ps past the reference. The constraint is tightened in this session
+# only, and the func stage that follows times the same paths for setup.
+set outside [at_mean_arrival clk_test]
+set_output_delay {*}$outside -min -25 [get_ports {tx_data[*] tx_valid[*] tx_first[*] tx_last[*]}]
 repair_hold_with_delay_cells 10
 eco_end
 eco_report "shift mode after repair, new nets estimated"
