@@ -165,7 +165,6 @@ module in_port
   logic [31:0]           write_event;
   logic [31:0]           write_event_next;
   logic [31:0]           expected_event;
-  logic [31:0]           last_good_event;
   logic                  expected_valid;
   logic                  head_seen;
   logic                  event_late;
@@ -540,10 +539,11 @@ module in_port
 
   typedef struct packed {
     sign_halves_t sign;
-    logic         lower_equal;
+    logic         lower_ones;
+    logic         upper_highest;
   } order_halves_t;
 
-  // Compares of one event against the window and the last good event
+  // Compares of one event against the window and the expected event
   typedef struct packed {
     sign_halves_t         late;
     order_halves_t        duplicate;
@@ -575,8 +575,13 @@ module in_port
   endfunction
 
   function automatic order_halves_t split_order(input logic [31:0] minuend, input logic [31:0] subtrahend);
+    logic [15:0] lower;
+    logic [15:0] upper;
+    lower = minuend[15:0] - subtrahend[15:0];
+    upper = minuend[31:16] - subtrahend[31:16];
     split_order.sign = split_sign(minuend, subtrahend);
-    split_order.lower_equal = (minuend[15:0] == subtrahend[15:0]);
+    split_order.lower_ones = (lower == 16'hFFFF);
+    split_order.upper_highest = (upper == 16'h7FFF);
   endfunction
 
   // The slot needs only the low bits of the offset, because it is used only for an event inside the window
@@ -588,7 +593,7 @@ module in_port
 
   function automatic event_halves_t split_event(input logic [31:0] number);
     split_event.late = split_sign(number, window_head);
-    split_event.duplicate = split_order(number, last_good_event);
+    split_event.duplicate = split_order(number, expected_event);
     split_event.offset = split_offset(number, window_tail);
     split_event.slot = window_slot_of(number[SLOT_BITS-1:0]);
   endfunction
@@ -599,9 +604,12 @@ module in_port
                                 : halves.upper_sign;
   endfunction
 
-  // Not after means a difference with its sign set, or of zero
+  // Not after the last good event means a difference from the expected event with its sign set, or of 0x7FFFFFFF
+  // The expected event is the last good one plus one, which saves a register of the last good event in every port.
   function automatic logic joined_not_after(input order_halves_t halves);
-    joined_not_after = joined_sign(halves.sign) | (halves.lower_equal & halves.sign.upper_zero);
+    logic highest;
+    highest = halves.lower_ones & (halves.sign.borrow ? halves.sign.upper_lowest : halves.upper_highest);
+    joined_not_after = joined_sign(halves.sign) | highest;
   endfunction
 
   // At or beyond the far edge means that the event minus (tail + SLOTS) has bit 31 clear
@@ -893,7 +901,6 @@ module in_port
     // A fragment that passes its checks is the last good one, whether or not its write then lands
     if (passing) begin
       expected_event <= judged_following;
-      last_good_event <= judged_event;
     end
 
     if (issue) begin
@@ -1052,7 +1059,7 @@ module in_port
 
   // Check the handshakes and the split compares
   // The check and issue steps read compares of the window two cycles old, so the window's history is kept to check
-  // each result against the whole difference. The last good event is the current one, because the results must
+  // each result against the whole difference. The expected event is the current one, because the results must
   // already describe it.
   function automatic logic earlier(input logic [31:0] number, input logic [31:0] reference);
     logic [31:0] difference;
@@ -1103,7 +1110,7 @@ module in_port
         else $error("in_port %0d: compared event differs from the queued one", PORT);
       assert (!(checking && head_seen)
               || (event_late == earlier(judged_event, head_history[1])
-                  && event_duplicate == (expected_valid && !after(judged_event, last_good_event))
+                  && event_duplicate == (expected_valid && !after(judged_event, expected_event - 32'd1))
                   && window_beyond == outside(judged_event, tail_history[1])
                   && (!checked_inside || window_slot == slot_of(judged_event, tail_history[1], tail_slot_history[1]))))
         else $error("in_port %0d: check step read compares of another event or window", PORT);
