@@ -64,6 +64,7 @@ dict for {domain insts} $flops {
     dict set chains_of $domain $count
     incr total $count
 }
+puts "scan flops by domain: [dict map {domain insts} $flops {llength $insts}]"
 if {$total > 24} { error "$total chains needed, 24 available" }
 while {$total < 24} {
     set longest ""
