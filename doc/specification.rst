@@ -918,8 +918,9 @@ the gate of the dispatched-event counter moves the counter's update half a cycle
 only whether a ring read that meets a dispatch in the same core cycle returns the count before or after that
 dispatch, and the interface leaves that order free (interface, section "Where requests meet": a register read and a
 counter update), so no test written from the specification can fail on it. It stays a survivor, with no better
-test. The
-testbench sees only the pins, as signoff requires, and signoff simulates each mutant without the RTL's assertions,
+test. At commit 5b4bb2a, with the four runs of the lane-overflow, core-reset, event-wrap and bank-step faults added as
+an extra bench, the benches caught 26 of 30 and 17 of 20, and cover 99.0% of the lines and 99.1% of the branches by
+the design's own bench. The survivors there are the gate's and six of the table below. The testbench sees only the pins, as signoff requires, and signoff simulates each mutant without the RTL's assertions,
 so a mutant is caught only by what it changes at the pins. The table gives the outcome for each mutant that
 survived the runs before the latency run's turns step and the order run's walker tries were added. Both new steps
 fail on a copy of the RTL with the fault made by hand, and pass on the RTL. Of the rest, five change no output and
@@ -1000,9 +1001,9 @@ runs take about 8 s of simulation together.
                                                      FIFOs and the ports' lane state leave reset one or two
                                                      clk_core cycles after their pins rise, a cycle earlier than
                                                      stated under Resets. The same pins hold the lane FIFO's
-                                                     write side in reset for two or three receive cycles, and the
-                                                     lane then hunts for a control block, so the FIFO is still
-                                                     empty in that cycle. After a core reset, the port is still
+                                                     write side in reset for two or three receive cycles, in
+                                                     which the lane pushes nothing, so the FIFO is still empty
+                                                     in that cycle. After a core reset, the port is still
                                                      held in that cycle by the core reset's own synchronizer.
    ``out_assembler`` clear without the core reset    Survives, and is equivalent. The assemblers' link reset
                                                      comes from ``rst_core_n`` and ``rst_tx_n`` together, through
