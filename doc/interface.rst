@@ -169,10 +169,11 @@ Where requests meet
                                         control block. With equal levels this does not happen at full load.
    a write and a read on one bank       A granted write is held in the crossbar's stage register for one cycle and
                                         reserves its bank in the next cycle, in which no read is issued to that bank.
-                                        A read refused on a bank holds back the write requests to that bank in the
-                                        same cycle, so the read is issued in the next cycle and the writes wait one
-                                        cycle. A read therefore waits at most one cycle for writes, however many ports
-                                        write the bank in step. Every beat of a fragment has been granted at
+                                        A read refused for a staged write holds back the bank's write grants in the
+                                        same cycle, so the read is issued in the next cycle. A bank holds back its
+                                        writes at most one cycle in three, so the writes keep two thirds of it. An
+                                        assertion in the read path checks that no read waits eight cycles (the bench
+                                        sees at most five). Every beat of a fragment has been granted at
                                         least seven cycles before the first read of its event, so no read can reach a
                                         bank before a write it depends on. An assertion in the crossbar checks that no
                                         read meets the row whose write is granted in the same cycle.

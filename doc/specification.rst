@@ -118,15 +118,17 @@ Units and data flow
    reg_block           clk_core   1      registers and counters
    ==================  =========  =====  ==============================================================================
 
-A block passes the lane's input register, check stage and FIFO write in three clk_rx cycles. Each rx_lane hunts for
-a control block after an rx reset, a framing error or a bad header, and then expects headers. After a fragment that
+A block passes the lane's input register, check stage and FIFO write in three clk_rx cycles. Each rx_lane hunts for a
+control block after an rx reset, a framing error or a bad header, and then expects headers. After a fragment that
 fails its CRC-32 it takes the next header. A fragment that loses an entry to a full lane FIFO is dropped to its end
-and counted as cut, in an ERROR entry that the lane pushes in its next cycle without an entry of its own, and the
-lane then takes the next header. While the core reset holds the lane FIFO, the lane pushes nothing but keeps its
-framing. A good header is pushed into the lane FIFO
-as a HEAD entry, payload words as DATA entries and the trailer as an END entry that carries the CRC result. Framing
-errors, bad headers and cut fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries)
-takes the entries across to clk_core.
+and counted as cut, and the lane then takes the next header. The lane owes the port an ERROR entry with the cut code
+for each such fragment and pushes it in a later cycle that carries no entry of its own and lies outside a fragment,
+unless a header written while the port still holds the cut fragment settles it. An rx reset clears the cuts still
+owed, so fragments lost to a full FIFO just before it can go uncounted. While the core reset holds the lane FIFO, the
+lane pushes nothing but keeps its framing. A good header is pushed into the lane FIFO as a HEAD entry, payload words
+as DATA entries and the trailer as an END entry that carries the CRC result. Framing errors, bad headers and cut
+fragments are pushed as ERROR entries with a code. The lane FIFO (66 bits by 4 entries) takes the entries across to
+clk_core.
 
 The in_port registers the head entry of its lane FIFO before it decodes it, and refills the register in the cycle
 the entry is used, so a lane still moves one entry a core cycle. The in_port packs the words of a fragment into
@@ -234,12 +236,12 @@ Marks and descriptors wait while their event is at or beyond the window's far ed
 one of the same port still waits is dropped and counted as a window drop. A window drop does not become its port's
 last good event. A port holds one judged fragment behind the one it is writing. Behind that, finished fragments wait
 in the port's entry register for at most two core cycles in all until the register next runs empty, and a finished
-fragment that would wait longer is dropped as a window drop. The port therefore never falls more than two core cycles
-behind its lane, which its lane FIFO absorbs. The check step takes at least three core cycles a fragment, so a lane
-that sends empty fragments back to back loses some of them as window drops. A fragment judged after a long run of
-missing marks can also be dropped as a window drop although the window is not full. Lanes that skip many events at
-once should expect this. The two ports of one descriptor memory take turns on conflicts, so a run of marks on one port
-also slows its partner.
+fragment that would wait longer is dropped as a window drop. These holds therefore put the port at most two core
+cycles behind its lane, on top of its waits for bank grants, and its lane FIFO absorbs both. The check step takes at
+least three core cycles a fragment, so a lane that sends empty fragments back to back loses some of them as window
+drops. A fragment judged after a long run of missing marks can also be dropped as a window drop although the window is
+not full. Lanes that skip many events at once should expect this. The two ports of one descriptor memory take turns on
+conflicts, so a run of marks on one port also slows its partner.
 
 The head is complete when every source of the EXPECTED register has arrived or is absent. A head timeout counter
 runs while the head slot has at least one arrived bit, and restarts when the head advances. The head times out when
@@ -611,11 +613,11 @@ Eight lanes at 64 bits and 390.625 MHz bring 200 Gb/s, which is 1.5625 G beats/s
 when every beat is full. The two links take 2 x 128 bits at 781.25 MHz, also 200 Gb/s, so reads reach at most 1.39 per
 cycle. Each bank takes one access a cycle, and the eight banks together have 8, so a bank is busy 35% of the time at
 full load. Ports whose write positions meet on one bank write it in consecutive cycles and move on together. A read
-that finds its bank reserved by a write holds back that bank's writes for one cycle, so each assembler reads at its
-link's rate wherever the ports' positions are. Because every fragment starts on a beat, a fragment of w words costs
-ceil(w/2) writes and reads, which is at most one padding word per fragment. The output of an event is never longer
-than its input, because the event header (2 words) replaces eight trailers. With one-word payloads every fragment is
-one beat, and the banks see 1.04 G writes/s.
+that finds its bank reserved by a write holds back that bank's write grants for one cycle, at most one cycle in three,
+so each assembler keeps its link's rate and each port its lane's wherever the ports' positions are. Because every
+fragment starts on a beat, a fragment of w words costs ceil(w/2) writes and reads, which is at most one padding word
+per fragment. The output of an event is never longer than its input, because the event header (2 words) replaces eight
+trailers. With one-word payloads every fragment is one beat, and the banks see 1.04 G writes/s.
 
 Buffer
 ~~~~~~

@@ -574,13 +574,26 @@ module in_port
     split_offset.upper_above_lowest = (upper == 16'h8001);
   endfunction
 
+  // Whether the first operand plus one gives the second, without a carry chain
+  // The two differ in a run of low bits, and within it the first has a zero at the top and ones below, or ones
+  // throughout when the sum wraps.
+  function automatic logic follows(input logic [15:0] first, input logic [15:0] second);
+    logic [15:0] differ;
+    differ = first ^ second;
+    follows = differ[0];
+    for (int i = 1; i < 16; i++) begin
+      follows = follows & (~differ[i] | differ[i-1]);
+    end
+    for (int i = 0; i < 15; i++) begin
+      follows = follows & (~differ[i] | (differ[i+1] ? first[i] : ~first[i]));
+    end
+  endfunction
+
   function automatic order_halves_t split_order(input logic [31:0] minuend, input logic [31:0] subtrahend);
-    logic [15:0] lower;
     logic [15:0] upper;
-    lower = minuend[15:0] - subtrahend[15:0];
     upper = minuend[31:16] - subtrahend[31:16];
     split_order.sign = split_sign(minuend, subtrahend);
-    split_order.lower_ones = (lower == 16'hFFFF);
+    split_order.lower_ones = follows(minuend[15:0], subtrahend[15:0]);
     split_order.upper_highest = (upper == 16'h7FFF);
   endfunction
 

@@ -46,7 +46,7 @@ module read_path
     end
   end
 
-  // Hold back the writes of banks whose read waits
+  // Report the banks whose read waits
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       bank_read_wait[b] = 1'b0;
@@ -129,6 +129,23 @@ module read_path
   always_ff @(posedge clk) begin
     for (int a = 0; a < LINKS; a++) begin
       rd_data[128*a +: 128] <= bus[a];
+    end
+  end
+
+  // Check that no read waits long
+  int unsigned read_wait [LINKS];
+
+  always @(posedge clk) begin
+    for (int a = 0; a < LINKS; a++) begin
+      if (!rst_n || !rd_req[a] || rd_grant[a]) begin
+        read_wait[a] <= 0;
+      end else begin
+        read_wait[a] <= read_wait[a] + 1;
+      end
+      if (rst_n) begin
+        assert (read_wait[a] < 8)
+          else $error("read_path: link %0d read waited %0d cycles", a, read_wait[a]);
+      end
     end
   end
 

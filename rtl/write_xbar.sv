@@ -49,6 +49,26 @@ module write_xbar
   // decode and one AND-OR stage to become a grant. This keeps the grant loop back to the ports within one cycle.
   logic [LANES-1:0] bank_grant [BANKS];
   logic [BANKS-1:0] write_now;
+  logic [BANKS-1:0] write_hold;
+  logic [BANKS-1:0] held_last;
+  logic [BANKS-1:0] held_before;
+
+  // Hold back a bank's writes for a read that waits
+  // A read refused on a bank stops the bank's write grants in the same cycle, so that the read is taken in the next
+  // one. Ports writing one bank in step would otherwise keep it reserved for cycles on end and starve the reads. A
+  // bank holds back at most one cycle in three, which keeps two thirds of it for the writes, because a port's lane
+  // cannot wait.
+  assign write_hold = bank_read_wait & bank_write_request & ~held_last & ~held_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_last <= '0;
+      held_before <= '0;
+    end else begin
+      held_last <= write_hold;
+      held_before <= held_last;
+    end
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : g_arbiter
     logic [LANES-1:0] request;
@@ -62,7 +82,7 @@ module write_xbar
       end
     end
 
-    assign write_now[b] = |request & ~bank_read_wait[b];
+    assign write_now[b] = |request & ~write_hold[b];
 
     // Rank by level, then in turn from the port after the last winner
     always_comb begin
@@ -81,11 +101,9 @@ module write_xbar
     end
 
     // Grant a request that no request ranks ahead of
-    // A read refused on this bank holds back its writes for one cycle, so that the read is taken in the next
-    // cycle. Without this, ports writing one bank in step keep it reserved for cycles on end and starve the reads.
     always_comb begin
       for (int k = 0; k < LANES; k++) begin
-        bank_grant[b][k] = request[k] & ~|(request & ahead[k]) & ~bank_read_wait[b];
+        bank_grant[b][k] = request[k] & ~|(request & ahead[k]) & ~write_hold[b];
       end
     end
 
