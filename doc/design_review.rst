@@ -8,7 +8,10 @@ concerns the register reset values of the RTL. The third (C1 to C13) covered the
 requirements and the clocking section of the specification with the figures of trial J7, before run 19. U1 to U5
 are the findings of the review of release 1.0. The fourth (V1 to V12) covered the change of trial K9 to the core's
 clock gates and the routed ECO's threshold swaps, given the requirements and the clocking sections of the
-specification, while run 20 ran. Every finding was fixed in the plan or answered. The bench results
+specification, while run 20 ran. The fifth (W1 to W6) covered the mends of four RTL faults at commit a9fc6b7 (a port
+that fell behind empty fragments, a lane that hunted after a core reset, the duplicate compare at 2^31, and reads
+starved by ports writing one bank in step), given the requirements, the specification and the interface, with bench
+runs of its own cases on that commit and the one before it. Every finding was fixed in the plan or answered. The bench results
 are those of commit 07cdd4a on the RTL, except where a commit is named. The runs on the netlists are those of run 10
 (commit be09eaf) and run 11 (synthesis at commit e6075b8), the last to reach sign-off, where each is named.
 
@@ -381,3 +384,51 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
        about a quarter.
      - The specification, section Core clock distribution, sign-off's equiv check and the project's scan shift
        check in run 20.
+   * - W1
+     - Eight ports in step at one bank, a third of the events one-word fragments: an assembler reads eight one-beat
+       fragments from the bank that the ports' convoy writes, each read is refused by a staged write and holds the
+       writes back a cycle, so seven writes take 14 cycles, a port waits 11 and lanes 5 to 7 overflow (cut
+       fragments, seed 1). Before the hold-back the same traffic truncated fragments.
+     - serious
+     - A bank holds back its writes only for a read refused by a staged write, and at most one cycle in three
+       (commit c9c7fca). The writes keep two thirds of a contended bank.
+     - Bench test=bank_step, phase of eight ports in step with one-word events, requiring no cut and no truncation
+       on every port.
+   * - W2
+     - The hold-back puts the assemblers' request registers (east) and the banks' staged-write registers into the
+       write grant loop back to the ports (west), which is one of the two loops that must close in one core cycle.
+     - risk
+     - Every input of the hold-back is a register, so no combinational loop forms. Timing is judged at the global
+       route and at sign-off.
+     - Run 21, the global route's and sign-off's setup reports.
+   * - W3
+     - An rx reset clears the cuts that a lane still owes for fragments lost to a full lane FIFO, while the
+       counters survive it. With every bank's writes held for 80 core cycles (a force in the bench, not at the pins)
+       and a 10 ns rx reset while one or two cuts were owed, two or three fragments a lane were counted nowhere.
+     - gap
+     - Not fixed. Keeping the owed cuts across an rx reset but not a core reset needs a core-only reset in the rx
+       domain. The specification states the loss. At equal priority levels no lane FIFO overflows at full load, so
+       no cut is owed there.
+     - The specification, section Units and data flow.
+   * - W4
+     - The specification said the owed cut entry is pushed in the lane's next cycle. The RTL waits for a cycle that
+       carries no entry and lies outside a fragment, retries while the FIFO refuses it, and lets a header written
+       while the port holds the cut fragment settle it.
+     - note
+     - The specification now states the RTL's rule. Traced for HEAD, DATA, END, ERROR and refused cut entries and
+       saturation, with no double or missed count and no ERROR entry inside a fragment.
+     - Bench test=empty_burst (every fragment counted good or cut).
+   * - W5
+     - The fault runs pulsed ``rst_core_n`` for 20 ns, below the 30 ns that the integration notes require.
+     - gap
+     - The runs reset the core for 30 ns, and the core-reset run sweeps the reset across a long fragment's trailer.
+     - Bench test=reset_core_lane.
+   * - W6
+     - With every lane sending one-word fragments, each link is busy about 77% of its cycles while complete events
+       wait. One 100 ns stall of ``tx_ready`` on both links leaves a backlog of about ten events that does not drain
+       while the traffic goes on, and a 120 ns stall every 720 ns fills the window and causes window drops. The
+       commit before the mends behaves the same.
+     - note
+     - Not fixed, since the mends add no feature. The output's event rate for the shortest events is not stated in
+       the specification. Bank_step's one-word phase is not held to the ideal slice's latency for this reason.
+     - Open.

@@ -110,11 +110,21 @@ module evb_slice_tb;
   bit [31:0] next_event = 0;
   int timeouts_low = 0;
   int timeouts_high = 0;
-  real watchdog_ns = 60000.0;
+  real watchdog_ns = 100000.0;
   bit capture_clock = 1'b0;
 
   // Tries of the absent sweep on each lane
   localparam int ABSENT_TRIES = 6;
+
+  // Core reset pulse, three cycles of the slowest clock that it resets
+  localparam real CORE_RESET_NS = 30.0;
+
+  // Receive time from a 200-word fragment's header to its trailer, and core reset steps across that trailer
+  localparam real TRAILER_NS = 201.0 * RX_PERIOD;
+  localparam int TRAILER_STEPS = 9;
+
+  // Fragment sizes that the one-word mix of the bank run draws beside one-word fragments
+  localparam int MIX_COUNTS[4] = '{17, 33, 49, 59};
 
   initial begin
     test_mode = 1'b0;
@@ -1356,7 +1366,7 @@ module evb_slice_tb;
     $display("%0.3f ns: core reset", $realtime);
     rst_core_n = 1'b0;
     board.core_reset_fall();
-    #25ns;
+    #30ns;
 
     // A ring frame in the first ring cycle after the reset
     @(negedge clk_ring);
@@ -1511,7 +1521,7 @@ module evb_slice_tb;
     wait (!u_ring.busy);
     $display("%0.3f ns: ring reset before a frame", $realtime);
     rst_ring_n = 1'b0;
-    #25ns;
+    #30ns;
     @(negedge clk_ring);
     #1ns;
     rst_ring_n = 1'b1;
@@ -2027,7 +2037,7 @@ module evb_slice_tb;
     check_registers();
 
     // Repeat on every lane after a core reset
-    pulse_core_reset(20.0);
+    pulse_core_reset(CORE_RESET_NS);
     #200ns;
     start_traffic(32'(stimulus.random.next()));
     for (int k = 0; k < LANES; k++) begin
@@ -2058,10 +2068,10 @@ module evb_slice_tb;
 
   // Core reset in the middle of a long fragment, the lane's next fragments following without a control block
   // The core reset leaves the receive lane running, so the fragment in progress is cut and the next header is taken.
+  // A sweep then moves the reset across the trailer, through the judgement, dispatch and sending of its event.
   task automatic test_reset_core_lane();
     int lane;
     bit [31:0] first;
-    int value;
     lane = random.range(0, LANES - 1);
     write_expected(8'h01 << lane);
 
@@ -2072,38 +2082,70 @@ module evb_slice_tb;
     wait_lanes();
     wait_event(first - 1, 1000.0);
 
-    // Queue 200 payload words, then four fragments of 5
-    $display("%0.3f ns: lane %0d sends event %08h of 200 words and four of 5 words behind it", $realtime, lane, first);
-    stimulus.fragment(lane, first, 200);
-    for (int i = 1; i <= 4; i++) begin
-      stimulus.fragment(lane, first + 32'(i), 5);
-    end
+    // Reset the core 130 ns after the header, so that the next header comes 357 ns after the reset
+    reset_in_long_fragment(lane, first, 130.0, 8'hff);
 
-    // Reset the core 140 ns into the long fragment, so that the next header comes 357 ns after the reset
-    #140ns;
-    pulse_core_reset(20.0);
+    // Sweep the reset from 12 ns before the trailer to 40 ns after it
+    for (int step = 0; step < TRAILER_STEPS; step++) begin
+      first += 5;
+      reset_in_long_fragment(lane, first, TRAILER_NS - 12.0 + 52.0 * real'(step) / real'(TRAILER_STEPS - 1),
+                             8'h01 << lane);
+    end
+  endtask
+
+  // A 200-word fragment with a core reset at a time after its header, then four fragments of 5 words
+  // Idle cycles, not control blocks, hold the first 5-word header back until at least 350 ns after the reset ends,
+  // so that the EXPECTED write after the reset has landed. The long fragment's event must not leave whole, and the
+  // four events after it must leave with the lane present.
+  task automatic reset_in_long_fragment(input int lane, input bit [31:0] number, input real reset_ns,
+                                        input bit [7:0] checked_lanes);
+    realtime header_time;
+    int idle;
+    int value;
+    Epoch cut_epoch;
+
+    // Queue the fragments behind one control block, at a receive edge
+    @(posedge clk_rx);
+    header_time = $realtime + 2.0 * RX_PERIOD;
+    idle = int'($ceil((reset_ns + CORE_RESET_NS + 350.0 - TRAILER_NS - RX_PERIOD) / RX_PERIOD));
+    if (idle < 0) begin
+      idle = 0;
+    end
+    stimulus.control(lane);
+    stimulus.fragment(lane, number, 200);
+    stimulus.gap(lane, idle);
+    for (int i = 1; i <= 4; i++) begin
+      stimulus.fragment(lane, number + 32'(i), 5);
+    end
+    $display("%0.3f ns: lane %0d sends event %08h of 200 words, a core reset at %0.1f ns from its trailer, and four of 5 words %0d idle cycles behind it",
+             $realtime, lane, number, reset_ns - TRAILER_NS, idle);
+
+    // Reset the core and restore the expected sources
+    #((header_time + reset_ns - $realtime) * 1ns);
+    cut_epoch = board.epoch;
+    pulse_core_reset(CORE_RESET_NS);
     #30ns;
     write_expected(8'h01 << lane);
 
     // Drain the four events
-    next_event = first + 5;
-    board.set_final(first + 4);
+    next_event = number + 5;
+    board.set_final(number + 4);
     drain();
 
-    // Event from the first fragment after the reset
-    if (board.epoch.head != first + 1) begin
-      board.error($sformatf("first event after the core reset is %08h, expected %08h", board.epoch.head, first + 1));
+    // Check the events around the reset
+    if (board.epoch.head != number + 1) begin
+      board.error($sformatf("first event after the core reset is %08h, expected %08h", board.epoch.head, number + 1));
     end
-    if (board.epoch.seen.exists(first)) begin
-      board.error($sformatf("event %08h was sent although its fragment was cut", first));
+    if (cut_epoch.seen.exists(number) || board.epoch.seen.exists(number)) begin
+      board.error($sformatf("event %08h was sent whole although the core reset cut it", number));
     end
-    for (bit [31:0] number = first + 1; number != first + 5; number++) begin
-      if (!board.epoch.seen_present.exists(number) || !board.epoch.seen_present[number][lane]) begin
-        board.error($sformatf("event %08h did not leave with source %0d present", number, lane));
+    for (bit [31:0] event_number = number + 1; event_number != number + 5; event_number++) begin
+      if (!board.epoch.seen_present.exists(event_number) || !board.epoch.seen_present[event_number][lane]) begin
+        board.error($sformatf("event %08h did not leave with source %0d present", event_number, lane));
       end
     end
 
-    // Port counters after the reset
+    // Read the port counters after the reset
     read_port_counter(lane, COUNT_GOOD, value);
     if (value != 4) begin
       board.error($sformatf("port %0d counted %0d good fragments after the core reset, expected 4", lane, value));
@@ -2114,7 +2156,7 @@ module evb_slice_tb;
       board.error($sformatf("port %0d counted %0d cut fragments after the core reset, expected 0 or 1", lane, value));
     end
     check_registers();
-    check_port_counters(8'hff, PORT_COUNTERS'('1 & ~(1 << COUNT_CUT)));
+    check_port_counters(checked_lanes, PORT_COUNTERS'('1 & ~(1 << COUNT_CUT)));
   endtask
 
   // Event numbers half the number range apart, and one less
@@ -2208,21 +2250,33 @@ module evb_slice_tb;
 
     // Bring ports 0 to 3 to bank 0, the others to banks 4 to 7
     first_counts = '{15, 13, 11, 9, 15, 15, 15, 15};
-    bank_step_events("ports 0 to 3", first_counts, 120);
+    bank_step_events("ports 0 to 3", first_counts, 120, 1'b0);
 
     // Bring every port to bank 0 after another core reset
-    pulse_core_reset(20.0);
+    pulse_core_reset(CORE_RESET_NS);
     #200ns;
     first_counts = '{15, 13, 11, 9, 7, 5, 3, 1};
-    bank_step_events("every port", first_counts, 120);
+    bank_step_events("every port", first_counts, 120, 1'b0);
+
+    // Mix one-word fragments into the events of every port in step
+    // Short events keep both assemblers reading while all eight ports write one bank, so the writes that a refused
+    // read holds back must still leave room in every lane FIFO.
+    pulse_core_reset(CORE_RESET_NS);
+    #200ns;
+    bank_step_events("one-word mix", first_counts, 120, 1'b1);
   endtask
 
-  task automatic bank_step_events(input string name, input int first_counts[LANES], input int events);
+  task automatic bank_step_events(input string name, input int first_counts[LANES], input int events,
+                                  input bit one_word_mix);
     int counts[LANES];
     bit [31:0] first;
     bit [31:0] last;
     int truncated;
     int broken;
+    int good;
+    int cut;
+    string good_list;
+    string cut_list;
     realtime last_word;
     real latency;
     real bound;
@@ -2233,7 +2287,15 @@ module evb_slice_tb;
     stimulus.event_fragments(first, first_counts);
     stimulus.align_lanes(0);
     for (int i = 1; i <= events; i++) begin
-      stimulus.same_counts(29 + 2 * stimulus.random.range(0, 15), counts);
+      int count;
+      if (!one_word_mix) begin
+        count = 29 + 2 * stimulus.random.range(0, 15);
+      end else if (stimulus.random.range(0, 2) == 0) begin
+        count = 1;
+      end else begin
+        count = MIX_COUNTS[stimulus.random.range(0, 3)];
+      end
+      stimulus.same_counts(count, counts);
       stimulus.event_fragments(first + 32'(i), counts);
     end
     last = first + 32'(events);
@@ -2260,6 +2322,29 @@ module evb_slice_tb;
     if (truncated != 0 || broken != 0) begin
       board.error($sformatf("%s: %0d fragments truncated and %0d of %0d events not whole", name, truncated, broken,
                             events + 1));
+    end
+
+    // Require every fragment counted good and none cut
+    good_list = "";
+    cut_list = "";
+    for (int k = 0; k < LANES; k++) begin
+      read_port_counter(k, COUNT_GOOD, good);
+      read_port_counter(k, COUNT_CUT, cut);
+      good_list = {good_list, $sformatf(" %0d", good)};
+      cut_list = {cut_list, $sformatf(" %0d", cut)};
+      if (good != events + 1 || cut != 0) begin
+        board.error($sformatf("%s: port %0d counted %0d good and %0d cut fragments, the lane sent %0d", name, k, good,
+                              cut, events + 1));
+      end
+    end
+    $display("%0.3f ns: %s: good by port%s of %0d sent, cut by port%s", $realtime, name, good_list, events + 1,
+             cut_list);
+    check_registers();
+    check_port_counters(8'hff, PORT_COUNTERS'('1 & ~(1 << COUNT_GOOD) & ~(1 << COUNT_CUT)));
+
+    // The ideal slice below has no cost per event, which events of one-word fragments exceed by a few ns
+    if (one_word_mix) begin
+      return;
     end
 
     // Latency of the last event
@@ -2294,8 +2379,6 @@ module evb_slice_tb;
                               name, last, latency, bound - last_word));
       end
     end
-    check_registers();
-    check_port_counters(8'hff);
   endtask
 
   // Directed stimulus and expected output from the reference model
