@@ -126,6 +126,9 @@ module evb_slice_tb;
   // Fragment sizes that the one-word mix of the bank run draws beside one-word fragments
   localparam int MIX_COUNTS[4] = '{17, 33, 49, 59};
 
+  // Offsets from a wrap phase's center of the events that the ports expect next
+  localparam int WRAP_OFFSETS[LANES] = '{-1, 0, 1, 2, 4, 8, 16, 32};
+
   initial begin
     test_mode = 1'b0;
     scan_enable = 1'b0;
@@ -2159,87 +2162,196 @@ module evb_slice_tb;
     check_port_counters(checked_lanes, PORT_COUNTERS'('1 & ~(1 << COUNT_CUT)));
   endtask
 
-  // Event numbers half the number range apart, and one less
-  // A difference of 2^31 has bit 31 set, so that event is before the port's last one and a duplicate.
-  task automatic test_event_wrap();
-    int lane;
-    int counts[LANES];
-    bit [31:0] first;
-    int value;
-    lane = random.range(0, LANES - 1);
+  // Put a list in random order
+  function automatic void shuffle(ref int values[$]);
+    for (int i = values.size() - 1; i > 0; i--) begin
+      int other;
+      int value;
+      other = random.range(0, i);
+      value = values[i];
+      values[i] = values[other];
+      values[other] = value;
+    end
+  endfunction
 
-    // Send one event from every lane
-    first = 32'(stimulus.random.next()) & 32'h3fff_ffff;
+  // Check the sources of a sent event
+  function automatic void expect_sources(bit [31:0] number, bit [7:0] present);
+    if (!board.epoch.seen_present.exists(number) || board.epoch.seen_present[number] != present) begin
+      board.error($sformatf("event %08h did not leave with sources %02h present", number, present));
+    end
+  endfunction
+
+  // Event numbers half the number range from each port's last good event
+  // A difference of 2^31 or 2^31 + 1 has bit 31 set, so that event is not after the last good one and is a duplicate.
+  // One of 2^31 - 1 is after it, so the port marks the events up to the window's far edge missing and waits there. A
+  // port compares event numbers in 16-bit halves, so each phase places the last good events around an edge of the
+  // lower half, a different one on every port, and a core reset starts the next phase.
+  task automatic test_event_wrap();
+    int lanes[$];
+    bit [31:0] centers[4];
+    bit [7:0] empty_ahead;
+
+    // Pick a holding lane for each phase
+    for (int k = 0; k < LANES; k++) begin
+      lanes.push_back(k);
+    end
+    shuffle(lanes);
+
+    // Center the phases on edges of the lower half, the last one at the wrap of the event number
+    centers[0] = {16'(random.next()), 16'h0000};
+    centers[1] = {16'(random.next()), 16'h8000};
+    centers[2] = {16'(random.next()), 16'h7fd0};
+    centers[3] = 32'hffff_ffd0;
+
+    // Send the events ahead empty in the first phase and with one word in the second
+    // The lanes that held in those get the kind that they missed in the last two phases.
+    for (int phase = 0; phase < 4; phase++) begin
+      case (phase)
+        0: empty_ahead = 8'hff;
+        1: empty_ahead = 8'h00;
+        default: begin
+          empty_ahead = 8'(random.next());
+          empty_ahead[lanes[0]] = 1'b1;
+          empty_ahead[lanes[1]] = 1'b0;
+        end
+      endcase
+      if (phase > 0) begin
+        pulse_core_reset(CORE_RESET_NS);
+        #200ns;
+      end
+      wrap_phase(phase, centers[phase], lanes[phase], empty_ahead);
+    end
+  endtask
+
+  // One phase of the wrap run
+  // Every port gets its own last good event around the center, then duplicates of it, empty and of one word, then two
+  // events that every lane sends. Every port but the holding one then gets its own last good event around center + 48
+  // and an event 2^31 - 1 after it, which marks the events up to the window's far edge missing. The holding lane stops
+  // above those, so that the window stays put, and sends two events that leave with the other sources marked missing.
+  task automatic wrap_phase(input int phase, input bit [31:0] center, input int hold, input bit [7:0] empty_ahead);
+    int counts[LANES];
+    int lanes[$];
+    int kinds[$];
+    bit [31:0] first;
+    bit [31:0] whole;
+    bit [31:0] held;
+    bit [31:0] before_duplicates[LANES];
+    bit [31:0] before_ahead[LANES];
+    int value;
+    int marks;
+
+    // Turn the timeout off again after a core reset, so that only marks complete an event
+    ring_write(ADDR_TIMEOUT, 32'h0);
     stimulus.same_counts(1, counts);
+
+    // Set the head on every lane
+    first = center - 3;
     stimulus.event_fragments(first, counts);
     wait_lanes();
-    wait_event(first, 1000.0);
+    #100ns;
 
-    // Send duplicates 2^31 and 2^31 + 1 ahead
-    for (int i = 0; i < 2; i++) begin
-      bit [31:0] number;
-      number = first + 32'h8000_0000 + 32'(i);
-      $display("%0.3f ns: lane %0d sends event %08h after %08h", $realtime, lane, number, first);
-      stimulus.fragment(lane, number, 1);
-      stimulus.control(lane, 2);
-      wait_lanes();
-      #200ns;
-      read_port_counter(lane, COUNT_DUPLICATE, value);
-      if (value != i + 1) begin
-        board.error($sformatf("port %0d duplicate counter is %0d after event %08h, expected %0d", lane, value, number,
-                              i + 1));
-      end
-      read_port_counter(lane, COUNT_MISSING_MARKED, value);
-      if (value != 0) begin
-        board.error($sformatf("port %0d wrote %0d missing marks after event %08h", lane, value, number));
-      end
-      if (board.epoch.seen_count != 1) begin
-        board.error($sformatf("%0d events sent after event %08h", board.epoch.seen_count - 1, number));
-      end
+    // Move every port to its own last good event
+    for (int k = 0; k < LANES; k++) begin
+      lanes.push_back(k);
     end
-
-    // Require the next event whole
-    stimulus.event_fragments(first + 1, counts);
-    next_event = first + 2;
-    board.set_final(first + 1);
-    drain();
-    check_registers();
-    check_port_counters(8'hff);
-
-    // Send an event 2^31 - 1 ahead with the timeout off
-    // It is after the last event, so the port marks the events before it missing up to the window's far edge and
-    // waits there. Events that the other lanes complete leave with the source missing.
-    ring_write(ADDR_TIMEOUT, 32'h0);
-    $display("%0.3f ns: lane %0d sends event %08h after %08h", $realtime, lane, first + 32'h8000_0000, first + 1);
-    stimulus.fragment(lane, first + 32'h8000_0000, 1, ATTR_RACY | ATTR_MARKS);
-    stimulus.control(lane, 2);
+    shuffle(lanes);
+    foreach (lanes[i]) begin
+      before_duplicates[lanes[i]] = center + 32'(WRAP_OFFSETS[i]) - 1;
+      stimulus.fragment(lanes[i], before_duplicates[lanes[i]], 1);
+    end
+    $display("%0.3f ns: phase %0d, last good events %08h %08h %08h %08h %08h %08h %08h %08h on lanes 0 to 7", $realtime,
+             phase, before_duplicates[0], before_duplicates[1], before_duplicates[2], before_duplicates[3],
+             before_duplicates[4], before_duplicates[5], before_duplicates[6], before_duplicates[7]);
     wait_lanes();
     #200ns;
 
-    // Complete two events on the other lanes
-    stimulus.event_fragments(first + 2, counts, ~(8'h01 << lane));
-    stimulus.event_fragments(first + 3, counts, ~(8'h01 << lane));
-    next_event = first + 4;
-    board.set_final(first + 3);
-    drain();
-
-    // Check the marks and the duplicate count
-    for (bit [31:0] number = first + 2; number != first + 4; number++) begin
-      if (!board.epoch.seen_present.exists(number) || board.epoch.seen_present[number] != ~(8'h01 << lane)) begin
-        board.error($sformatf("event %08h did not leave with source %0d alone missing", number, lane));
+    // Send duplicates 2^31 and 2^31 + 1 after, empty and of one word, in random order
+    for (int k = 0; k < LANES; k++) begin
+      kinds = '{0, 1, 2, 3};
+      shuffle(kinds);
+      foreach (kinds[i]) begin
+        stimulus.fragment(k, before_duplicates[k] + 32'h8000_0000 + 32'(kinds[i] % 2), kinds[i] / 2);
+        stimulus.control(k, 2);
       end
     end
-    read_port_counter(lane, COUNT_DUPLICATE, value);
-    if (value != 2) begin
-      board.error($sformatf("port %0d duplicate counter is %0d after an event 2^31 - 1 ahead, expected 2", lane,
-                            value));
+    wait_lanes();
+    #100ns;
+
+    // Require the next two events whole
+    whole = center + 32;
+    stimulus.event_fragments(whole, counts);
+    stimulus.event_fragments(whole + 1, counts);
+    wait_lanes();
+    wait_event(whole + 1, 1000.0);
+    expect_sources(whole, 8'hff);
+    expect_sources(whole + 1, 8'hff);
+
+    // Move the ports again, the holding one highest
+    held = center + 68;
+    lanes.delete();
+    for (int k = 0; k < LANES; k++) begin
+      if (k != hold) begin
+        lanes.push_back(k);
+      end
     end
-    read_port_counter(lane, COUNT_MISSING_MARKED, value);
-    $display("%0.3f ns: port %0d wrote %0d missing marks toward event %08h", $realtime, lane, value,
-             first + 32'h8000_0000);
-    if (value < 2 || value > 2 + SLOTS) begin
-      board.error($sformatf("port %0d wrote %0d missing marks, expected 2 to %0d", lane, value, 2 + SLOTS));
+    shuffle(lanes);
+    before_ahead[hold] = held;
+    stimulus.fragment(hold, held, 1);
+    foreach (lanes[i]) begin
+      before_ahead[lanes[i]] = center + 47 + 32'(WRAP_OFFSETS[i]);
+      stimulus.fragment(lanes[i], before_ahead[lanes[i]], 1);
     end
+    wait_lanes();
+    #100ns;
+
+    // Send events 2^31 - 1 after on every lane but the holding one, lowest first
+    // Each waits until its port's last good event has left. An event ahead of the head by 2^31 or more would be late.
+    $display("%0.3f ns: lanes %02h send events 2^31 - 1 after their last, %02h of them empty, lane %0d holds at %08h",
+             $realtime, ~(8'h01 << hold), empty_ahead & ~(8'h01 << hold), hold, held);
+    foreach (lanes[i]) begin
+      wait_event(before_ahead[lanes[i]], 1000.0);
+      stimulus.fragment(lanes[i], before_ahead[lanes[i]] + 32'h7fff_ffff, empty_ahead[lanes[i]] ? 0 : 1, ATTR_RACY);
+      wait_lanes();
+    end
+    wait_event(held, 1000.0);
+
+    // Complete two events on the holding lane
+    stimulus.fragment(hold, held + 1, 1);
+    stimulus.fragment(hold, held + 2, 1);
+    next_event = held + 3;
+    board.set_final(held + 2);
+    drain();
+    expect_sources(held + 1, 8'h01 << hold);
+    expect_sources(held + 2, 8'h01 << hold);
+
+    // Check that no duplicate left
+    for (int k = 0; k < LANES; k++) begin
+      for (int i = 0; i < 2; i++) begin
+        bit [31:0] number;
+        number = before_duplicates[k] + 32'h8000_0000 + 32'(i);
+        if (board.epoch.seen.exists(number)) begin
+          board.error($sformatf("event %08h of a duplicate from lane %0d left", number, k));
+        end
+      end
+    end
+
+    // Check the duplicate counts and the marks
+    // A port marks every event that it skips, up to the window's far edge once the window moves past the holding
+    // lane's two events. That makes the same count on every port but the holding one, wherever it was moved. Ports
+    // that share a descriptor memory take turns, so the wait allows four core cycles for each mark of a window.
+    repeat (4 * SLOTS) @(posedge clk_core);
+    for (int k = 0; k < LANES; k++) begin
+      read_port_counter(k, COUNT_DUPLICATE, value);
+      if (value != 4) begin
+        board.error($sformatf("port %0d duplicate counter is %0d, expected 4", k, value));
+      end
+      marks = int'(whole - first) - 2 + int'(held - whole) + (k == hold ? -2 : SLOTS);
+      read_port_counter(k, COUNT_MISSING_MARKED, value);
+      if (value != marks) begin
+        board.error($sformatf("port %0d wrote %0d missing marks, expected %0d", k, value, marks));
+      end
+    end
+    $display("%0.3f ns: phase %0d checked, %0d events sent", $realtime, phase, board.epoch.seen_count);
   endtask
 
   // Ports brought to the same bank after a core reset, then events at line rate
