@@ -1,0 +1,108 @@
+Run 21: the RTL with four fault mends, to the global route
+==========================================================
+
+Release 1.0's RTL loses or miscounts fragments at legal input in four ways, each shown by a bench run that the
+project now has (extra bench in signoff/evb_slice.toml):
+
+.. table::
+
+   ===============  ===================================================  ===================================================
+   run              fault on release 1.0's RTL                           mend
+   ===============  ===================================================  ===================================================
+   empty_burst      One lane with 80 empty fragments back to back:       The port's holds of judged entries add up until
+                    good 48 of 82, 34 fragments counted nowhere. The     its entry register runs empty (two cycles at most),
+                    port took three core cycles a fragment against the   and a full FIFO costs the lane the rest of the
+                    lane's 2.88, and a full lane FIFO sent the lane to   fragment, counted as cut, not a hunt (a9fc6b7).
+                    hunt without a count.
+   reset_core_lane  A core reset in mid-fragment made the lane hunt,     The lane sees its FIFO's write side in reset,
+                    so its next complete fragments were lost until a     pushes nothing meanwhile, keeps its framing and
+                    control block.                                       drops the rest of the fragment (a9fc6b7).
+   event_wrap       A fragment 2^31 events after the port's last good    The duplicate compare reads a difference from the
+                    one was taken as ahead and started a run of          expected event of 0x7FFFFFFF as not after
+                    missing marks.                                       (a9fc6b7, 5b4bb2a, c9c7fca). The far edge's
+                                                                         compare had the same fault and is mended.
+   bank_step        Four or eight ports in step at one bank starved      A read refused for a staged write holds back the
+                    the assemblers' reads: 8 and 434 fragments           bank's write grants in the same cycle, at most one
+                    truncated (seed 1), the last event 694 ns late.      cycle in three (a9fc6b7, c9c7fca).
+   ===============  ===================================================  ===================================================
+
+The first mend of the bank order let every refused read hold the writes back. The design review of the mends (W1 in
+doc/design_review.rst) showed that eight ports in step with one-word events then overflowed lane FIFOs, because
+reads and writes alternated on the contended bank. The limit of one cycle in three took that traffic to no cut and
+no truncation over seeds 1 to 8, and bank_step now has that phase.
+
+Two starts that stopped
+-----------------------
+
+The first start, from commit d63dc59, stopped in placement::
+
+   Error: place.tcl, 22 25 chains needed, 24 available
+
+The mends had taken the scan flops from 21,884 to 22,300, and the core past the 18,000 flops that its 18 chains of
+1,000 can take, since a chain stays in one domain. A register of each port's last good event (32 flops) was the
+cause. Commit 5b4bb2a compares against the expected event instead, and the stitching now prints each domain's count.
+
+The second start, from commit c629069, reached the global route at -2.34 ps of setup after repair (TNS -14.9 ps,
+overflow 0), every violating endpoint a register of in_port's first compare cycle, where 5b4bb2a had put a 16-bit
+subtraction and a compare with 0xFFFF. Together with W1 that stopped it at the detailed route. Commit c9c7fca forms
+the term without a carry chain.
+
+Run 21
+------
+
+A clean clone of commit c9c7fca with an empty build folder, ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=12``, started
+at 22:51 UTC. Later commits changed only the bench, its entry in signoff/evb_slice.toml, the documents and this
+record, none an input of the layout stages.
+
+.. code-block:: text
+
+   stage      figure                                            run 21             second start       run 20
+   synthesis  cells                                             not read           103,324 (first)    101,665
+   scan       flops: core, rx, tx, ring                         17,844, 3,760,     17,828, 3,760,     21,884 in all
+                                                                294, 178           294, 178
+   place      setup at the estimate, worst / TNS (ps)           -14.63 / -620      -3.75 / -9.0       not recorded
+   cts        after repair, worst setup / hold (ps)             -11.47 / +7.75     +0.08 / +9.29      +0.08 / -1.93
+   grt        before repair, setup / hold (ps)                  -37.16 / -8.76     -28.07 / -16.57    -27.78 / -18.23
+   grt        after repair, setup / hold (ps)                   -6.06 / +10.50     -2.34 / +10.01     +12.13 / +10.02
+   grt        TNS after repair (ps)                             -56.34             -14.88             not recorded
+   grt        overflow, worst tile                              0, 77%             0                  0
+   grt        SLVT share, hold cells                            4.0%, 6.2%         4.2%, 6.2%         not recorded
+
+The five worst endpoints after the global route's repair are all registers of in_port's first compare cycle::
+
+   g_lane[1].u_in_port.expected_ahead_halves[1]$_DFF_P_/D  1114.58 1120.64   -6.06 (VIOLATED)
+   g_lane[1].u_in_port.header_halves[20]$_DFF_P_/D         1118.27 1123.26   -5.00 (VIOLATED)
+   g_lane[1].u_in_port.compare_halves[13]$_DFF_P_/D        1133.25 1137.57   -4.32 (VIOLATED)
+   g_lane[7].u_in_port.expected_ahead_halves[1]$_DFF_P_/D  1127.99 1131.90   -3.91 (VIOLATED)
+   g_lane[6].u_in_port.following_ahead_halves[1]$_DFF_P_/D 1136.96 1140.70   -3.74 (VIOLATED)
+
+The expected-event compare against the head is unchanged by the mends, so the loss against run 20 (+12.13 ps) is
+not the new compare term alone. In the placement picture the input ports (teal) spread over the whole north and
+south of the die, so each port's compares draw the head and tail copies over long wires. The write grant loop, into
+which the hold-back adds the assemblers' and the banks' registers (W2), is not among the worst endpoints.
+
+.. image:: 21-place.png
+   :width: 600
+
+The global route has no overflow (runs/21-grt-congestion.png, worst tile 77%), so the flow went on to the detailed
+route with setup 6 ps short, which the ECO's setup repair after the route (10 ps margin) and the threshold swaps
+after its last route are there to close.
+
+What was not run
+----------------
+
+At the time of this record the run was in the detailed route. The ECO stages, the threshold swaps (whose new
+wire-keeping method, commit ff0aa97, has run only on a small test design), the test-mode ECO's extra 25 ps at the
+transmit outputs (commit d63dc59), the hand-off views, ``signoff run`` and the project's checks have not run on this
+RTL. Release 1.0 stays the release, and its RTL has the four faults above.
+
+Function checks on the RTL of this run
+--------------------------------------
+
+``signoff run signoff/evb_slice.toml --only lock,design,bench,coverage,mutants -j 3`` on commit 12ac863's tree: lock,
+design and bench (19 of 19 runs) pass at 199.94 Gb/s and 20.964 ns, coverage reaches 99.0% of lines and 99.1% of
+branches, and mutants pass (26 of 30 and the control bar). On commit 23087e9's tree mutants had failed at 25 of 30,
+with a survivor in the carry-free compare term on one port's empty-fragment path, which event_wrap did not reach.
+event_wrap now covers every port with empty and one-word fragments at the three differences around 2^31, and fails
+with that term broken by hand. By the design's own twelve runs alone, which is what binds at a release, mutants
+read 83.3% (25 of 30), below the bar, because the four fault runs are an extra bench.

@@ -14,14 +14,21 @@ build folder, one `make signoff NUM_THREADS=12` (every stage, the ECOs, the hand
 signoff/evb_slice.toml --record`, the project's checks and the floorplan check), and `signoff run
 signoff/evb_slice.toml --release` on the same build. The picture above is its final layout. signoff's verdict is **SIGNOFF PASS** in both runs (the release run: 29 checks passed, frozen, antenna, rebuilt, levels and faults not applicable). `make signoff` ends in FAIL on one project check, the clock report: the core's clock insertion of 405.3 ps at SS misses the requirement's 350 ps, which signoff does not judge, so that requirement stays open in signoff/pending. Against the requirements, the block is therefore not fully signed off: the clock insertion limit is missed. Every figure that includes a memory rests on the memories' typical-only views and is an estimate.
 
-The head of this repository is not a release. It carries a scripted clock distribution for the core (the
-specification's section Core clock distribution) and threshold swaps after the ECO's last route. Run 20
-(runs/20-gated-branches.rst), a clean build of that flow, brought the core to 268.7 to 340.2 ps at SS on its detailed
-route and 269.1 to 338.0 ps after the ECO's last route, within the 350 ps limit (the project's clock report passes
-on that database), and ended the ECO's last route at -0.27 ps of setup at SS. Its swap stage lost the
-wires of 20 nets and its shift hold at the transmit data outputs reads -16.4 ps at FF, so signoff and the checks
-of `make signoff` did not run on it. The clock figures are the project's clock report, run by hand on the ECO's
-routed database. The figures below are release 1.0's.
+Release 1.0's RTL loses or miscounts fragments at legal input in four ways, so release 1.0 does not meet the
+requirements' function: empty fragments back to back overflow a lane FIFO uncounted, a core reset makes every
+active lane hunt and lose its next complete fragments, a fragment exactly 2^31 events after its port's last good one
+is taken as ahead, and ports whose write positions meet on one bank starve the reads and truncate fragments. The
+head mends all four (commits a9fc6b7, 5b4bb2a and c9c7fca), and four bench runs (empty_burst, reset_core_lane,
+event_wrap, bank_step), each seen to fail on release 1.0's RTL, pass on it with the twelve runs of the testbench
+(199.94 Gb/s, 20.96 ns).
+
+The head is not a release and is not signed off. Its layout, run 21 (runs/21-rtl-mends.rst, a clean build of commit
+c9c7fca at 12 threads), reached the global route with no overflow and setup 6.06 ps short at SS after repair (TNS
+-56.3 ps, hold +10.5 ps), and went on to the detailed route. Its ECO stages, the hand-off views, `signoff run` and
+the project's checks had not run when this was written. The head also carries a scripted clock distribution for the
+core (the specification's section Core clock distribution), which in run 20 (runs/20-gated-branches.rst) brought
+the core to 269.1 to 338.0 ps at SS after the ECO's last route, within the 350 ps limit, by the project's clock report
+run by hand on that database. The table below gives release 1.0's figures.
 
 ## Targets
 
@@ -91,11 +98,18 @@ Weaknesses found and not yet removed:
   was not tried, and the kit's LEF gives no current limits, so no electromigration check runs on it.
 - The core clock distribution was measured on the placement estimate 14.8 ps (run 19) and 18.0 ps (run 20) below
   its routed figure, so a trial judged at the tree stage needs that margin.
-- The threshold-swap stages after the ECO's last route left 20 nets of the swapped cells without wires in run 20.
-  Both stages now stop on such a net, so the flow fails there until the swaps keep their wires.
+- The threshold-swap stages after the ECO's last route left 20 nets of the swapped cells without wires in run 20,
+  because repair_timing routes the nets of a swapped cell again globally. They now detach every wire during the
+  repair and attach it again after (commit ff0aa97), which kept all 434 nets' routes on a small routed test design
+  outside the repository, but has not run on this design. Both stages still stop on a net without wires.
 - The ECO's last route lays every net again, the clock nets included, after the test-mode ECO has repaired shift
-  hold on the previous wires. In run 20 it left shift hold at -16.4 ps at FF on the transmit data outputs, and a
-  threshold swap of those paths reaches only -9.3 ps.
+  hold on the previous wires. In run 20 it left shift hold at -16.4 ps at FF on the transmit data outputs. The
+  test-mode ECO now repairs those outputs to 25 ps more (commit d63dc59), which no run has reached yet.
+- An rx reset clears the cuts that a lane still owes for fragments lost to a full lane FIFO, so those fragments can
+  go uncounted (design review W3). At equal priority levels no lane FIFO overflows at full load.
+- With every lane sending one-word fragments the links are busy about 77% of their cycles while complete events
+  wait, so a stall of `tx_ready` leaves a backlog that does not drain while that traffic goes on (design review W6).
+  The output's event rate for the shortest events is not stated in the specification.
 - The routed ECO's detailed route lays every signal net again (30 minutes at 12 threads). Kept wires made the router
   report 2.3 million single-net markers at via ends of the kept nets in its first iteration, with or without their
   guides; the cause inside the router is not found. The margins of the global-route (20 ps) and ECO (10 ps) stages
@@ -128,7 +142,8 @@ Weaknesses found and not yet removed:
 The RTL was frozen at commit 91c1d89 for the first full pass (run 06). Every later RTL change names its reason in
 its commit message and in runs/: commits 9370ac6 (run 07), be09eaf (runs 09 and 10), 8553501 (finding P2 of the
 Murphi pipeline model), e6075b8 (run 11), 6a70751 (run 13, the clock gates that the plan lists) and 9b5f1cb (run 17,
-the TIMEOUT reset value of 0x20, design review finding T1).
+the TIMEOUT reset value of 0x20, design review finding T1). Commits a9fc6b7, 5b4bb2a and c9c7fca mend four faults
+that lost or miscounted fragments at legal input (run 21, design review W1 to W6).
 
 ## Tools
 
