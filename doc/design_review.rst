@@ -398,9 +398,10 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
      - The hold-back puts the assemblers' request registers (east) and the banks' staged-write registers into the
        write grant loop back to the ports (west), which is one of the two loops that must close in one core cycle.
      - risk
-     - Every input of the hold-back is a register, so no combinational loop forms. Timing is judged at the global
-       route and at sign-off.
-     - Run 21, the global route's and sign-off's setup reports.
+     - Every input of the hold-back is a register, so no combinational loop forms. On run 21's global route the
+       path from an assembler's request register through the hold-back to a port's request register read +5.7 ps
+       at SS (estimate), behind in_port's compares at -6.06 ps. Open until sign-off times it.
+     - Run 21, the global route's setup report, and sign-off's slack check once it runs.
    * - W3
      - An rx reset clears the cuts that a lane still owes for fragments lost to a full lane FIFO, while the
        counters survive it. With every bank's writes held for 80 core cycles (a force in the bench, not at the pins)

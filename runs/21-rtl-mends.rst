@@ -76,10 +76,16 @@ The five worst endpoints after the global route's repair are all registers of in
    g_lane[7].u_in_port.expected_ahead_halves[1]$_DFF_P_/D  1127.99 1131.90   -3.91 (VIOLATED)
    g_lane[6].u_in_port.following_ahead_halves[1]$_DFF_P_/D 1136.96 1140.70   -3.74 (VIOLATED)
 
-The expected-event compare against the head is unchanged by the mends, so the loss against run 20 (+12.13 ps) is
+The worst path, read on the global route's database (its estimate, SS), runs from the head copy of port 1
+(``window_head[17]``) through the lower halves' borrow, which synthesis mapped as a ripple of 14 MAJx2 cells (about
+560 ps of the path's 810 ps of logic), and its clock arrives 47 ps later at the launching register than at the
+capturing one (310.2 against 263.3 ps). The expected-event compare against the head is unchanged by the mends, so the loss against run 20 (+12.13 ps) is
 not the new compare term alone. In the placement picture the input ports (teal) spread over the whole north and
 south of the die, so each port's compares draw the head and tail copies over long wires. The write grant loop, into
-which the hold-back adds the assemblers' and the banks' registers (W2), is not among the worst endpoints.
+which the hold-back adds the assemblers' and the banks' registers (W2), is close behind: from link 1's ``rd_bank[0]``
+through read_path's grant, the hold-back and a bank arbiter to ``g_lane[4].u_in_port.request_bank[1]`` it reads
++5.7 ps on the same database, with SLVT cells on most of its 24 stages. These two paths are the ones to watch in the
+ECO's setup repair.
 
 .. image:: 21-place.png
    :width: 600
