@@ -90,17 +90,17 @@
       "tests/cases/evb_vectors_events.hex",
       "tests/cases/evb_vectors_registers.hex"
     ],
-    "seconds": 12,
+    "seconds": 14,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
       "+test=latency",
       "+test=vectors",
-      "+test=order",
-      "+test=window",
-      "+test=short",
+      "+test=order +then=bank_step",
+      "+test=window +then=event_wrap",
+      "+test=short +then=empty_burst",
       "+test=lane_stop",
-      "+test=reset_core",
+      "+test=reset_core +then=reset_core_lane",
       "+test=reset_lane",
       "+test=reset_link",
       "+test=errors",

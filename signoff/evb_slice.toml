@@ -83,19 +83,6 @@ files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/e
 timescale = "1ns/1ps"
 plusargs = ["+test=order +seed=14", "+test=config +seed=4"]
 
-# Losses, resets, event-number wrap and bank order
-# Empty fragments arrive back to back, and each must be counted good and then land or be counted as dropped. A core
-# reset cuts a fragment, and the lane's next fragments must be taken without a control block, also with the reset
-# moved in steps across the fragment's trailer. An event 2^31 after a port's last one is a duplicate. Ports brought
-# into step on one bank at line rate must truncate and cut nothing, and the last event must leave no later than in
-# an ideal slice. The ports in step must also cut nothing when a third of the events carry one-word fragments.
-[[extra_bench]]
-top = "evb_slice_tb"
-files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/evb_bench_pkg.sv", "tb/lane_driver.sv",
-         "tb/link_monitor.sv", "tb/ring_master.sv", "tb/evb_slice_tb.sv"]
-timescale = "1ns/1ps"
-plusargs = ["+test=empty_burst", "+test=reset_core_lane", "+test=event_wrap", "+test=bank_step"]
-
 # Scan
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }

@@ -111,6 +111,7 @@ module evb_slice_tb;
   int timeouts_low = 0;
   int timeouts_high = 0;
   real watchdog_ns = 100000.0;
+  realtime test_start = 0.0;
   bit capture_clock = 1'b0;
 
   // Tries of the absent sweep on each lane
@@ -128,6 +129,31 @@ module evb_slice_tb;
 
   // Offsets from a wrap phase's center of the events that the ports expect next
   localparam int WRAP_OFFSETS[LANES] = '{-1, 0, 1, 2, 4, 8, 16, 32};
+
+  // Set up the seeds, scoreboard and clock phases of a test
+  function automatic void set_up_test();
+    bit [63:0] mix;
+
+    // Seed from the test's name and the run's seed
+    mix = 64'(seed) * 64'h0000_0100_0000_01b3;
+    for (int i = 0; i < test_name.len(); i++) begin
+      mix = (mix ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
+    end
+    random = new(mix);
+    stimulus = new(mix ^ 64'h5bd1_e995_5bd1_e995);
+
+    board = new;
+    board.core_period = core_period;
+    core_high_ps = int'(core_period * 1000.0 + 0.5) / 2;
+    core_low_ps = int'(core_period * 1000.0 + 0.5) - core_high_ps;
+    offset_ps[0] = random.range(0, core_high_ps + core_low_ps - 1);
+    offset_ps[1] = random.range(0, 2559);
+    offset_ps[2] = random.range(0, 1279);
+    offset_ps[3] = random.range(0, 9999);
+    offset_ps[4] = random.range(0, 4999);
+    $display("test %s, seed %0d, clk_core period %0d ps, phases %0d %0d %0d %0d %0d ps", test_name, seed,
+             core_high_ps + core_low_ps, offset_ps[0], offset_ps[1], offset_ps[2], offset_ps[3], offset_ps[4]);
+  endfunction
 
   initial begin
     test_mode = 1'b0;
@@ -150,85 +176,74 @@ module evb_slice_tb;
     void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period));
-
-    // Seed from the run's name and seed
-    begin
-      bit [63:0] mix;
-      mix = 64'(seed) * 64'h0000_0100_0000_01b3;
-      for (int i = 0; i < test_name.len(); i++) begin
-        mix = (mix ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
-      end
-      random = new(mix);
-      stimulus = new(mix ^ 64'h5bd1_e995_5bd1_e995);
-    end
-
-    board = new;
-    board.core_period = core_period;
-    core_high_ps = int'(core_period * 1000.0 + 0.5) / 2;
-    core_low_ps = int'(core_period * 1000.0 + 0.5) - core_high_ps;
-    offset_ps[0] = random.range(0, core_high_ps + core_low_ps - 1);
-    offset_ps[1] = random.range(0, 2559);
-    offset_ps[2] = random.range(0, 1279);
-    offset_ps[3] = random.range(0, 9999);
-    offset_ps[4] = random.range(0, 4999);
-    $display("test %s, seed %0d, clk_core period %0d ps, phases %0d %0d %0d %0d %0d ps", test_name, seed,
-             core_high_ps + core_low_ps, offset_ps[0], offset_ps[1], offset_ps[2], offset_ps[3], offset_ps[4]);
+    set_up_test();
     setup_done = 1'b1;
   end
 
   // Clocks with random relative phases
+  // A clock stops at the end of its period while setup_done is low, and starts again at its own phase when it rises.
   initial begin
-    wait (setup_done);
-    #(offset_ps[0] * 1ps);
     forever begin
-      clk_core = 1'b1;
-      #(core_high_ps * 1ps);
-      clk_core = 1'b0;
-      #(core_low_ps * 1ps);
+      wait (setup_done);
+      #(offset_ps[0] * 1ps);
+      while (setup_done) begin
+        clk_core = 1'b1;
+        #(core_high_ps * 1ps);
+        clk_core = 1'b0;
+        #(core_low_ps * 1ps);
+      end
     end
   end
 
   initial begin
-    wait (setup_done);
-    #(offset_ps[1] * 1ps);
     forever begin
-      clk_rx = 1'b1;
-      #1280ps;
-      clk_rx = 1'b0;
-      #1280ps;
+      wait (setup_done);
+      #(offset_ps[1] * 1ps);
+      while (setup_done) begin
+        clk_rx = 1'b1;
+        #1280ps;
+        clk_rx = 1'b0;
+        #1280ps;
+      end
     end
   end
 
   initial begin
-    wait (setup_done);
-    #(offset_ps[2] * 1ps);
     forever begin
-      clk_tx = 1'b1;
-      #640ps;
-      clk_tx = 1'b0;
-      #640ps;
+      wait (setup_done);
+      #(offset_ps[2] * 1ps);
+      while (setup_done) begin
+        clk_tx = 1'b1;
+        #640ps;
+        clk_tx = 1'b0;
+        #640ps;
+      end
     end
   end
 
   initial begin
-    wait (setup_done);
-    #(offset_ps[3] * 1ps);
     forever begin
-      clk_ring = 1'b1;
-      #5000ps;
-      clk_ring = 1'b0;
-      #5000ps;
+      wait (setup_done);
+      #(offset_ps[3] * 1ps);
+      while (setup_done) begin
+        clk_ring = 1'b1;
+        #5000ps;
+        clk_ring = 1'b0;
+        #5000ps;
+      end
     end
   end
 
   initial begin
-    wait (setup_done);
-    #(offset_ps[4] * 1ps);
-    while (!capture_clock) begin
-      clk_test = 1'b1;
-      #2500ps;
-      clk_test = 1'b0;
-      #2500ps;
+    forever begin
+      wait (setup_done && !capture_clock);
+      #(offset_ps[4] * 1ps);
+      while (setup_done && !capture_clock) begin
+        clk_test = 1'b1;
+        #2500ps;
+        clk_test = 1'b0;
+        #2500ps;
+      end
     end
   end
 
@@ -239,10 +254,12 @@ module evb_slice_tb;
     end
   end
 
-  // Watchdog
+  // Watchdog, started again with a second test
   initial begin
     wait (setup_done);
-    #(watchdog_ns * 1ns);
+    while ($realtime - test_start < watchdog_ns) begin
+      #1us;
+    end
     $display("ERROR %0.3f ns: watchdog, the run did not finish", $realtime);
     $display("BENCH FAIL");
     $finish;
@@ -2595,8 +2612,8 @@ module evb_slice_tb;
   // ------------------------------------------------------------------
   // Sequence
 
-  initial begin
-    wait (setup_done);
+  // Release the resets and run the named test
+  task automatic run_test();
     release_all();
     $display("%0.3f ns: out of reset, running %s", $realtime, test_name);
     case (test_name)
@@ -2619,6 +2636,60 @@ module evb_slice_tb;
       "bank_step": test_bank_step();
       default: board.error($sformatf("unknown test %s", test_name));
     endcase
+  endtask
+
+  // A second test starts as it does alone, from a reset of every domain and with its own seeds and clock phases
+  task automatic restart(input string name);
+    // Stop at an error of the first test
+    $display("%0.3f ns: %s done, %0d events checked, %0d errors", $realtime, test_name, board.checked_events,
+             board.errors);
+    if (board.errors != 0) begin
+      finish_run();
+    end
+
+    // Reset every domain with a new scoreboard
+    // The ring master bears with frames that the reset cuts, as it does at time zero.
+    $display("%0.3f ns: resetting for %s", $realtime, name);
+    test_name = name;
+    set_up_test();
+    u_ring.tolerate = 1'b1;
+    test_mode = 1'b0;
+    scan_enable = 1'b0;
+    scan_in = '0;
+    rst_core_n = 1'b0;
+    rst_rx_n = 1'b0;
+    rst_tx_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #(CORE_RESET_NS * 1ns);
+
+    // Stop the clocks, which takes at most one clk_ring period
+    setup_done = 1'b0;
+    #20ns;
+
+    // Clear the lanes, links and test state
+    for (int k = 0; k < LANES; k++) begin
+      lane_queue[k].delete();
+    end
+    g_link[0].u_monitor.restart();
+    g_link[1].u_monitor.restart();
+    next_event = 0;
+    timeouts_low = 0;
+    timeouts_high = 0;
+    capture_clock = 1'b0;
+    test_start = $realtime;
+    setup_done = 1'b1;
+  endtask
+
+  initial begin
+    string then_name;
+    wait (setup_done);
+    run_test();
+
+    // Go on into a second test
+    if ($value$plusargs("then=%s", then_name)) begin
+      restart(then_name);
+      run_test();
+    end
     finish_run();
   end
 

@@ -38,6 +38,14 @@ module link_monitor
     ready = 1'b1;
   end
 
+  // Return to the time-zero state for a second test
+  function automatic void restart();
+    ready_percent = 100;
+    random = new(64'(LINK + 17));
+    busy_cycles = 0;
+    cycles = 0;
+  endfunction
+
   always @(posedge clk_tx) begin
     edge_time = $realtime;
     if (!rst_tx_n || !rst_core_n) begin
