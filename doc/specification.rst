@@ -913,21 +913,22 @@ Testbench and mutants
 ---------------------
 
 The testbench has twelve runs (``design.json``), all passing with 199.94 Gb/s sustained and 20.96 ns of latency
-without contention. They cover 99.1% of the RTL's lines and 99.3% of its branches by signoff's coverage check.
-Of signoff's mutants, the benches caught 27 of 30 drawn over all modules and 17 of 20 in control logic before the
-clock gates, and 26 of 30 and 17 of 20 at commit 6a70751, where one new survivor is in a gate: the clock inverted at
-the gate of the dispatched-event counter moves the counter's update half a cycle earlier. At the pins it can change
-only whether a ring read that meets a dispatch in the same core cycle returns the count before or after that
-dispatch, and the interface leaves that order free (interface, section "Where requests meet": a register read and a
-counter update), so no test written from the specification can fail on it. It stays a survivor, with no better
-test. At commit 5b4bb2a, with the four runs of the lane-overflow, core-reset, event-wrap and bank-step faults added as
-an extra bench, the benches caught 26 of 30 and 17 of 20, and cover 99.0% of the lines and 99.1% of the branches by
-the design's own bench. The survivors there are the gate's and six of the table below. The testbench sees only the pins, as signoff requires, and signoff simulates each mutant without the RTL's assertions,
-so a mutant is caught only by what it changes at the pins. The table gives the outcome for each mutant that
-survived the runs before the latency run's turns step and the order run's walker tries were added. Both new steps
-fail on a copy of the RTL with the fault made by hand, and pass on the RTL. Of the rest, five change no output and
-the read path's mutant shows only in idle cycles inside events. None was proved equivalent by a tool. The twelve
-runs take about 8 s of simulation together.
+without contention. They cover 99.1% of the RTL's lines and 99.3% of its branches by signoff's coverage check. Of
+signoff's mutants, the benches caught 27 of 30 drawn over all modules and 17 of 20 in control logic before the clock
+gates, and 26 of 30 and 17 of 20 at commit 6a70751, where one new survivor is in a gate: the clock inverted at the
+gate of the dispatched-event counter moves the counter's update half a cycle earlier. At the pins it can change only
+whether a ring read that meets a dispatch in the same core cycle returns the count before or after that dispatch, and
+the interface leaves that order free (interface, section "Where requests meet": a register read and a counter update),
+so no test written from the specification can fail on it. It stays a survivor, with no better test. The runs of the
+lane-overflow, core-reset, event-wrap and bank-step faults are the second parts of the order, window, short and
+reset_core runs (``+then=``), each after a full restart of every domain. With them, the twelve runs alone caught 26 of
+30 and 18 of 20 at commit afa78b4 (RTL of c9c7fca), and cover 99.0% of the lines and 99.1% of the
+branches. The survivors there are the gate's and five of the table below. The testbench sees only the pins, as signoff
+requires, and signoff simulates each mutant without the RTL's assertions, so a mutant is caught only by what it
+changes at the pins. The table gives the outcome for each mutant that survived the runs before the latency run's turns
+step and the order run's walker tries were added. Both new steps fail on a copy of the RTL with the fault made by
+hand, and pass on the RTL. Of the rest, five change no output and the read path's mutant shows only in idle cycles
+inside events. None was proved equivalent by a tool. The twelve runs take about 14 s of simulation together.
 
 .. table:: Mutants that survived the earlier runs
 

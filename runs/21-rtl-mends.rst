@@ -2,7 +2,9 @@ Run 21: the RTL with four fault mends, to the global route
 ==========================================================
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways, each shown by a bench run that the
-project now has (extra bench in signoff/evb_slice.toml):
+project now has. Each runs as the second part of one of the twelve runs, after a full restart of every domain:
+``+test=order +then=bank_step``, ``+test=window +then=event_wrap``, ``+test=short +then=empty_burst`` and
+``+test=reset_core +then=reset_core_lane``.
 
 .. table::
 
@@ -111,4 +113,7 @@ branches, and mutants pass (26 of 30 and the control bar). On commit 23087e9's t
 with a survivor in the carry-free compare term on one port's empty-fragment path, which event_wrap did not reach.
 event_wrap now covers every port with empty and one-word fragments at the three differences around 2^31, and fails
 with that term broken by hand. By the design's own twelve runs alone, which is what binds at a release, mutants
-read 83.3% (25 of 30), below the bar, because the four fault runs are an extra bench.
+read 83.3% (25 of 30) there, below the bar, because the four fault runs were an extra bench. They are now the second
+parts of four of the twelve runs, and the same check on commit afa78b4 passed: lock,
+design, bench (19 of 19), coverage (99.0% of lines, 99.1% of branches) and mutants, 26 of 30 and 18 of 20 by the
+twelve runs alone. The twelve runs take 13.6 s of simulation.

@@ -18,9 +18,11 @@ Release 1.0's RTL loses or miscounts fragments at legal input in four ways, so r
 requirements' function: empty fragments back to back overflow a lane FIFO uncounted, a core reset makes every
 active lane hunt and lose its next complete fragments, a fragment exactly 2^31 events after its port's last good one
 is taken as ahead, and ports whose write positions meet on one bank starve the reads and truncate fragments. The
-head mends all four (commits a9fc6b7, 5b4bb2a and c9c7fca), and four bench runs (empty_burst, reset_core_lane,
-event_wrap, bank_step), each seen to fail on release 1.0's RTL, pass on it with the twelve runs of the testbench
-(199.94 Gb/s, 20.96 ns).
+head mends all four (commits a9fc6b7, 5b4bb2a and c9c7fca). Four bench runs (empty_burst, reset_core_lane,
+event_wrap, bank_step), each seen to fail on release 1.0's RTL, run as the second parts of the order, window, short
+and reset_core runs, and the twelve runs pass on the head (199.94 Gb/s, 20.96 ns). At commit afa78b4, `signoff run
+--only lock,design,bench,coverage,mutants` passed: coverage 99.0% of lines and 99.1% of branches, mutants 26 of 30
+and 18 of 20 by the twelve runs alone.
 
 The head is not a release and is not signed off. Its layout, run 21 (runs/21-rtl-mends.rst, a clean build of commit
 c9c7fca at 12 threads), reached the global route with no overflow and setup 6.06 ps short at SS after repair (TNS
