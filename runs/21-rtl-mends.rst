@@ -1,5 +1,5 @@
-Run 21: the RTL with four fault mends, to the global route
-==========================================================
+Run 21: the RTL with four fault mends, to the ECO
+=================================================
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways, each shown by a bench run that the
 project now has. Each runs as the second part of one of the twelve runs, after a full restart of every domain:
@@ -69,6 +69,11 @@ record, none an input of the layout stages.
    grt        TNS after repair (ps)                             -56.34             -14.88             not recorded
    grt        overflow, worst tile                              0, 77%             0                  0
    grt        SLVT share, hold cells                            4.0%, 6.2%         4.2%, 6.2%         not recorded
+   route      violations at the end, time                       0, 33 min          not run            0, 43 min
+   eco_test   shift hold before / after repair (ps)             -2.29 / +10.01     not run            not recorded
+   eco_test   cells added or changed                            776                not run            596
+   eco        on the routed wires, before repair, setup / hold  -49.53 / +7.27     not run            -12.53 / +6.20
+   eco        after repair, new nets estimated, setup / hold    +7.26 / +10.01     not run            not recorded
 
 The five worst endpoints after the global route's repair are all registers of in_port's first compare cycle::
 
@@ -94,12 +99,18 @@ ECO's setup repair.
 
 The global route has no overflow (runs/21-grt-congestion.png, worst tile 77%), so the flow went on to the detailed
 route with setup 6 ps short, which the ECO's setup repair after the route (10 ps margin) and the threshold swaps
-after its last route are there to close.
+after its last route are there to close. The detailed route ended with no violations in 33 minutes. On its extracted
+wires setup read -49.53 ps (TNS -839 ps), 43 ps below the global route's estimate, all five worst endpoints
+``g_lane[3].u_in_port.judged_event`` bits, and the ECO's repair (sizing, 59 cells changed) brought it to +7.26 ps with
+the new nets estimated. Run 20 lost 25 ps at the same step. The test-mode ECO, now asking 25 ps more of the transmit
+outputs, repaired shift hold from -2.29 ps to +10.01 ps under that tighter constraint with 776 cells added or
+changed.
 
 What was not run
 ----------------
 
-At the time of this record the run was in the detailed route. The ECO stages, the threshold swaps (whose new
+At the time of this record the run was in the ECO's last route (started 00:53 UTC), which took two hours in run
+20. Its result, the threshold swaps (whose new
 wire-keeping method, commit ff0aa97, has run only on a small test design), the test-mode ECO's extra 25 ps at the
 transmit outputs (commit d63dc59), the hand-off views, ``signoff run`` and the project's checks have not run on this
 RTL. Release 1.0 stays the release, and its RTL has the four faults above.

@@ -30,7 +30,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    18   9b5f1cb (release 76edb68)   release, sign-off  +6.4 ps core     0 ps              +16.4 ps    0          0      129,109 cells
    19   9b5f1cb (flow 752bc5b)      routed ECO         -33.2 ps core    -160.9 ps         +8.3 ps     0          0      129,015 cells
    20   9b5f1cb (flow 812e37d)      routed ECO         -0.27 ps core    -0.53 ps          +3.5 ps     0          0      128,359 cells
-   21   c9c7fca                     global route       -6.06 ps core    -56.3 ps          +10.5 ps    0          n/a    130,482 cells
+   21   c9c7fca                     ECO repair         +7.26 ps core    0 ps              +10.0 ps    0          0      131,251 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -65,8 +65,9 @@ Run 20 (runs/20-gated-branches.rst) is a clean build of the flow of commit 812e3
 route on its own extraction, before the threshold swaps: setup in func at SS, func hold at the worst corner, and
 the router's DRC count. Its swap stage lost the wires of 20 nets, so no signoff ran on it.
 Run 21 (runs/21-rtl-mends.rst) is a clean build of commit c9c7fca, the RTL with the mends of four faults. Its
-figures are the global-route stage's own after repair, setup at SS and hold at the worst corner. It was in the
-detailed route when its record was written.
+figures are the ECO stage's own after repair on the detailed route's extraction, with the new nets estimated: setup
+at SS, func hold at the worst corner, and the detailed route's DRC count. At the global route it read -6.06 ps. It
+was in the ECO's last route when its record was written.
 
 The RTL was frozen at commit 91c1d89 for run 06. The changes since then each name their reason: commit 9370ac6 (run
 07) from run 06's timing report, commit be09eaf (runs 09 and 10) from run 07's placed timing report, commit

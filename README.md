@@ -25,9 +25,10 @@ and reset_core runs, and the twelve runs pass on the head (199.94 Gb/s, 20.96 ns
 and 18 of 20 by the twelve runs alone.
 
 The head is not a release and is not signed off. Its layout, run 21 (runs/21-rtl-mends.rst, a clean build of commit
-c9c7fca at 12 threads), reached the global route with no overflow and setup 6.06 ps short at SS after repair (TNS
--56.3 ps, hold +10.5 ps), and went on to the detailed route. Its ECO stages, the hand-off views, `signoff run` and
-the project's checks had not run when this was written. The head also carries a scripted clock distribution for the
+c9c7fca at 12 threads), reached the global route with no overflow and setup 6.06 ps short at SS after repair, routed
+in detail with no violations, and its ECO repaired setup to +7.26 ps at SS on the routed wires (new nets estimated).
+The ECO's last route was running when this was written, and the threshold swaps, the hand-off views, `signoff run`
+and the project's checks had not run on it. The head also carries a scripted clock distribution for the
 core (the specification's section Core clock distribution), which in run 20 (runs/20-gated-branches.rst) brought
 the core to 269.1 to 338.0 ps at SS after the ECO's last route, within the 350 ps limit, by the project's clock report
 run by hand on that database. The table below gives release 1.0's figures.
