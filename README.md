@@ -78,7 +78,7 @@ clone of the working tree on top of commit d1658d9, with an empty build folder, 
 22 minutes (1,328 s): bench, coverage and mutants 503 s, the flow through placement 684 s, the early sign-off 139 s
 and the floorplan check 2 s. Other jobs shared the 15-core machine during the run, and its one-minute load average,
 CI's own threads included, lay between 1.4 and 8.7 (4.6 on average). That is still about 2 minutes over CI's
-20-minute aim, and the mutants take 502 s of the bench step. CI passed again from a clean clone of commit 3d550e6 at NUM_THREADS=3, beside run 20's flow at 12 threads, in 26 minutes (1,584 s: bench 700 s, flow through placement 714 s, early sign-off 166 s, floorplan check 4 s).
+20-minute aim, and the mutants take 502 s of the bench step. CI passed again from a clean clone of commit 3d550e6 at NUM_THREADS=3, beside run 20's flow at 12 threads, in 26 minutes (1,584 s: bench 700 s, flow through placement 714 s, early sign-off 166 s, floorplan check 4 s). On the mended RTL, CI passed from a clean clone of commit 2679af3 with an empty HOME at NUM_THREADS=3, beside run 21's ECO route at 12 threads, in 29 minutes (1,751 s: bench, coverage and mutants 762 s, flow through placement 796 s, early sign-off 191 s, floorplan check 2 s).
 
 Open, and listed in signoff/pending:
 
