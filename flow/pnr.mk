@@ -12,7 +12,8 @@ PNR_SCRIPTS := flow/pnr
 PNR_ENV := PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(NUM_THREADS) FLOW_DIR=$(PNR_SCRIPTS) PNR_DIR=$(PNR_DIR) \
 	PNR_NETLIST=$(PNR_NETLIST) PNR_SDC=$(PNR_SDC) PNR_QUICK=$(PNR_QUICK)
 
-.PHONY: floorplan place place_estimate cts test_hold grt route eco_test eco eco_route eco_vt eco_vt_test finish check-floorplan \
+.PHONY: floorplan place place_estimate cts test_hold grt route eco_test eco eco_route eco_vt eco_vt_test eco_fix_test eco_fix eco_fix_route \
+	finish check-floorplan \
 	pnr-clean FORCE
 
 floorplan: $(PNR_DIR)/pdn.odb
@@ -28,6 +29,9 @@ eco: $(PNR_DIR)/eco.odb
 eco_route: $(PNR_DIR)/eco_route.odb
 eco_vt: $(PNR_DIR)/eco_vt.odb
 eco_vt_test: $(PNR_DIR)/eco_vt_test.odb
+eco_fix_test: $(PNR_DIR)/eco_fix_test.odb
+eco_fix: $(PNR_DIR)/eco_fix.odb
+eco_fix_route: $(PNR_DIR)/eco_fix_route.odb
 finish: $(PNR_DIR)/evb_slice.gds $(PNR_DIR)/final.png place_estimate
 
 # Stage inputs by content
@@ -59,7 +63,12 @@ $(eval $(call pnr_inputs,eco_vt,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_vt.tcl $(PNR_DI
 	$(PNR_DIR)/eco_routed.spef))
 $(eval $(call pnr_inputs,eco_vt_test,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_vt_test.tcl constraints/shift.sdc \
 	$(PNR_DIR)/eco_vt.odb $(PNR_DIR)/eco_vt_swaps.txt))
-$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco_vt_test.odb))
+$(eval $(call pnr_inputs,eco_fix_test,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_fix_test.tcl constraints/shift.sdc \
+	$(PNR_DIR)/eco_vt_test.odb $(PNR_DIR)/eco_routed.spef))
+$(eval $(call pnr_inputs,eco_fix,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_fix.tcl $(PNR_DIR)/eco_fix_test.odb \
+	$(PNR_DIR)/eco_routed.spef))
+$(eval $(call pnr_inputs,eco_fix_route,$(ECO_COMMON) $(PNR_SCRIPTS)/eco_fix_route.tcl $(PNR_DIR)/eco_fix.odb))
+$(eval $(call pnr_inputs,final,$(PNR_COMMON) $(PNR_SCRIPTS)/finish.tcl $(PNR_DIR)/eco_fix_route.odb))
 
 # Run one stage
 # The log keeps the whole run, and its tail is shown when the stage fails.
@@ -117,6 +126,19 @@ $(PNR_DIR)/eco_vt.odb $(PNR_DIR)/eco_vt_swaps.txt &: $(PNR_DIR)/eco_vt.inputs
 
 $(PNR_DIR)/eco_vt_test.odb: $(PNR_DIR)/eco_vt_test.inputs
 	$(call pnr_stage,eco_vt_test)
+
+$(PNR_DIR)/eco_fix_test.odb: $(PNR_DIR)/eco_fix_test.inputs
+	$(call pnr_stage,eco_fix_test)
+
+$(PNR_DIR)/eco_fix.odb: $(PNR_DIR)/eco_fix.inputs
+	$(call pnr_stage,eco_fix)
+
+# The router reroutes a net that it finds no pin access to, so an error that it mended stays in the log
+$(PNR_DIR)/eco_fix_route.odb: $(PNR_DIR)/eco_fix_route.inputs
+	@echo "pnr: eco_fix_route"
+	@$(PNR_ENV) openroad -no_splash -exit $(PNR_SCRIPTS)/eco_fix_route.tcl > $(PNR_DIR)/eco_fix_route.log 2>&1 \
+		|| { tail -n 30 $(PNR_DIR)/eco_fix_route.log; exit 1; }
+	@grep "^\[ERROR" $(PNR_DIR)/eco_fix_route.log | grep -v "DRT-1231" && exit 1 || true
 
 $(PNR_DIR)/final.odb $(PNR_DIR)/final.def $(PNR_DIR)/evb_slice.final.v &: $(PNR_DIR)/final.inputs
 	$(call pnr_stage,finish)

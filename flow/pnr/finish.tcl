@@ -1,7 +1,7 @@
 # Fill and final views
 
 source $::env(FLOW_DIR)/setup.tcl
-read_stage eco_vt_test 1
+read_stage eco_fix_route 1
 
 # Fill the rows
 # Plain fillers only, because decap cells added after routing can break spacing to the wires. Each threshold
