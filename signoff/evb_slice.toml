@@ -84,6 +84,17 @@ timescale = "1ns/1ps"
 plusargs = ["+test=order +seed=14", "+test=config +seed=4"]
 
 # Scan
+# The lane state's in-fragment decode, kept in a register of its own
+# Synthesis recodes each lane's state machine one-hot and keeps, beside it, a register that holds whether the state is
+# PAYLOAD or TRAILER (_179766_ to _179773_ in run 21's netlist), which feeds only that lane's dropping register. Its D
+# input equals the OR of the PAYLOAD and TRAILER next-state bits: this was read from the synthesized netlist by
+# evaluating lane 0's cone over 4,000 random states and inputs, not proved. Without this entry the rtl check finds
+# no partner for those registers and fails on dropping; with it, what the state register feeds rests on the check's
+# random cycles.
+[[retimed]]
+registers = ["g_lane*.u_rx_lane.state"]
+reason = "synthesis keeps the lane state's PAYLOAD-or-TRAILER decode in a register of its own beside the one-hot state register, and that register feeds only the lane's dropping register"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
