@@ -83,7 +83,6 @@ files = ["tb/models/fakeram_256x128.sv", "tb/models/fakeregfile_64x64.sv", "tb/e
 timescale = "1ns/1ps"
 plusargs = ["+test=order +seed=14", "+test=config +seed=4"]
 
-# Scan
 # The lane state's in-fragment decode, kept in a register of its own
 # Synthesis recodes each lane's state machine one-hot and keeps, beside it, a register that holds whether the state is
 # PAYLOAD or TRAILER (_179766_ to _179773_ in run 21's netlist), which feeds only that lane's dropping register. Its D
@@ -95,6 +94,7 @@ plusargs = ["+test=order +seed=14", "+test=config +seed=4"]
 registers = ["g_lane*.u_rx_lane.state"]
 reason = "synthesis keeps the lane state's PAYLOAD-or-TRAILER decode in a register of its own beside the one-hot state register, and that register feeds only the lane's dropping register"
 
+# Scan
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
