@@ -1,5 +1,5 @@
-Run 21: the RTL with four fault mends, to the ECO
-=================================================
+Run 21: the RTL with four fault mends
+====================================
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways, each shown by a bench run that the
 project now has. Each runs as the second part of one of the twelve runs, after a full restart of every domain:
@@ -106,14 +106,71 @@ the new nets estimated. Run 20 lost 25 ps at the same step. The test-mode ECO, n
 outputs, repaired shift hold from -2.29 ps to +10.01 ps under that tighter constraint with 776 cells added or
 changed.
 
-What was not run
-----------------
+The ECO's last route, the swaps and the first sign-off
+------------------------------------------------------
 
-At the time of this record the run was in the ECO's last route (started 00:53 UTC), which took two hours in run
-20. Its result, the threshold swaps (whose new
-wire-keeping method, commit ff0aa97, has run only on a small test design), the test-mode ECO's extra 25 ps at the
-transmit outputs (commit d63dc59), the hand-off views, ``signoff run`` and the project's checks have not run on this
-RTL. Release 1.0 stays the release, and its RTL has the four faults above.
+The ECO's last route (started 00:53 UTC) was stopped by the end of the session at 01:21, in its second pass with
+6,116 violations. It ran again from the ECO's database in the same clone, now at commit 787f8d7 (later commits changed
+no input of a layout stage), from 01:49 to 02:31 UTC with every signal net laid again: 45,373 violations after the
+first pass, none after the last. On its own extraction setup read -18.20 ps (TNS -23.36 ps, four endpoints, the worst
+``u_completion_tracker.head_ready``) and hold -1.26 ps, a scan input in the core (scan enable free).
+
+The threshold swaps (eco_vt.tcl) repaired setup with three swaps to +6.09 ps, and none went back for hold. No net lost
+its wires: the stage's check of bare nets passed, so the detach-and-attach method of commit ff0aa97 held on this
+design. The test-mode check (eco_vt_test.tcl) undid no swap. Shift hold at FF stayed -1.26 ps at
+``g_lane[0].u_in_port.queue_high[44]`` (scan input, launched straight from ``u_write_xbar.stage_data[124]``) and
+-0.18 ps at a link FIFO synchronizer, since the ECO's last route lays the wires that the test-mode ECO repaired on.
+Four loads of one net read 320 to 333 ps of slew at SS against the library's 320 ps: a BUFx5 driving 37 fF over about
+100 um from ``u_write_xbar.stage_data[872]`` to four write-data gates, 107 ps of wire delay. The ECO's repair_design
+had met the same net at 327.9 ps, found 88 slew violations and inserted one buffer, because it times the nets that
+it changes on wire loads, and this net's loss is its wire's resistance.
+
+``make signoff NUM_THREADS=12 SIGNOFF_JOBS=12`` went on to the fill, the GDS, the hand-off views and ``signoff run``
+on that database. Its verdict was SIGNOFF FAIL on three groups, with every other judged group passing (lock, size,
+structure, design, bench 19 of 19, equiv, coverage, gatesim 24 of 24 in 1,343 s, drc, mutants, grid, placement,
+power, parasitics, corners, lvs; the groups after lvs were still running when it was read)::
+
+   FAIL  rtl          5 of 6 items passed, 1954 s
+         fail registers: 8 of 22140 registers' next states differ from the RTL: g_lane[0].u_rx_lane.dropping, ...
+         note: 8 registers of the final netlist have no partner: _179766_, _179767_, _179768_, _179769_, _179770_ and 3 more
+   FAIL  electrical   16 of 19 items passed, 4082 s
+         fail slew/func/SS: 5 pins over; worst _112175_/B1 0.333 ns (at most 0.32), place20881/A 0.3317 ns (at most 0.32)
+   FAIL  slack        66 of 69 items passed, 4088 s
+         fail hold/shift/FF: -0.001038 ns (at least 0), u_write_xbar.stage_data[124]$_DFF_P_/QN to
+              g_lane[0].u_in_port.queue_high[44]$_DFFE_PP_/SI; 2 of 45821 endpoints miss, by 0.001125 ns in all
+
+The rtl failure is synthesis's: each lane has one register more than the RTL (``_179766_`` to ``_179773_``), clocked
+with the lane, which feeds only the lane's ``dropping`` register. Evaluating lane 0's cone in the synthesized netlist
+over 4,000 random states and inputs showed its D input equal to the OR of the one-hot state register's PAYLOAD and
+TRAILER next-state bits, that is, the RTL's ``in_fragment`` a cycle early, kept as a register of its own. This is an
+evaluation, not a proof. signoff asks for such registers to be listed under ``[[retimed]]``, and with the lane state
+listed there ``signoff run --only rtl`` passed on the same final netlist (7 of 7 items, 704 s; 985 of 68,207 compare
+points rest on 20,000 random cycles, and 176 registers behind the listed one, such as each lane's ``cuts_owed``,
+never changed in those cycles, so their compare is weak). Commit 624144f adds the entry.
+
+The last repairs on the final wires
+-----------------------------------
+
+Commit 2416eb8 adds three stages after the swaps, each on the extraction of the ECO's last route:
+
+- eco_fix_test.tcl (shift constraints, scan enable free): hold to a 5 ps margin with delay cells. It found three
+  endpoints and inserted three cells, and shift hold read +6.21 ps with the new nets estimated.
+- eco_fix.tcl (func constraints): every net with a load within 15 ps of the slew limit at any corner gets a BUFx4
+  halfway between its driver and those loads, which quarters each half's resistance times capacitance; then func
+  hold to 5 ps. It found 14 pins on 7 nets, inserted 7 buffers and one delay cell, and setup read +6.09 ps, hold
+  +7.47 ps, new nets estimated.
+- eco_fix_route.tcl: the detailed route of the 20 changed nets, every other net keeping its wires. It ended with no
+  violations in 11 minutes (2 hours of processor time at 12 threads, 28.8 GB at peak). On its extraction setup read
+  +6.08 ps at SS (``g_lane[1].u_in_port.queue_high[10]``), func hold +7.39 ps, and no pin over the slew or
+  capacitance limits.
+
+The kept-wire route is what an earlier run (run 16) could not do: there the router reported 2.3 million markers of
+single nets at via ends of the kept wires, which is why the ECO's last route lays every net again. Here it ran clean
+with 131,270 cells, so the cause on run 16's database remains unknown.
+
+These stages ran in a copy of run 21's build folder, in a clone at commit 2416eb8, with ``make eco_fix``, ``make
+eco_fix_route`` and ``make finish`` at NUM_THREADS=12. Every earlier stage's inputs had the same content, so no earlier
+stage ran again, and a clean build at that commit and thread count repeats run 21's stages.
 
 Function checks on the RTL of this run
 --------------------------------------

@@ -164,6 +164,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, the ASAP7 pla
 | `make cts test_hold grt route` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair to a 20 ps margin, detailed routing |
 | `make eco_test eco eco_route` | the routed ECO on the extracted wires: the test-mode insertions ordered and hold repaired under the shift constraints, then slew, setup (sizing, 10 ps margin) and func hold, then a detailed route of every signal net in a session of its own |
 | `make eco_vt eco_vt_test` | setup repaired by threshold swaps alone on the extraction of the ECO's final route (a swap keeps the cell's outline and pins, so no wire changes), each swap undone where func hold through its cell falls under 3 ps at any corner, then the same swaps checked under the shift constraints |
+| `make eco_fix_test eco_fix eco_fix_route` | the last repairs on the extraction of the ECO's final route: shift hold to 5 ps with delay cells, then a buffer halfway to the far loads of each net within 15 ps of the slew limit and func hold to 5 ps, then a detailed route of the changed nets alone, every other net keeping its wires |
 | `make finish` | fill, GDS, the final database and the hand-off views (GDS, LEF abstract, timing models, netlists, SPEF per corner, one standalone SDC per mode, scan-chain description), each read back. The GDS is written without time stamps and each SPEF with a fixed date, so that their checksums repeat for the same database |
 | `make signoff` | every stage from a clean checkout, then `signoff run signoff/evb_slice.toml --record`, the project's checks and the floorplan check. Run it at the default NUM_THREADS of 12, because the released layout repeats only at that thread count |
 | `make release` | `signoff run signoff/evb_slice.toml --release` on the same build, its report in build/signoff/release/ (SIGNOFF_JOBS sets the cores of either run). Run it only after `make signoff` has finished and you have committed the figures that it wrote to runs/signoff.csv. It stops with a message if the build has no sign-off record or the file has uncommitted changes |
