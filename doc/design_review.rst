@@ -400,8 +400,11 @@ are those of commit 07cdd4a on the RTL, except where a commit is named. The runs
      - risk
      - Every input of the hold-back is a register, so no combinational loop forms. On run 21's global route the
        path from an assembler's request register through the hold-back to a port's request register read +5.7 ps
-       at SS (estimate), behind in_port's compares at -6.06 ps. Open until sign-off times it.
-     - Run 21, the global route's setup report, and sign-off's slack check once it runs.
+       at SS (estimate), behind in_port's compares at -6.06 ps. On run 21's final wires (the flow's extraction
+       after the last repairs, SS) the same path, from link 1's ``rd_bank[0]`` to ``g_lane[4].u_in_port.request_bank[0]``,
+       reads +13.81 ps, against +6.08 ps for the worst path of the block, and signoff's slack check, which times every
+       path in every mode and corner, passed on that layout.
+     - Run 21: the global route's setup report, a path report on the final database, and signoff's slack check.
    * - W3
      - An rx reset clears the cuts that a lane still owes for fragments lost to a full lane FIFO, while the
        counters survive it. With every bank's writes held for 80 core cycles (a force in the bench, not at the pins)

@@ -8,7 +8,7 @@ Release 1.0 is built from commit 76edb68 (76edb6862e614e9d9b6963ed2ce57e3e5fa686
 run, run 18 (runs/18-release.rst). The notes and records that describe it were committed after it, and change no
 file that the build reads.
 
-signoff's verdict on the release build is SIGNOFF PASS, in the ``--record`` run (28 checks passed) and in the ``--release`` run (29 passed, record included; frozen, antenna, rebuilt, levels and faults not applicable). ``make signoff`` itself ends in FAIL, on one project check: the project's clock report finds the core's latest clock pin 405.3 ps from its port at SS, against the requirement's 350 ps, which signoff does not judge. Every other project check and the floorplan check pass. The block is therefore signed off by signoff, with one requirement of the specification open and listed in signoff/pending.
+signoff's verdict on the release build is SIGNOFF PASS, in the ``--record`` run (28 checks passed) and in the ``--release`` run (29 passed, record included; frozen, antenna, rebuilt, levels and faults not applicable). ``make signoff`` itself ends in FAIL, on one project check: the project's clock report finds the core's latest clock pin 405.3 ps from its port at SS, against the requirement's 350 ps, which signoff does not judge. Every other project check and the floorplan check pass. The block is therefore signed off by signoff, with one requirement of the specification open, which signoff/pending listed at that release (run 21 meets it, see the README).
 
 How it was built
 ~~~~~~~~~~~~~~~~

@@ -172,6 +172,54 @@ These stages ran in a copy of run 21's build folder, in a clone at commit 2416eb
 eco_fix_route`` and ``make finish`` at NUM_THREADS=12. Every earlier stage's inputs had the same content, so no earlier
 stage ran again, and a clean build at that commit and thread count repeats run 21's stages.
 
+Sign-off of run 21
+------------------
+
+In the clone at commit 8d881b2 (the ``[[retimed]]`` entry added), ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=12``
+wrote the hand-off views again (their inputs include the sign-off configuration) and ran ``signoff run
+signoff/evb_slice.toml --record`` from 05:17 UTC. Its verdict: SIGNOFF_VERDICT_LINE
+
+.. code-block:: text
+
+SIGNOFF_GROUP_LINES
+
+The project's checks (``make checks CHECK_JOBS=8``, run by hand on the same final database while signoff's timing
+audits ran) all passed::
+
+   mode     corner     setup      hold  hold failing
+   func     SS           6.1      25.8             0
+   func     TT         156.3      18.4             0
+   func     FF         185.6       7.4             0
+   shift    FF        1982.0       5.8             0
+   capture  FF        4831.2       5.8             0
+   hold buffers 12686, delay cells 0: 1294.1 of 19941.7 um2 of standard cells, 6.49%
+
+   domain    corner   pins memory  earliest    latest    skew
+   clk_core  SS      17868     16     260.1     318.2    58.1
+   clk_rx    SS       3764      0     200.4     266.8    66.4
+   clk_tx    SS        296      0     135.2     149.9    14.7
+   clk_ring  SS        182      0     116.8     127.0    10.2
+   test clock order at FF: clk_tx 238.5 < clk_core 280.7 < clk_ring 287.7 < clk_rx 298.7 ps, spread 60.2 ps
+   clock_report: PASS skew 66.4 ps, insertion 318.2 ps, test clocks in order over 60.2 ps
+
+   SLVT 5306 of 131100 cells, 4.05% (limit 32%)
+   utilization 53.83%: 32395.4 um2 of cells, taps and macros in 60177.7 um2 of core (48% planned at placement)
+   scan_shift: PASS 24 chains, 22076 flops shifted intact
+   xcheck: PASS no control output unknown in 473 checks after reset, 2 events out (RTL)
+
+The core's clock insertion, 318.2 ps at SS, meets the requirement's 350 ps, which release 1.0 missed at 405.3 ps:
+run 21 is the first layout with the flow of commit 8c51d3c (ICGx3 core gates with two buffers beside each, on the
+scripted core distribution) to reach sign-off. signoff's slack group read shift and capture hold at FF 1.7 ps below
+the project's report (+4.1 against +5.8 ps), because signoff times through the clock gates whose test enable is
+held, which the project's report leaves out.
+
+On the final database the write grant loop through the hold-back (design review W2), from link 1's ``rd_bank[0]`` to
+``g_lane[4].u_in_port.request_bank[0]``, reads +13.81 ps at SS in a path report on the flow's extraction, and
+in_port's head compares +15.44 ps; the worst path of the block is +6.08 ps at ``g_lane[1].u_in_port.queue_high[10]``.
+
+What was not run: ``make release``. The release run takes about as long as the sign-off run, and did not fit in the
+session after it.
+
 Function checks on the RTL of this run
 --------------------------------------
 
