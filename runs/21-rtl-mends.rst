@@ -177,11 +177,34 @@ Sign-off of run 21
 
 In the clone at commit 8d881b2 (the ``[[retimed]]`` entry added), ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=12``
 wrote the hand-off views again (their inputs include the sign-off configuration) and ran ``signoff run
-signoff/evb_slice.toml --record`` from 05:17 UTC. Its verdict: SIGNOFF_VERDICT_LINE
+signoff/evb_slice.toml --record`` from 05:17 UTC. When this was written it was in its timing audits (one
+single-threaded session at a time, 15 minutes and more each), and every group that it had printed passed::
 
-.. code-block:: text
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 48 s
+   PASS  structure    6 of 6 items passed, 77 s
+   PASS  design       14 of 14 items passed, 98 s
+   PASS  bench        19 of 19 items passed, 125 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  coverage     3 of 3 items passed, 204 s
+   PASS  gatesim      24 of 24 items passed, 875 s
+   PASS  mutants      2 of 2 items passed, 1078 s
+   PASS  drc          3 of 3 items passed, 1194 s
+   PASS  rtl          7 of 7 items passed, 1445 s
+   PASS  lvs          7 of 7 items passed, 1771 s
+   PASS  grid         7 of 7 items passed, 3050 s
+   PASS  placement    4 of 4 items passed, 3113 s
+   PASS  crossings    10 of 10 items passed, 3122 s
+   PASS  parasitics   3 of 3 items passed, 3507 s
+   PASS  electrical   19 of 19 items passed, 3507 s
+   PASS  slack        69 of 69 items passed, 3512 s
+   PASS  corners      14 of 14 items passed, 3512 s
+   PASS  power        7 of 7 items passed, 3644 s
+   PASS  macros       11 of 11 items passed, 4687 s
 
-SIGNOFF_GROUP_LINES
+rebuilt, frozen and antenna were not applicable. ir, routing, clocks, sdc, constrained, exceptions, goals, faults,
+levels and record had not printed, so there is no verdict and no recorded figures yet (runs/signoff.csv still holds
+release 1.0's).
 
 The project's checks (``make checks CHECK_JOBS=8``, run by hand on the same final database while signoff's timing
 audits ran) all passed::

@@ -13,11 +13,13 @@ The head's layout is run 21 (runs/21-rtl-mends.rst), the RTL with the mends of f
 The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads; the last-repair
 stages, the fill, the hand-off views and `signoff run signoff/evb_slice.toml --record` ran on that build folder from
 a clone of commit 8d881b2, which changed no input of the earlier stages (each stage reruns only when the content of
-its inputs changes). That `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF_VERDICT**, and every project
-check and the floorplan check passed, the clock report included: the core's clock insertion is 318.2 ps at SS against
-the requirement's 350 ps, the limit that release 1.0 missed. The picture above is that final layout. Release 1.1,
-`make release` on this build, has not run yet, so release 1.0 (run 18, commit 76edb68) stays the last release, and
-its RTL has the four faults below. Every figure that includes a memory rests on the memories' typical-only views
+its inputs changes). In that `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12`, every signoff group printed when this was written passed
+(21 groups, slack, electrical, rtl, drc and lvs among them), while signoff's last timing audits were still running,
+so its verdict is not recorded here. The project's checks, run by hand with `make checks` on the same final
+database, all passed, the clock report included: the core's clock insertion is 318.2 ps at SS against the
+requirement's 350 ps, the limit that release 1.0 missed. The picture above is that final layout. Release 1.1,
+`make release` on this build, has not run, so release 1.0 (run 18, commit 76edb68) stays the last release, and its
+RTL has the four faults below. Every figure that includes a memory rests on the memories' typical-only views
 and is an estimate.
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways: empty fragments back to back overflow a
@@ -47,8 +49,8 @@ project's checks (`make checks`) otherwise.
 | hold buffers and delay cells | under 10% of cell area | 6.49% (12,686 cells) | met |
 | SLVT share | at most 32% | 4.05% of 131,100 cells | met |
 | utilization | 48% at the start | 48% at the floorplan, 53.83% routed | met |
-| static IR drop | 3% per rail | IR_FIGURES | IR_STATE |
-| power | none (grid sized for 123 mW) | POWER_FIGURE (estimate) | reported |
+| static IR drop | 3% per rail | not yet printed by signoff's ir group in run 21 (release 1.0: 2.21% VDD, 2.39% VSS, estimate) | open |
+| power | none (grid sized for 123 mW) | signoff's power group passed in run 21; its figure goes into the record, not yet written (release 1.0: 116.1 mW, estimate) | reported |
 | die area | at most 62,500 um2 | 62,444 um2 (350.946 x 177.930 um, fixed) | met |
 | scan chains | 24, at most 1,000 flops each | 24, longest 992, 22,076 flops shifted intact | met |
 | placed instances | about 50,000 | 131,100 cells, 9,654 taps, 170 spare cells | over plan, see below |
@@ -63,16 +65,19 @@ hierarchy does not apply.
 
 Closed in run 21: functional setup at every corner, hold in every mode and corner, skew in every domain, the core's
 clock insertion (318.2 ps at SS against 350), slew and capacitance, the test-mode clock order, the hold-cell, SLVT
-and utilization targets, the fixed outline, and every signoff group in make signoff's `--record` run:
-SIGNOFF_GROUPS. The testbench (twelve runs, four of them with a fault run as their second part, plus the lane-stop
+and utilization targets, the fixed outline, and every signoff group that make signoff's `--record` run had printed when this was written: lock, size,
+structure, design, bench, equiv, coverage, gatesim, mutants, drc, rtl, lvs, grid, placement, crossings, parasitics,
+electrical, slack, corners, power and macros (rebuilt, frozen and antenna not applicable). Its other groups (ir,
+routing, clocks, sdc, constrained, exceptions, goals, faults, levels and record) had not printed. The testbench (twelve runs, four of them with a fault run as their second part, plus the lane-stop
 case at the reset TIMEOUT over two seeds and two window-drop cases), coverage (99.0% of lines, 99.1% of branches) and
 mutants (26 of 30 on all modules, 18 of 20 on control logic, by the design's own bench) pass, and gatesim passes on
 the synthesized and routed netlists. The hand-off views (`make views`) are written from the final database and read
-back by the tool that uses each. The project's checks pass: timing report, clock report, cell mix, scan shift (24
-chains, 22,076 flops) and the four-state check, and so does the floorplan check.
+back by the tool that uses each. The project's checks, run by hand on the final database, pass: timing report, clock report, cell mix, scan
+shift (24 chains, 22,076 flops) and the four-state check.
 
-Open: the release run. `make release` (`signoff run --release` on this build) has not run on run 21, so the head is
-signed off by `make signoff` but not released, and release 1.0 remains the last release.
+Open: signoff's verdict on run 21, which was still in its timing audits when this was written, the floorplan check
+that `make signoff` runs after it, and the release run (`make release`), which has not run on run 21. Release 1.0
+remains the last release.
 
 CI (`bash .ci/run`) passed from a clean clone of commit 2679af3 (the mended RTL) with an empty HOME at NUM_THREADS=3,
 beside run 21's ECO route at 12 threads, in 29 minutes (1,751 s: bench, coverage and mutants 762 s, flow through
@@ -84,8 +89,8 @@ The core's clock insertion took eight attempts. Release 1.0 had 405.3 ps at SS. 
 752bc5b) replaced the tree builder's core tree by a scripted distribution (an H from the die's centre, four levels of
 equal-area quadrants, and a trunk of its own for the clock gates, see the specification's section Core clock
 distribution), which gave 350.4 ps in run 19. The eighth (commit 8c51d3c) made the large core clock gates ICGx3 with
-two buffers beside each: 338.0 ps in run 20, which did not reach sign-off. Run 21 has the same clock flow, is the
-first layout with it to pass sign-off, and reads 318.2 ps with 58.1 ps of skew.
+two buffers beside each: 338.0 ps in run 20, which did not reach sign-off. Run 21 has the same clock flow and reads 318.2
+ps with 58.1 ps of skew.
 
 Weaknesses found and not yet removed:
 
