@@ -177,8 +177,8 @@ Sign-off of run 21
 
 In the clone at commit 8d881b2 (the ``[[retimed]]`` entry added), ``make signoff NUM_THREADS=12 SIGNOFF_JOBS=12``
 wrote the hand-off views again (their inputs include the sign-off configuration) and ran ``signoff run
-signoff/evb_slice.toml --record`` from 05:17 UTC. When this was written it was in its timing audits (one
-single-threaded session at a time, 15 minutes and more each), and every group that it had printed passed::
+signoff/evb_slice.toml --record`` from 05:17 UTC. Its verdict was SIGNOFF PASS, 28 checks passed (frozen, antenna, rebuilt, levels, faults and record not applicable;
+the record group wrote runs/signoff.csv)::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 48 s
@@ -201,10 +201,18 @@ single-threaded session at a time, 15 minutes and more each), and every group th
    PASS  corners      14 of 14 items passed, 3512 s
    PASS  power        7 of 7 items passed, 3644 s
    PASS  macros       11 of 11 items passed, 4687 s
+   PASS  exceptions   3 of 3 items passed, 6748 s
+   PASS  constrained  26 of 26 items passed, 6748 s
+   PASS  clocks       21 of 21 items passed, 6748 s
+   PASS  sdc          33 of 33 items passed, 6750 s
+   PASS  ir           2 of 2 items passed, 6896 s
+   PASS  routing      6 of 6 items passed, 7413 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS evb_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-rebuilt, frozen and antenna were not applicable. ir, routing, clocks, sdc, constrained, exceptions, goals, faults,
-levels and record had not printed, so there is no verdict and no recorded figures yet (runs/signoff.csv still holds
-release 1.0's).
+   figures: setup_slack_ns=0.006079 hold_slack_ns=0.004104 power_mw=120.95 synth_cells=1.0391e+05
+            cell_area_um2=19942 wire_length_um=1.4404e+06 timed_endpoints=1.3841e+05
+   ir: drop/VDD 2.2271 % (at most 3), drop/VSS 2.4763 % (at most 3), estimates (typical-only memory views)
 
 The project's checks (``make checks CHECK_JOBS=8``, run by hand on the same final database while signoff's timing
 audits ran) all passed::
@@ -240,8 +248,9 @@ On the final database the write grant loop through the hold-back (design review 
 ``g_lane[4].u_in_port.request_bank[0]``, reads +13.81 ps at SS in a path report on the flow's extraction, and
 in_port's head compares +15.44 ps; the worst path of the block is +6.08 ps at ``g_lane[1].u_in_port.queue_high[10]``.
 
-What was not run: ``make release``. The release run takes about as long as the sign-off run, and did not fit in the
-session after it.
+What was not run: ``make release``. The release run takes about as long as the sign-off run (2 hours here), and did
+not fit in the session after it. ``make signoff``'s own pass of the project's checks and the floorplan check was
+still running when this record was committed; the checks above are the hand-run pass on the same database.
 
 Function checks on the RTL of this run
 --------------------------------------

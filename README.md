@@ -13,10 +13,10 @@ The head's layout is run 21 (runs/21-rtl-mends.rst), the RTL with the mends of f
 The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads; the last-repair
 stages, the fill, the hand-off views and `signoff run signoff/evb_slice.toml --record` ran on that build folder from
 a clone of commit 8d881b2, which changed no input of the earlier stages (each stage reruns only when the content of
-its inputs changes). In that `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12`, every signoff group printed when this was written passed
-(21 groups, slack, electrical, rtl, drc and lvs among them), while signoff's last timing audits were still running,
-so its verdict is not recorded here. The project's checks, run by hand with `make checks` on the same final
-database, all passed, the clock report included: the core's clock insertion is 318.2 ps at SS against the
+its inputs changes). That `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+rebuilt, levels, faults and record not applicable, the record because it wrote runs/signoff.csv), and the project's
+checks passed, run by hand with `make checks` on the same final database while signoff ran, the clock report
+included: the core's clock insertion is 318.2 ps at SS against the
 requirement's 350 ps, the limit that release 1.0 missed. The picture above is that final layout. Release 1.1,
 `make release` on this build, has not run, so release 1.0 (run 18, commit 76edb68) stays the last release, and its
 RTL has the four faults below. Every figure that includes a memory rests on the memories' typical-only views
@@ -38,7 +38,7 @@ project's checks (`make checks`) otherwise.
 |---|---|---|---|
 | sustained throughput | at least 199 Gb/s | 199.94 Gb/s (bench, test=workload; signoff's gatesim runs the same bench on the synthesized and routed netlists) | met |
 | latency without contention | at most 32 ns | 20.96 ns (bench) | met |
-| clk_core setup at SS | 0.8889 ns | +6.1 ps (timing report and signoff's slack group) | met |
+| clk_core setup at SS | 0.8889 ns | +6.1 ps (timing report and signoff's slack group; signoff's worst hold is +4.1 ps) | met |
 | setup at TT and FF, and of clk_rx, clk_tx, clk_ring | periods | met (+156.3 ps at TT, +185.6 ps at FF on clk_core) | met |
 | hold in func at SS, TT, FF | 0 ps | +25.8, +18.4, +7.4 ps (timing report) | met |
 | hold in shift and capture at SS, TT, FF | 0 ps | +26.6, +16.0, +5.8 ps in shift, +25.8, +18.4, +5.8 ps in capture (timing report); signoff's slack group reads +4.1 ps at FF | met |
@@ -49,15 +49,15 @@ project's checks (`make checks`) otherwise.
 | hold buffers and delay cells | under 10% of cell area | 6.49% (12,686 cells) | met |
 | SLVT share | at most 32% | 4.05% of 131,100 cells | met |
 | utilization | 48% at the start | 48% at the floorplan, 53.83% routed | met |
-| static IR drop | 3% per rail | not yet printed by signoff's ir group in run 21 (release 1.0: 2.21% VDD, 2.39% VSS, estimate) | open |
-| power | none (grid sized for 123 mW) | signoff's power group passed in run 21; its figure goes into the record, not yet written (release 1.0: 116.1 mW, estimate) | reported |
+| static IR drop | 3% per rail | 2.23% VDD, 2.48% VSS (signoff ir, fed at the 28 bump points of each rail, estimate) | met |
+| power | none (grid sized for 123 mW) | 121.0 mW at TT with the workload activity (signoff power, estimate) | reported |
 | die area | at most 62,500 um2 | 62,444 um2 (350.946 x 177.930 um, fixed) | met |
 | scan chains | 24, at most 1,000 flops each | 24, longest 992, 22,076 flops shifted intact | met |
 | placed instances | about 50,000 | 131,100 cells, 9,654 taps, 170 spare cells | over plan, see below |
 | signal layers, DRC, LVS | M1 to M7, clean | 0 router violations; signoff drc, lvs and routing pass | met |
 
 The planned size was about 50,000 placed instances. The first synthesis gave 91,800 cells at 64 slots, so `SLOTS` is
-48, and the RTL now synthesizes to about 103,000 cells with 22,094 flops, against signoff's ceiling of 150,000
+48, and the RTL now synthesizes to 103,906 cells with 22,094 flops, against signoff's ceiling of 150,000
 synthesized cells. The specification states the corrected size. The design is flat, so flat timing across a
 hierarchy does not apply.
 
@@ -65,19 +65,18 @@ hierarchy does not apply.
 
 Closed in run 21: functional setup at every corner, hold in every mode and corner, skew in every domain, the core's
 clock insertion (318.2 ps at SS against 350), slew and capacitance, the test-mode clock order, the hold-cell, SLVT
-and utilization targets, the fixed outline, and every signoff group that make signoff's `--record` run had printed when this was written: lock, size,
-structure, design, bench, equiv, coverage, gatesim, mutants, drc, rtl, lvs, grid, placement, crossings, parasitics,
-electrical, slack, corners, power and macros (rebuilt, frozen and antenna not applicable). Its other groups (ir,
-routing, clocks, sdc, constrained, exceptions, goals, faults, levels and record) had not printed. The testbench (twelve runs, four of them with a fault run as their second part, plus the lane-stop
+and utilization targets, the fixed outline, and every signoff group: SIGNOFF PASS in make signoff's `--record` run, lock, size, structure, design, bench, equiv,
+coverage, gatesim, mutants, drc, rtl, lvs, grid, placement, crossings, parasitics, electrical, slack, corners,
+power, macros, exceptions, constrained, clocks, sdc, ir, routing and goals. The testbench (twelve runs, four of them with a fault run as their second part, plus the lane-stop
 case at the reset TIMEOUT over two seeds and two window-drop cases), coverage (99.0% of lines, 99.1% of branches) and
 mutants (26 of 30 on all modules, 18 of 20 on control logic, by the design's own bench) pass, and gatesim passes on
 the synthesized and routed netlists. The hand-off views (`make views`) are written from the final database and read
 back by the tool that uses each. The project's checks, run by hand on the final database, pass: timing report, clock report, cell mix, scan
 shift (24 chains, 22,076 flops) and the four-state check.
 
-Open: signoff's verdict on run 21, which was still in its timing audits when this was written, the floorplan check
-that `make signoff` runs after it, and the release run (`make release`), which has not run on run 21. Release 1.0
-remains the last release.
+Open: the release run (`make release`, signoff's release bars on this build), which has not run on run 21, and the
+end of `make signoff` itself (its own pass of the project's checks and the floorplan check), which was still running
+when this was written. Release 1.0 remains the last release.
 
 CI (`bash .ci/run`) passed from a clean clone of commit 2679af3 (the mended RTL) with an empty HOME at NUM_THREADS=3,
 beside run 21's ECO route at 12 threads, in 29 minutes (1,751 s: bench, coverage and mutants 762 s, flow through
