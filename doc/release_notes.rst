@@ -30,7 +30,7 @@ Figures
 ~~~~~~~
 
 From the release run's final database, parasitics extracted. Every figure that includes a memory rests on the
-memories' typical-only Liberty views and is an estimate. runs/18-release.rst has the timing of every mode and corner at this release (doc/timing.rst now describes run 21).
+memories' typical-only Liberty views and is an estimate. doc/timing.rst as committed with this release (commit dc936df) has the timing of every mode and corner; the file now describes run 21.
 
 .. table::
 
