@@ -78,9 +78,10 @@ Open: the release run (`make release`, signoff's release bars on this build), wh
 end of `make signoff` itself (its own pass of the project's checks and the floorplan check), which was still running
 when this was written. Release 1.0 remains the last release.
 
-CI (`bash .ci/run`) passed from a clean clone of commit 2679af3 (the mended RTL) with an empty HOME at NUM_THREADS=3,
-beside run 21's ECO route at 12 threads, in 29 minutes (1,751 s: bench, coverage and mutants 762 s, flow through
-placement 796 s, early sign-off 191 s, floorplan check 2 s), about 9 minutes over CI's 20-minute aim. Earlier passes:
+CI (`bash .ci/run`) passed from a clean clone of commit b718bb3 (the flow with the last-repair stages and the
+`[[retimed]]` entry) with an empty HOME and NUM_THREADS=8, beside the sign-off run's last checks, in 19 minutes
+(1,149 s). It passed before from a clean clone of commit 2679af3 (the mended RTL) at NUM_THREADS=3, beside run 21's
+ECO route at 12 threads, in 29 minutes (1,751 s). Earlier passes:
 22 minutes from a clean clone on top of commit d1658d9 at NUM_THREADS=4, and 26 minutes from commit 3d550e6 at
 NUM_THREADS=3, each on the shared machine.
 
