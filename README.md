@@ -166,7 +166,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, the ASAP7 pla
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (22 minutes on 4 threads from a clean clone of the working tree on top of commit d1658d9, on a shared machine whose load average lay between 1.4 and 8.7) |
+| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (19 minutes on 8 threads from a clean clone of commit b718bb3 with an empty HOME, on a shared machine) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan in the fixed outline, scan swap, power grid, placement with the clock port buffers, scan enable tree, spare cells, setup repair and chain stitching, then the congestion estimate (`make place_estimate`), which a quick placement (`PNR_QUICK=1`) leaves out |
 | `make cts test_hold grt route` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair to a 20 ps margin, detailed routing |
