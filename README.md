@@ -10,10 +10,10 @@ modes (func, shift, capture), and is implemented flat on ASAP7 in a fixed outlin
 <img src="runs/21-final.png" width="480" alt="evb_slice routed in run 21: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
 The head's layout is run 21 (runs/21-rtl-mends.rst), the RTL with the mends of four faults that release 1.0 had.
-The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads; the last-repair
-stages, the fill, the hand-off views and `signoff run signoff/evb_slice.toml --record` ran on that build folder from
-a clone of commit 8d881b2, which changed no input of the earlier stages (each stage reruns only when the content of
-its inputs changes). That `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF PASS** (28 checks passed; frozen, antenna,
+The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads. A copy of that build
+folder then took the last-repair stages and the fill in a clone at commit 2416eb8, and the hand-off views and `make
+signoff` in the same clone at commit 8d881b2. Neither commit changed an input of the earlier stages, so none of them
+ran again, since each stage reruns only when the content of its inputs changes. That `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF PASS** (28 checks passed; frozen, antenna,
 rebuilt, levels, faults and record not applicable, the record because it wrote runs/signoff.csv), and the project's
 checks passed, run by hand with `make checks` on the same final database while signoff ran, the clock report
 included: the core's clock insertion is 318.2 ps at SS against the
