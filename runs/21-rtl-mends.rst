@@ -249,8 +249,8 @@ On the final database the write grant loop through the hold-back (design review 
 in_port's head compares +15.44 ps; the worst path of the block is +6.08 ps at ``g_lane[1].u_in_port.queue_high[10]``.
 
 What was not run: ``make release``. The release run takes about as long as the sign-off run (2 hours here), and did
-not fit in the session after it. ``make signoff``'s own pass of the project's checks and the floorplan check was
-still running when this record was committed; the checks above are the hand-run pass on the same database.
+not fit in the session after it. ``make signoff`` then ran the project's checks again (all passed, the same figures) and
+the floorplan check (7 of 7), and ended with ``make signoff: PASS`` at 07:33 UTC.
 
 Function checks on the RTL of this run
 --------------------------------------

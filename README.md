@@ -74,9 +74,11 @@ the synthesized and routed netlists. The hand-off views (`make views`) are writt
 back by the tool that uses each. The project's checks, run by hand on the final database, pass: timing report, clock report, cell mix, scan
 shift (24 chains, 22,076 flops) and the four-state check.
 
-Open: the release run (`make release`, signoff's release bars on this build), which has not run on run 21, and the
-end of `make signoff` itself (its own pass of the project's checks and the floorplan check), which was still running
-when this was written. Release 1.0 remains the last release.
+`make signoff` then ran the project's checks again and the floorplan check (7 of 7), and ended with `make signoff:
+PASS`.
+
+Open: the release run (`make release`, signoff's release bars on this build), which has not run on run 21. Release
+1.0 remains the last release.
 
 CI (`bash .ci/run`) passed from a clean clone of commit b718bb3 (the flow with the last-repair stages and the
 `[[retimed]]` entry) with an empty HOME and NUM_THREADS=8, beside the sign-off run's last checks, in 19 minutes
