@@ -1,5 +1,5 @@
 Run 21: the RTL with four fault mends
-====================================
+=====================================
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways, each shown by a bench run that the
 project now has. Each runs as the second part of one of the twelve runs, after a full restart of every domain:
@@ -248,9 +248,30 @@ On the final database the write grant loop through the hold-back (design review 
 ``g_lane[4].u_in_port.request_bank[0]``, reads +13.81 ps at SS in a path report on the flow's extraction, and
 in_port's head compares +15.44 ps; the worst path of the block is +6.08 ps at ``g_lane[1].u_in_port.queue_high[10]``.
 
-What was not run: ``make release``. The release run takes about as long as the sign-off run (2 hours here), and did
-not fit in the session after it. ``make signoff`` then ran the project's checks again (all passed, the same figures) and
-the floorplan check (7 of 7), and ended with ``make signoff: PASS`` at 07:33 UTC.
+``make signoff`` then ran the project's checks again (all passed, the same figures) and the floorplan check (7 of
+7), and ended with ``make signoff: PASS`` at 07:33 UTC.
+
+Release run
+-----------
+
+``make release NUM_THREADS=12 SIGNOFF_JOBS=12`` ran on the same build folder in the same clone, pulled to commit
+2632b82, which changes only documents, run records and runs/signoff.csv after 8d881b2. Its readiness step found the
+``--record`` report made on the same final database (checksum 8bd14842...) and runs/signoff.csv committed, and no
+stage ran again. The release run took from 08:52 to 11:03 UTC. Its last lines:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 942 s
+   PASS  rtl          7 of 7 items passed, 1307 s
+   PASS  slack        69 of 69 items passed, 3331 s
+   PASS  power        7 of 7 items passed, 5986 s
+   PASS  ir           2 of 2 items passed, 7621 s
+   PASS  routing      6 of 6 items passed, 7825 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS evb_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The ir group read 2.2271% on VDD and 2.4763% on VSS (estimates), and the record group found each of the 20 figures
+within its tolerance of runs/signoff.csv. This build is release 1.1 (doc/release_notes.rst).
 
 Function checks on the RTL of this run
 --------------------------------------

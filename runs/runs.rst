@@ -30,7 +30,7 @@ run's own report. Placement figures use parasitics estimated from placement and 
    18   9b5f1cb (release 76edb68)   release, sign-off  +6.4 ps core     0 ps              +16.4 ps    0          0      129,109 cells
    19   9b5f1cb (flow 752bc5b)      routed ECO         -33.2 ps core    -160.9 ps         +8.3 ps     0          0      129,015 cells
    20   9b5f1cb (flow 812e37d)      routed ECO         -0.27 ps core    -0.53 ps          +3.5 ps     0          0      128,359 cells
-   21   c9c7fca (flow 8d881b2)      sign-off           +6.1 ps core     0 ps              +18.4 ps    0          0      131,100 cells
+   21   c9c7fca (release 2632b82)   release, sign-off  +6.1 ps core     0 ps              +18.4 ps    0          0      131,100 cells
    ===  ==========================  =================  ===============  ================  ==========  =========  =====  ======================
 
 The RTL at commit 85657ad synthesized to 97,676 cells (25,487 um2, macros included). Run 05's hold figure is after
@@ -65,7 +65,8 @@ Run 20 (runs/20-gated-branches.rst) is a clean build of the flow of commit 812e3
 route on its own extraction, before the threshold swaps: setup in func at SS, func hold at the worst corner, and
 the router's DRC count. Its swap stage lost the wires of 20 nets, so no signoff ran on it.
 Run 21 (runs/21-rtl-mends.rst) is a clean build of commit c9c7fca, the RTL with the mends of four faults, taken on
-through the last-repair stages of commit 2416eb8 and ``make signoff`` at commit 8d881b2 on the same build folder. Its
+through the last-repair stages of commit 2416eb8, ``make signoff`` at commit 8d881b2 and ``make release`` at commit
+2632b82 on the same build folder, which is release 1.1. Its
 figures are the final database's: setup in func at SS and hold at TT from the project's timing report, the router's
 DRC count, and the cell mix's count of standard cells. At the global route it read -6.06 ps.
 

@@ -9,25 +9,27 @@ modes (func, shift, capture), and is implemented flat on ASAP7 in a fixed outlin
 
 <img src="runs/21-final.png" width="480" alt="evb_slice routed in run 21: the bank row across the middle, the write crossbar above it, the descriptor memories at the south-east, lanes on the west, links on the east">
 
-The head's layout is run 21 (runs/21-rtl-mends.rst), the RTL with the mends of four faults that release 1.0 had.
-The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads. A copy of that build
-folder then took the last-repair stages and the fill in a clone at commit 2416eb8, and the hand-off views and `make
-signoff` in the same clone at commit 8d881b2. Neither commit changed an input of the earlier stages, so none of them
-ran again, since each stage reruns only when the content of its inputs changes. That `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF PASS** (28 checks passed; frozen, antenna,
-rebuilt, levels, faults and record not applicable, the record because it wrote runs/signoff.csv), and the project's
-checks passed, run by hand with `make checks` on the same final database while signoff ran, the clock report
-included: the core's clock insertion is 318.2 ps at SS against the
-requirement's 350 ps, the limit that release 1.0 missed. The picture above is that final layout. Release 1.1,
-`make release` on this build, has not run, so release 1.0 (run 18, commit 76edb68) stays the last release, and its
-RTL has the four faults below. Every figure that includes a memory rests on the memories' typical-only views
-and is an estimate.
+Release 1.1 is the head's layout, run 21 (runs/21-rtl-mends.rst): the RTL with the mends of four faults that release
+1.0 had, signed off. The stages through the threshold swaps ran from a clean clone of commit c9c7fca at 12 threads.
+A copy of that build folder then took the last-repair stages and the fill in a clone at commit 2416eb8, the
+hand-off views and `make signoff` in the same clone at commit 8d881b2, and `make release` at commit 2632b82. None of
+those commits changed an input of an earlier stage, so none of them ran again, since each stage reruns only when the
+content of its inputs changes. `make signoff NUM_THREADS=12 SIGNOFF_JOBS=12` gave **SIGNOFF PASS** (28 checks
+passed; frozen, antenna, rebuilt, levels, faults and record not applicable, the record because it wrote
+runs/signoff.csv) and ended `make signoff: PASS`, the project's checks and the floorplan check included: the core's
+clock insertion is 318.2 ps at SS against the requirement's 350 ps, the limit that release 1.0 missed. `make release
+NUM_THREADS=12 SIGNOFF_JOBS=12` on the same build gave **SIGNOFF PASS** (29 checks passed, record included) in 2
+hours 11 minutes. The picture above is that final layout. doc/release_notes.rst describes release 1.1 and its
+hand-off views. Every figure that includes a memory rests on the memories' typical-only views and is an estimate.
 
 Release 1.0's RTL loses or miscounts fragments at legal input in four ways: empty fragments back to back overflow a
 lane FIFO uncounted, a core reset makes every active lane hunt and lose its next complete fragments, a fragment
 exactly 2^31 events after its port's last good one is taken as ahead, and ports whose write positions meet on one
 bank starve the reads and truncate fragments. Commits a9fc6b7, 5b4bb2a and c9c7fca mend all four. Four bench runs
 (empty_burst, reset_core_lane, event_wrap, bank_step), each seen to fail on release 1.0's RTL, run as the second
-parts of the order, window, short and reset_core runs, and the twelve runs pass on the head.
+parts of the order, window, short and reset_core runs, and the twelve runs pass on the head. The mends took a new
+layout from synthesis, not an ECO on release 1.0's database. Every ECO stage of the flow ran in that layout, so no
+ECO script or metal patch went out of use.
 
 ## Targets
 
@@ -65,20 +67,19 @@ hierarchy does not apply.
 
 Closed in run 21: functional setup at every corner, hold in every mode and corner, skew in every domain, the core's
 clock insertion (318.2 ps at SS against 350), slew and capacitance, the test-mode clock order, the hold-cell, SLVT
-and utilization targets, the fixed outline, and every signoff group: SIGNOFF PASS in make signoff's `--record` run, lock, size, structure, design, bench, equiv,
-coverage, gatesim, mutants, drc, rtl, lvs, grid, placement, crossings, parasitics, electrical, slack, corners,
-power, macros, exceptions, constrained, clocks, sdc, ir, routing and goals. The testbench (twelve runs, four of them with a fault run as their second part, plus the lane-stop
-case at the reset TIMEOUT over two seeds and two window-drop cases), coverage (99.0% of lines, 99.1% of branches) and
-mutants (26 of 30 on all modules, 18 of 20 on control logic, by the design's own bench) pass, and gatesim passes on
-the synthesized and routed netlists. The hand-off views (`make views`) are written from the final database and read
-back by the tool that uses each. The project's checks, run by hand on the final database, pass: timing report, clock report, cell mix, scan
-shift (24 chains, 22,076 flops) and the four-state check.
+and utilization targets, the fixed outline, and every signoff group, in make signoff's `--record` run and in the
+release run: lock, size, structure, design, bench, equiv, coverage, gatesim, mutants, drc, rtl, lvs, grid,
+placement, crossings, parasitics, electrical, slack, corners, power, macros, exceptions, constrained, clocks, sdc,
+ir, routing and goals, and in the release run record too. The testbench (twelve runs, four of them with a fault run
+as their second part, plus the lane-stop case at the reset TIMEOUT over two seeds and two window-drop cases),
+coverage (99.0% of lines, 99.1% of branches) and mutants (26 of 30 on all modules, 18 of 20 on control logic, by the
+design's own bench) pass, and gatesim passes on the synthesized and routed netlists. The hand-off views (`make
+views`) are written from the final database and read back by the tool that uses each. `make signoff` ran the
+project's checks on the final database (timing report, clock report, cell mix, scan shift of 24 chains and 22,076
+flops, and the four-state check) and the floorplan check (7 of 7), and ended with `make signoff: PASS`.
 
-`make signoff` then ran the project's checks again and the floorplan check (7 of 7), and ended with `make signoff:
-PASS`.
-
-Open: the release run (`make release`, signoff's release bars on this build), which has not run on run 21. Release
-1.0 remains the last release.
+Open: no target. The release run (`make release`, signoff's release bars on this build) passed, so release 1.1
+replaces release 1.0. The weaknesses below stay open.
 
 CI (`bash .ci/run`) passed from a clean clone of commit b718bb3 (the flow with the last-repair stages and the
 `[[retimed]]` entry) with an empty HOME and NUM_THREADS=8, beside the sign-off run's last checks, in 19 minutes
