@@ -81,9 +81,10 @@ flops, and the four-state check) and the floorplan check (7 of 7), and ended wit
 Open: no target. The release run (`make release`, signoff's release bars on this build) passed, so release 1.1
 replaces release 1.0. The weaknesses below stay open.
 
-CI (`bash .ci/run`) passed from a clean clone of commit b718bb3 (the flow with the last-repair stages and the
-`[[retimed]]` entry) with an empty HOME and NUM_THREADS=8, beside the sign-off run's last checks, in 19 minutes
-(1,149 s). It passed before from a clean clone of commit 2679af3 (the mended RTL) at NUM_THREADS=3, beside run 21's
+CI (`bash .ci/run`) passed from a clean clone of commit 2109ee7 (release 1.1's notes) with an empty HOME and
+NUM_THREADS=8, with no other run of the project beside it, in 25 minutes (1,524 s). It passed from a clean clone of commit b718bb3
+(the flow with the last-repair stages and the `[[retimed]]` entry) at the same thread count, beside the sign-off
+run's last checks, in 19 minutes (1,149 s), and before that from a clean clone of commit 2679af3 (the mended RTL) at NUM_THREADS=3, beside run 21's
 ECO route at 12 threads, in 29 minutes (1,751 s). Earlier passes:
 22 minutes from a clean clone on top of commit d1658d9 at NUM_THREADS=4, and 26 minutes from commit 3d550e6 at
 NUM_THREADS=3, each on the shared machine.
@@ -169,7 +170,7 @@ OpenSTA, Verilator, Icarus Verilog, KLayout and its Python module, the ASAP7 pla
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (19 minutes on 8 threads from a clean clone of commit b718bb3 with an empty HOME, on a shared machine) |
+| `bash .ci/run` | the test command: lock, bench, coverage and mutants, the flow through placement, the early sign-off and the floorplan check (19 to 25 minutes on 8 threads from clean clones of commits b718bb3 and 2109ee7 with an empty HOME) |
 | `make synth` | synthesis to build/synth/ |
 | `make place` | floorplan in the fixed outline, scan swap, power grid, placement with the clock port buffers, scan enable tree, spare cells, setup repair and chain stitching, then the congestion estimate (`make place_estimate`), which a quick placement (`PNR_QUICK=1`) leaves out |
 | `make cts test_hold grt route` | clock trees with slew, setup and hold repair, hold repair under the shift constraints, global routing with repair to a 20 ps margin, detailed routing |
